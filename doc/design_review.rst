@@ -1,0 +1,133 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had no part in it
+and who had only the requirements and the plan. Each finding below has a
+failing case worked through the plan, its severity, the fix that is now
+part of the specification, and the test or run that covers it. A second
+round of cases (S1 and S2) came from a later reading of the plan and the
+requirements, with nothing run. The column "Status" says what has run so
+far.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 20 10
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R1
+     - With one half pass of Wiener staging, pass-2 column halves four
+       cycles apart and both banks held through cycle 7, each pass-2 patch
+       loses a cycle: 34 cycles a period, interval 17, 66 Mpixel/s.
+     - critical
+     - Two half passes of noisy and pilot staging and a full pass of gained
+       staging; noisy and pilot second passes back to back; inverse halves
+       in consecutive cycles; a 32-cycle table with its bank map in the
+       specification.
+     - the schedule check script on the RTL's table (and once on a broken
+       table); the workload run's pixel interval of 16
+     - open
+   * - R2
+     - The pass-1 threshold needs DC, which leaves the lanes with the 31
+       coefficients it must threshold; the look-up, square root and
+       multiply take two or three stages.
+     - major
+     - The patch mean is the rounded mean of the 64 pixels, known ahead of
+       the transform, and the threshold comes from a pipelined side path.
+     - every bench run against the model; placed timing of the gain path
+     - open
+   * - R3
+     - No ASAP7 scan flop has a reset, so asynchronous reset and full scan
+       cannot both hold.
+     - major
+     - Every register resets through D from the synchronized reset, gated
+       flops carry no reset or have their gate forced on in reset, and the
+       synchronizer's flops stay outside the chains.
+     - the reset bench run; the four-state simulation after reset; the scan
+       shift simulation; the crossings check
+     - open
+   * - R4
+     - A header sampled one edge before the block leaves reset is lost and
+       its payload is parsed as a header.
+     - major
+     - Headers carry ``in_data[9]`` = 1 and payload 0; words before the
+       release are ignored; payload without a header is forwarded, not
+       applied, and reported.
+     - the reset bench run (a packet straddling the release, and one in the
+       first cycle after it)
+     - open
+   * - R5
+     - With frames counted only by pixels, one early pixel shifts the rest
+       of the frame, refuses the next ``FRAME`` and loses frame 2.
+     - major
+     - A ``FRAME`` header always closes the open or flushing frame; an early
+       pixel waits in a skid register; words in the flush are dropped; the
+       minimum gap is 15 W I + 1 cycles.
+     - the early, short, flushframe and tables runs, and the workload and
+       narrow runs at the minimum gap
+     - open
+   * - R6
+     - Turned RAMs need 252 um of a 270 um edge and put their M4 pins on a
+       horizontal edge.
+     - major
+     - All six RAMs stand unturned, the line-buffer pair at the west end
+       facing east, each pair of RAMs of sums facing across its window.
+     - the first placement and global route; the floorplan check script
+       (orientation, pin sides)
+     - open
+   * - R7
+     - The unit estimates add to 57,500 cells at four lanes, and five lanes
+       give neither a shorter interval nor four ports.
+     - major
+     - Four lanes; the planned size follows the first synthesis.
+     - the cell count of the first synthesis
+     - open
+   * - R8
+     - A gain unit east of the lanes adds about 1,100 bits a cycle across
+       the congested cluster.
+     - minor
+     - The gain unit sits inside the transform core with the lanes and the
+       register file.
+     - the congestion map of the first global route
+     - open
+   * - R9
+     - The platform's RAM model ORs a write into the old word, so a
+       rewritten slot reads 0x3FF for 0x2A5 then 0x15A.
+     - minor
+     - The project's own RAM model, in which a write replaces the word,
+       named for sign-off and used in every simulation.
+     - the workload run, which rewrites every line-buffer and ring slot
+     - open
+   * - R10
+     - At full pass-1 weight, estimates averaging 1,041 overflow the 21-bit
+       sum, and undershoot beside a dark edge adds negative terms.
+     - minor
+     - Every estimate is clipped to 0 .. 1023 before weighting, in the model
+       and the RTL.
+     - the extremes run (saturated field and a dark edge)
+     - open
+   * - S1
+     - Pixels at cycles 0, 16 and 33 (a legal gap) shift the next period of
+       a static 32-cycle schedule against operations still in flight, or
+       let passes overwrite entries whose reads were postponed.
+     - critical
+     - The 32-cycle table runs without pause from reset; a job starts only
+       at a period boundary, with valid bits; its pixel windows are staged
+       and held for the whole period.
+     - the gaps run (random gaps of up to 20 cycles) and the early run
+     - open
+   * - S2
+     - An asynchronous clear on the synchronizer lets ``rst_n`` falling
+       300 ps before an edge reach some output bits and not others, so a
+       valid but corrupted word leaves the block.
+     - major
+     - ``rst_n`` enters an ordinary two-flop synchronizer on D, with no
+       asynchronous clear, so assertion is timed like release; the minimum
+       reset pulse is two cycles.
+     - the reset run (reset in mid-traffic); the crossings check on the
+       final netlist
+     - open

@@ -1,0 +1,282 @@
+#!/usr/bin/env python3
+"""Writes the bench's stimulus and expected output into tests/cases/.
+
+Each case gives NAME.in (cycle rst_n valid ctrl data, for every cycle that
+drives a word or changes rst_n; the last line only closes the run) and
+NAME.out (cycle valid ctrl data err x y, for every cycle with out_valid or
+out_err high; x and y are -1 on packet words).  Cycles count rising edges
+of core_clk from the start of the run.
+"""
+
+import math
+import os
+import sys
+
+import numpy as np
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import dnr_model as model  # noqa: E402
+
+CASES = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
+RESET_CYCLES = 6
+
+
+def header(kind):
+    return (1, (1 << 9) | kind)
+
+
+def frame_packet(width, height, lam):
+    words = [header(model.HEADER_FRAME)]
+    words.append((1, width & 0x1FF))
+    words.append((1, height & 0x1FF))
+    words.append((1, (height >> 9) & 7))
+    words.append((1, lam & 0xFF))
+    return words
+
+
+def noise_packet(table):
+    words = [header(model.HEADER_NOISE)]
+    for value in table:
+        words.append((1, value & 0x1FF))
+        words.append((1, (value >> 9) & 0x1F))
+    return words
+
+
+def gain_packet(table):
+    return [header(model.HEADER_GAIN)] + [(1, value & 0xFF) for value in table]
+
+
+def noise_table(base, slope):
+    return [min(base + slope * index, (1 << 14) - 1) for index in range(64)]
+
+
+def wiener_table(offset=0):
+    table = []
+    for index in range(64):
+        ratio = 2.0 ** ((index - 32 + offset) / 4.0)
+        table.append(min(255, int(round(255.0 * ratio / (1.0 + ratio)))))
+    return table
+
+
+def image(width, height, seed, sigma=6.0, kind="scene"):
+    rng = np.random.default_rng(seed)
+    ys, xs = np.mgrid[0:height, 0:width]
+    if kind == "scene":
+        clean = 300 + 2.5 * xs + 6.0 * ys + 120 * np.sin(xs / 5.0) * np.cos(ys / 3.0)
+        clean = clean + 200 * ((xs // 9 + ys // 7) % 2)
+    elif kind == "extremes":
+        # saturated field with a dark edge down the middle
+        clean = np.where(xs < width // 2, 1023.0, 4.0)
+        clean = np.where((ys % 8) < 2, 1023.0, clean)
+    else:
+        raise ValueError(kind)
+    noisy = clean + rng.normal(0.0, sigma, size=clean.shape)
+    return np.clip(np.round(noisy), 0, 1023).astype(np.int64)
+
+
+class Builder:
+    def __init__(self):
+        self.words_at = {}
+        self.levels = [(0, 0), (RESET_CYCLES - 3, 1)]
+        self.cycle = RESET_CYCLES
+
+    def word(self, ctrl, data, gap=1):
+        self.words_at[self.cycle] = (ctrl, data)
+        self.cycle += gap
+
+    def words(self, words):
+        for ctrl, data in words:
+            self.word(ctrl, data)
+
+    def pixels(self, picture, interval=model.PIXEL_INTERVAL, gaps=None, rng=None):
+        for value in np.asarray(picture).flatten():
+            extra = 0
+            if gaps is not None:
+                extra = int(rng.integers(0, gaps + 1))
+            self.word(0, int(value), interval + extra)
+
+    def wait(self, cycles):
+        self.cycle += cycles
+
+    def reset(self, start, low_cycles):
+        """rst_n low from cycle start for low_cycles; returns the first cycle it is high."""
+        self.levels.append((start, 0))
+        self.levels.append((start + low_cycles, 1))
+        # the upstream stage restarts with the block
+        for cycle in [c for c in self.words_at if c >= start + low_cycles]:
+            del self.words_at[cycle]
+        return start + low_cycles
+
+    def flush_gap(self, width):
+        # the last pixel went in at cycle - interval; the next FRAME header
+        # may come 15 W I + 1 cycles after it
+        self.cycle += model.LATENCY_LINES * width * model.PIXEL_INTERVAL + 1 - model.PIXEL_INTERVAL
+
+    def finish(self, tail=model.LATENCY_LINES * 260 * model.PIXEL_INTERVAL):
+        self.cycle += tail
+        rows = []
+        cycles = sorted(set(self.words_at) | {c for c, _ in self.levels})
+        levels = sorted(self.levels)
+        for cycle in cycles:
+            level = [v for c, v in levels if c <= cycle][-1]
+            ctrl, data = self.words_at.get(cycle, (0, 0))
+            valid = 1 if cycle in self.words_at else 0
+            rows.append((cycle, level, valid, ctrl, data))
+        return rows, self.cycle
+
+
+def replay(rows, end):
+    stream = model.Stream()
+    table = {}
+    rst_n = 0
+    for cycle, rst, valid, ctrl, data in rows:
+        table[cycle] = (rst, valid, ctrl, data)
+    for cycle in range(end):
+        if cycle in table:
+            rst, valid, ctrl, data = table[cycle]
+            rst_n = rst
+        else:
+            valid, ctrl, data = 0, 0, 0
+        stream.step(cycle, rst_n, valid, ctrl, data)
+    stream.finish()
+    return [row for row in stream.outputs() if row[0] < end]
+
+
+def trim_tail(rows, outputs, margin=64):
+    last = max([r[0] for r in rows] + [o[0] for o in outputs])
+    return last + margin
+
+
+def write_case(name, rows, end, note):
+    outputs = replay(rows, end)
+    end = trim_tail(rows, outputs)
+    rows = sorted(rows, key=lambda r: r[0])
+    stamp = "# generated by model/make_cases.py (case %s): %s" % (name, note)
+    with open(os.path.join(CASES, name + ".in"), "w") as handle:
+        handle.write(stamp + "\n")
+        for row in rows:
+            handle.write("%d %d %d %d %d\n" % row)
+        handle.write("%d 1 0 0 0\n" % end)
+    with open(os.path.join(CASES, name + ".out"), "w") as handle:
+        handle.write(stamp + "\n")
+        for row in outputs:
+            handle.write("%d %d %d %d %d %d %d\n" % row)
+    pixels = sum(1 for o in outputs if o[1] and o[2] == 0)
+    errors = sum(1 for o in outputs if o[4])
+    print("%-12s %7d cycles %6d output pixels %4d errors" % (name, end, pixels, errors))
+
+
+def frame(builder, width, height, lam, noise, gain, seed, **options):
+    builder.words(frame_packet(width, height, lam))
+    builder.words(noise_packet(noise))
+    builder.words(gain_packet(gain))
+    builder.pixels(image(width, height, seed, kind=options.pop("kind", "scene")), **options)
+
+
+def main():
+    os.makedirs(CASES, exist_ok=True)
+    noise_a = noise_table(20, 2)
+    noise_b = noise_table(60, 4)
+    gain_a = wiener_table()
+    gain_b = wiener_table(-4)
+
+    # workload: two frames of a 64-pixel stripe, back to back at the minimum gap
+    b = Builder()
+    frame(b, 64, 20, 22, noise_a, gain_a, 1)
+    b.flush_gap(64)
+    frame(b, 64, 16, 30, noise_b, gain_b, 2)
+    write_case("workload", *b.finish(), "W=64, H=20 then H=16, rated interval, minimum gap")
+
+    b = Builder()
+    frame(b, 256, 16, 22, noise_a, gain_a, 3)
+    write_case("wide", *b.finish(), "W=256, H=16")
+
+    b = Builder()
+    frame(b, 32, 20, 22, noise_a, gain_a, 4, gaps=20, rng=np.random.default_rng(5))
+    write_case("gaps", *b.finish(), "W=32, H=20, random gaps of 0 to 20 cycles")
+
+    b = Builder()
+    frame(b, 32, 24, 16, noise_b, gain_a, 6, kind="extremes")
+    write_case("extremes", *b.finish(), "W=32, H=24, saturated field and dark edge")
+
+    # early pixels: one waits in the skid register; later two in a row, the second dropped
+    b = Builder()
+    b.words(frame_packet(32, 16, 22))
+    b.words(noise_packet(noise_a))
+    b.words(gain_packet(gain_a))
+    flat = image(32, 16, 7).flatten()
+    for index, value in enumerate(flat):
+        gap = {100: 9, 300: 4, 301: 4}.get(index, model.PIXEL_INTERVAL)
+        b.word(0, int(value), gap)
+    b.word(0, 600, model.PIXEL_INTERVAL)
+    write_case("early", *b.finish(), "W=32, H=16, early pixel 101, early pixels 301 and 302 (dropped), one pixel added")
+
+    # a short frame closed by the next FRAME
+    b = Builder()
+    b.words(frame_packet(32, 20, 22))
+    b.words(noise_packet(noise_a))
+    b.words(gain_packet(gain_a))
+    b.pixels(image(32, 20, 8)[:17])
+    b.wait(40)
+    frame(b, 32, 16, 22, noise_b, gain_b, 9)
+    write_case("short", *b.finish(), "W=32, frame of 17 lines declared 20, then a frame")
+
+    # FRAME during the flush, and words dropped in the flush
+    b = Builder()
+    frame(b, 32, 16, 22, noise_a, gain_a, 10)
+    b.wait(16 * 32 * 4)
+    b.word(0, 512)
+    b.word(1, 5)
+    b.words(gain_packet(gain_b)[:3])
+    b.wait(16 * 32 * 3)
+    frame(b, 32, 16, 22, noise_a, gain_b, 11)
+    write_case("flushframe", *b.finish(), "W=32, FRAME in the fifth flush line")
+
+    # table packets outside the configuration window, orphan payload, bad FRAME
+    b = Builder()
+    b.word(1, 77)
+    b.words(frame_packet(30, 16, 22))
+    b.word(0, 100)
+    b.words(frame_packet(32, 16, 22))
+    b.words(noise_packet(noise_a))
+    b.words(gain_packet(gain_a))
+    b.word(1, 300)
+    picture = image(32, 16, 12).flatten()
+    for index, value in enumerate(picture):
+        b.word(0, int(value), model.PIXEL_INTERVAL if index != 200 else 2)
+        if index == 200:
+            b.words(gain_packet(gain_b)[:5])
+            b.word(1, (1 << 9) | 6)
+            b.word(1, 1, model.PIXEL_INTERVAL - 8)
+    write_case("tables", *b.finish(), "W=32, refused packets, orphan payload, bad width")
+
+    # reset in mid-traffic; a packet straddling the release, then one in the first cycle
+    b = Builder()
+    b.words(frame_packet(32, 20, 22))
+    b.words(noise_packet(noise_a))
+    b.words(gain_packet(gain_a))
+    b.pixels(image(32, 20, 13)[:17])
+    high = b.reset(b.cycle - 16 * 40, 5)
+    b.cycle = high + 1
+    b.words(frame_packet(32, 16, 22))
+    b.wait(30)
+    b.words(frame_packet(32, 16, 22))
+    b.words(noise_packet(noise_b))
+    b.words(gain_packet(gain_b))
+    b.pixels(image(32, 16, 14)[:8])
+    high = b.reset(b.cycle - 100, 3)
+    b.cycle = high + 2
+    b.words(frame_packet(32, 16, 22))
+    b.words(gain_packet(gain_a))
+    b.pixels(image(32, 16, 15))
+    write_case("reset", *b.finish(), "W=32, resets in mid-frame, packets across and after the release")
+
+    b = Builder()
+    frame(b, 32, 18, 22, noise_a, gain_a, 16)
+    b.flush_gap(32)
+    frame(b, 32, 16, 22, noise_a, gain_b, 17)
+    write_case("narrow", *b.finish(), "W=32, H=18 then H=16 at the minimum gap")
+
+
+if __name__ == "__main__":
+    main()
