@@ -1,0 +1,335 @@
+// Gain unit: pass-1 threshold, Wiener gains, weights and staging
+//
+// Pass-1 forward columns are thresholded as they leave the lanes and go
+// straight back in as the operands of the pass-1 inverse, while their kept
+// count gives the weight. Pass-2 pilot columns are staged as log codes and
+// noisy columns as values. The four-stage Wiener path then takes one column
+// of eight pairs a cycle (index, gain look-up, product, rounding) and stages
+// the gained column for the pass-2 inverse.
+module dnr_gain (
+  input  wire         clk,
+  input  wire         rst,
+  input  wire         scan_en,
+  input  wire [447:0] lane_result,
+  input  wire [447:0] lane_operand,
+  input  wire         sum_valid,
+  input  wire [1:0]   sum_patch,
+  input  wire         sum_half,
+  input  wire         writeback_half,
+  input  wire         count_valid,
+  input  wire         pilot_write,
+  input  wire         noisy_write,
+  input  wire         wiener_valid,
+  input  wire         wiener_patch,
+  input  wire [2:0]   wiener_column,
+  input  wire [895:0] noise_table,
+  input  wire [511:0] gain_table,
+  input  wire [7:0]   lambda,
+  output wire [447:0] thresholded,
+  output wire [895:0] gained,
+  output reg  [5:0]   weight1,
+  output reg  [4:0]   weight2_a,
+  output reg  [4:0]   weight2_b
+);
+
+  // L(v): four times the leading-one position plus the two bits after it
+  function [5:0] log_code;
+    input [13:0] value;
+    integer bit_index;
+    reg [3:0]  position;
+    reg [15:0] padded;
+    begin
+      position = 4'd0;
+      for (bit_index = 1; bit_index < 14; bit_index = bit_index + 1) begin
+        if (value[bit_index]) begin
+          position = bit_index[3:0];
+        end
+      end
+      padded = {value, 2'b00};
+      log_code = {position, padded[position +: 2]};
+    end
+  endfunction
+
+  // Side path
+  wire [11:0] threshold;
+  wire [5:0]  variance_code_a;
+  wire [5:0]  variance_code_b;
+
+  dnr_noise_level u_level (
+    .clk             (clk),
+    .rst             (rst),
+    .sum_valid       (sum_valid),
+    .sum_patch       (sum_patch),
+    .sum_half        (sum_half),
+    .lane_operand    (lane_operand),
+    .noise_table     (noise_table),
+    .lambda          (lambda),
+    .threshold       (threshold),
+    .variance_code_a (variance_code_a),
+    .variance_code_b (variance_code_b)
+  );
+
+  // Magnitudes, threshold and pilot codes of the lane outputs
+  wire [31:0]  kept;
+  wire [223:0] pilot_codes;
+
+  genvar lane;
+  genvar element;
+  genvar column;
+
+  generate
+    for (lane = 0; lane < 4; lane = lane + 1) begin : gen_lane
+      for (element = 0; element < 8; element = element + 1) begin : gen_element
+        localparam [0:0] DC = (lane == 0) && (element == 0);
+        wire [13:0] value = lane_result[(lane*8 + element)*14 +: 14];
+        wire [13:0] magnitude = value[13] ? (~value + 14'd1) : value;
+        wire        keep = (magnitude >= {2'b00, threshold}) || (DC && !writeback_half);
+        assign kept[lane*8 + element] = keep;
+        assign thresholded[(lane*8 + element)*14 +: 14] = keep ? value : 14'd0;
+        assign pilot_codes[(lane*8 + element)*7 +: 7] = {(magnitude != 14'd0), log_code(magnitude)};
+      end
+    end
+  endgenerate
+
+  // Pass-1 kept count and weight
+  reg [5:0] kept_count;
+  integer   position;
+
+  always @(*) begin
+    kept_count = 6'd0;
+    for (position = 0; position < 32; position = position + 1) begin
+      kept_count = kept_count + {5'd0, kept[position]};
+    end
+  end
+
+  reg       count_stage_valid;
+  reg       count_stage_half;
+  reg [5:0] count_stage;
+  reg [5:0] count_first;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      count_stage_valid <= 1'b0;
+    end else begin
+      count_stage_valid <= count_valid;
+    end
+  end
+
+  wire [6:0] kept_total = {1'b0, count_first} + {1'b0, count_stage};
+  wire [6:0] weight1_raw = 7'd64 - kept_total;
+
+  always @(posedge clk) begin
+    count_stage_half <= writeback_half;
+    count_stage      <= kept_count;
+    if (count_stage_valid && !count_stage_half) begin
+      count_first <= count_stage;
+    end
+    if (count_stage_valid && count_stage_half) begin
+      weight1 <= (weight1_raw == 7'd0) ? 6'd1 : weight1_raw[5:0];
+    end
+  end
+
+  // Pilot and noisy staging, one gated half pass each
+  wire [447:0] pilot_store;
+  wire [895:0] noisy_store;
+
+  genvar half;
+  generate
+    for (half = 0; half < 2; half = half + 1) begin : gen_staging
+      localparam [0:0] HALF_ID = half;
+      wire pilot_clk;
+      wire noisy_clk;
+      reg  [223:0] pilot_half;
+      reg  [447:0] noisy_half;
+
+      dnr_clock_gate u_pilot_gate (
+        .clk         (clk),
+        .enable      (pilot_write && (writeback_half == HALF_ID)),
+        .test_enable (scan_en),
+        .gated_clk   (pilot_clk)
+      );
+
+      dnr_clock_gate u_noisy_gate (
+        .clk         (clk),
+        .enable      (noisy_write && (writeback_half == HALF_ID)),
+        .test_enable (scan_en),
+        .gated_clk   (noisy_clk)
+      );
+
+      always @(posedge pilot_clk) begin
+        pilot_half <= pilot_codes;
+      end
+
+      always @(posedge noisy_clk) begin
+        noisy_half <= lane_result;
+      end
+
+      assign pilot_store[half*224 +: 224] = pilot_half;
+      assign noisy_store[half*448 +: 448] = noisy_half;
+    end
+  endgenerate
+
+  // Wiener stage 1: gain index of each pilot coefficient
+  wire [55:0] pilot_column = pilot_store[wiener_column*56 +: 56];
+  wire [5:0]  variance_code = wiener_patch ? variance_code_b : variance_code_a;
+  wire [47:0] gain_index;
+
+  generate
+    for (element = 0; element < 8; element = element + 1) begin : gen_index
+      wire       nonzero = pilot_column[element*7 + 6];
+      wire [5:0] code = pilot_column[element*7 +: 6];
+      wire signed [8:0] raw = $signed({2'b00, code, 1'b0}) + 9'sd32 - $signed({3'b000, variance_code});
+      wire [5:0] clamped = raw[8] ? 6'd0 : ((raw > 9'sd63) ? 6'd63 : raw[5:0]);
+      assign gain_index[element*6 +: 6] = nonzero ? clamped : 6'd0;
+    end
+  endgenerate
+
+  reg        index_valid;
+  reg        index_patch;
+  reg [2:0]  index_column;
+  reg [47:0] index_stage;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      index_valid <= 1'b0;
+    end else begin
+      index_valid <= wiener_valid;
+    end
+  end
+
+  always @(posedge clk) begin
+    index_patch  <= wiener_patch;
+    index_column <= wiener_column;
+    index_stage  <= gain_index;
+  end
+
+  // Wiener stage 2: gain look-up
+  wire [63:0] gain_lookup;
+
+  generate
+    for (element = 0; element < 8; element = element + 1) begin : gen_lookup
+      assign gain_lookup[element*8 +: 8] = gain_table[index_stage[element*6 +: 6]*8 +: 8];
+    end
+  endgenerate
+
+  reg        gain_valid;
+  reg        gain_patch;
+  reg [2:0]  gain_column;
+  reg [63:0] gain_stage;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      gain_valid <= 1'b0;
+    end else begin
+      gain_valid <= index_valid;
+    end
+  end
+
+  always @(posedge clk) begin
+    gain_patch  <= index_patch;
+    gain_column <= index_column;
+    gain_stage  <= gain_lookup;
+  end
+
+  // Wiener stage 3: products with the noisy column, gain sums
+  wire [111:0] noisy_column = noisy_store[gain_column*112 +: 112];
+  wire [191:0] products;
+  reg  [10:0]  column_gain_sum;
+
+  generate
+    for (element = 0; element < 8; element = element + 1) begin : gen_product
+      wire [7:0]         gain = gain_stage[element*8 +: 8];
+      wire [8:0]         unity_gain = {1'b0, gain} + {8'd0, gain[7]};
+      wire signed [13:0] noisy = noisy_column[element*14 +: 14];
+      wire signed [23:0] product = noisy * $signed({1'b0, unity_gain});
+      assign products[element*24 +: 24] = product;
+    end
+  endgenerate
+
+  integer pair;
+
+  always @(*) begin
+    column_gain_sum = 11'd0;
+    for (pair = 0; pair < 8; pair = pair + 1) begin
+      column_gain_sum = column_gain_sum + {3'd0, gain_stage[pair*8 +: 8]};
+    end
+  end
+
+  reg         product_valid;
+  reg         product_patch;
+  reg [2:0]   product_column;
+  reg [191:0] product_stage;
+  reg [13:0]  gain_sum_a;
+  reg [13:0]  gain_sum_b;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      product_valid <= 1'b0;
+    end else begin
+      product_valid <= gain_valid;
+    end
+  end
+
+  always @(posedge clk) begin
+    product_patch  <= gain_patch;
+    product_column <= gain_column;
+    product_stage  <= products;
+    if (gain_valid && !gain_patch) begin
+      gain_sum_a <= ((gain_column == 3'd0) ? 14'd0 : gain_sum_a) + {3'd0, column_gain_sum};
+    end
+    if (gain_valid && gain_patch) begin
+      gain_sum_b <= ((gain_column == 3'd0) ? 14'd0 : gain_sum_b) + {3'd0, column_gain_sum};
+    end
+  end
+
+  // Wiener stage 4: round into the gained staging, pass-2 weights
+  wire [111:0] rounded;
+
+  generate
+    for (element = 0; element < 8; element = element + 1) begin : gen_round
+      wire signed [23:0] value = product_stage[element*24 +: 24];
+      /* verilator lint_off UNUSEDSIGNAL */
+      wire signed [23:0] biased = value + (value[23] ? 24'sd127 : 24'sd128);
+      /* verilator lint_on UNUSEDSIGNAL */
+      wire signed [15:0] shifted = biased[23:8];
+      wire               high = (shifted[15] == 1'b0) && (shifted[14:13] != 2'b00);
+      wire               low = (shifted[15] == 1'b1) && (shifted[14:13] != 2'b11);
+      assign rounded[element*14 +: 14] = high ? 14'h1fff : (low ? 14'h2000 : shifted[13:0]);
+    end
+  endgenerate
+
+  generate
+    for (column = 0; column < 8; column = column + 1) begin : gen_gained
+      localparam [2:0] COLUMN_ID = column;
+      wire gained_clk;
+      reg  [111:0] gained_column;
+
+      dnr_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (product_valid && (product_column == COLUMN_ID)),
+        .test_enable (scan_en),
+        .gated_clk   (gained_clk)
+      );
+
+      always @(posedge gained_clk) begin
+        gained_column <= rounded;
+      end
+
+      assign gained[column*112 +: 112] = gained_column;
+    end
+  endgenerate
+
+  wire       last_column = product_valid && (product_column == 3'd7);
+  wire [4:0] weight2_a_raw = 5'd31 - gain_sum_a[13:9];
+  wire [4:0] weight2_b_raw = 5'd31 - gain_sum_b[13:9];
+
+  always @(posedge clk) begin
+    if (last_column && !product_patch) begin
+      weight2_a <= (weight2_a_raw == 5'd0) ? 5'd1 : weight2_a_raw;
+    end
+    if (last_column && product_patch) begin
+      weight2_b <= (weight2_b_raw == 5'd0) ? 5'd1 : weight2_b_raw;
+    end
+  end
+
+endmodule

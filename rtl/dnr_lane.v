@@ -1,0 +1,203 @@
+// One transform lane: an 8-point forward or inverse DCT per cycle
+//
+// The operand register takes eight 14-bit values in the issue cycle, and the
+// result register holds the transform, rounded half away from zero and
+// saturated to 14 bits, five cycles later. Forward and inverse share the
+// constant products: both even halves reduce to c4 (a +- b) and the c2/c6
+// rotation, and the odd 4x4 matrix is symmetric, so it serves both ways.
+module dnr_lane (
+  input  wire         clk,
+  input  wire         enable,
+  input  wire         scan_en,
+  input  wire         inverse_in,
+  input  wire [111:0] operand_in,
+  output wire [111:0] operand,
+  output wire [111:0] result
+);
+
+  wire lane_clk;
+
+  dnr_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (enable),
+    .test_enable (scan_en),
+    .gated_clk   (lane_clk)
+  );
+
+  // Operand register
+  reg [111:0] stage0;
+  reg         inverse0;
+
+  always @(posedge lane_clk) begin
+    stage0   <= operand_in;
+    inverse0 <= inverse_in;
+  end
+
+  assign operand = stage0;
+
+  wire signed [13:0] x0 = stage0[0*14 +: 14];
+  wire signed [13:0] x1 = stage0[1*14 +: 14];
+  wire signed [13:0] x2 = stage0[2*14 +: 14];
+  wire signed [13:0] x3 = stage0[3*14 +: 14];
+  wire signed [13:0] x4 = stage0[4*14 +: 14];
+  wire signed [13:0] x5 = stage0[5*14 +: 14];
+  wire signed [13:0] x6 = stage0[6*14 +: 14];
+  wire signed [13:0] x7 = stage0[7*14 +: 14];
+
+  // Stage 1: forward butterflies
+  wire signed [14:0] sum0 = x0 + x7;
+  wire signed [14:0] sum1 = x1 + x6;
+  wire signed [14:0] sum2 = x2 + x5;
+  wire signed [14:0] sum3 = x3 + x4;
+  wire signed [14:0] diff0 = x0 - x7;
+  wire signed [14:0] diff1 = x1 - x6;
+  wire signed [14:0] diff2 = x2 - x5;
+  wire signed [14:0] diff3 = x3 - x4;
+
+  wire signed [15:0] outer_sum = sum0 + sum3;
+  wire signed [15:0] inner_sum = sum1 + sum2;
+  wire signed [15:0] outer_diff = sum0 - sum3;
+  wire signed [15:0] inner_diff = sum1 - sum2;
+
+  wire signed [16:0] forward_a = outer_sum + inner_sum;
+  wire signed [16:0] forward_b = outer_sum - inner_sum;
+
+  // Stage 1: inverse even inputs
+  wire signed [14:0] inverse_a = x0 + x4;
+  wire signed [14:0] inverse_b = x0 - x4;
+
+  reg signed [16:0] even_a;
+  reg signed [16:0] even_b;
+  reg signed [15:0] even_c;
+  reg signed [15:0] even_d;
+  reg signed [14:0] odd0;
+  reg signed [14:0] odd1;
+  reg signed [14:0] odd2;
+  reg signed [14:0] odd3;
+  reg               inverse1;
+
+  always @(posedge lane_clk) begin
+    if (inverse0) begin
+      even_a <= {{2{inverse_a[14]}}, inverse_a};
+      even_b <= {{2{inverse_b[14]}}, inverse_b};
+      even_c <= {{2{x2[13]}}, x2};
+      even_d <= {{2{x6[13]}}, x6};
+      odd0   <= {x1[13], x1};
+      odd1   <= {x3[13], x3};
+      odd2   <= {x5[13], x5};
+      odd3   <= {x7[13], x7};
+    end else begin
+      even_a <= forward_a;
+      even_b <= forward_b;
+      even_c <= outer_diff;
+      even_d <= inner_diff;
+      odd0   <= diff0;
+      odd1   <= diff1;
+      odd2   <= diff2;
+      odd3   <= diff3;
+    end
+    inverse1 <= inverse0;
+  end
+
+  // Stage 2: constant products, odd sums in two halves
+  wire signed [27:0] product_p = even_a * 28'sd1448;
+  wire signed [27:0] product_q = even_b * 28'sd1448;
+  wire signed [27:0] product_r = even_c * 28'sd1892 + even_d * 28'sd784;
+  wire signed [27:0] product_t = even_c * 28'sd784 - even_d * 28'sd1892;
+
+  // Each odd sum splits as {1703, 400} and {2009, 1138}, about eight partial
+  // products a half
+  wire signed [27:0] odd_head0 = odd1 * 28'sd1703 + odd3 * 28'sd400;
+  wire signed [27:0] odd_head1 = odd0 * 28'sd1703 - odd1 * 28'sd400;
+  wire signed [27:0] odd_head2 = odd3 * 28'sd1703 + odd2 * 28'sd400;
+  wire signed [27:0] odd_head3 = odd2 * 28'sd1703 + odd0 * 28'sd400;
+  wire signed [27:0] odd_tail0 = odd0 * 28'sd2009 + odd2 * 28'sd1138;
+  wire signed [27:0] odd_tail1 = -(odd2 * 28'sd2009) - odd3 * 28'sd1138;
+  wire signed [27:0] odd_tail2 = odd0 * 28'sd1138 - odd1 * 28'sd2009;
+  wire signed [27:0] odd_tail3 = -(odd1 * 28'sd1138) - odd3 * 28'sd2009;
+
+  reg signed [27:0] term_p;
+  reg signed [27:0] term_q;
+  reg signed [27:0] term_r;
+  reg signed [27:0] term_t;
+  reg [223:0]       odd_halves;
+  reg               inverse2;
+
+  always @(posedge lane_clk) begin
+    term_p                  <= product_p;
+    term_q                  <= product_q;
+    term_r                  <= product_r;
+    term_t                  <= product_t;
+    odd_halves[0*28 +: 28]  <= odd_head0;
+    odd_halves[1*28 +: 28]  <= odd_head1;
+    odd_halves[2*28 +: 28]  <= odd_head2;
+    odd_halves[3*28 +: 28]  <= odd_head3;
+    odd_halves[4*28 +: 28]  <= odd_tail0;
+    odd_halves[5*28 +: 28]  <= odd_tail1;
+    odd_halves[6*28 +: 28]  <= odd_tail2;
+    odd_halves[7*28 +: 28]  <= odd_tail3;
+    inverse2                <= inverse1;
+  end
+
+  // Stage 3: odd sums, and the inverse's even butterflies
+  reg [111:0] even_terms;
+  reg [111:0] odd_terms;
+  reg         inverse3;
+
+  genvar index;
+  generate
+    for (index = 0; index < 4; index = index + 1) begin : gen_odd
+      wire signed [27:0] head = odd_halves[index*28 +: 28];
+      wire signed [27:0] tail = odd_halves[(index + 4)*28 +: 28];
+      always @(posedge lane_clk) begin
+        odd_terms[index*28 +: 28] <= head + tail;
+      end
+    end
+  endgenerate
+
+  always @(posedge lane_clk) begin
+    if (inverse2) begin
+      even_terms[0*28 +: 28] <= term_p + term_r;
+      even_terms[1*28 +: 28] <= term_q + term_t;
+      even_terms[2*28 +: 28] <= term_q - term_t;
+      even_terms[3*28 +: 28] <= term_p - term_r;
+    end else begin
+      even_terms[0*28 +: 28] <= term_p;
+      even_terms[1*28 +: 28] <= term_r;
+      even_terms[2*28 +: 28] <= term_q;
+      even_terms[3*28 +: 28] <= term_t;
+    end
+    inverse3 <= inverse2;
+  end
+
+  // Stage 4: output butterflies of an inverse, rounding half away from zero,
+  // saturation to 14 bits
+  wire [111:0] rounded;
+
+  generate
+    for (index = 0; index < 8; index = index + 1) begin : gen_round
+      localparam PAIR = (index < 4) ? index : 7 - index;
+      wire signed [27:0] even = even_terms[PAIR*28 +: 28];
+      wire signed [27:0] odd = odd_terms[PAIR*28 +: 28];
+      wire signed [27:0] butterfly = (index < 4) ? even + odd : even - odd;
+      wire signed [27:0] forward = (index % 2 == 0) ? even_terms[(index/2)*28 +: 28] : odd_terms[(index/2)*28 +: 28];
+      wire signed [27:0] value = inverse3 ? butterfly : forward;
+      /* verilator lint_off UNUSEDSIGNAL */
+      wire signed [27:0] biased = value + (value[27] ? 28'sd2047 : 28'sd2048);
+      /* verilator lint_on UNUSEDSIGNAL */
+      wire signed [15:0] shifted = biased[27:12];
+      wire               high = (shifted[15] == 1'b0) && (shifted[14:13] != 2'b00);
+      wire               low = (shifted[15] == 1'b1) && (shifted[14:13] != 2'b11);
+      assign rounded[index*14 +: 14] = high ? 14'h1fff : (low ? 14'h2000 : shifted[13:0]);
+    end
+  endgenerate
+
+  reg [111:0] stage4;
+
+  always @(posedge lane_clk) begin
+    stage4 <= rounded;
+  end
+
+  assign result = stage4;
+
+endmodule
