@@ -112,8 +112,9 @@ A read-modify-write takes four cycles of the port: the read, two cycles
 until the word is in the capture register beside the RAM, and the write.
 Only one read-modify-write is in progress at a time, so two of them never
 interleave on one word. A slot update wins over a pilot update. Neither may
-start in the two cycles whose write would fall on phase 26 or 27, which
-belong to the pass-2 reads. At the rated interval a period carries two slot
+start where its read or its write would take the port in phase 26 or 27,
+which belong to the pass-2 reads, so none starts in phases 22, 23, 25 and
+26. At the rated interval a period carries two slot
 updates, two pilot updates and two pass-2 reads, 18 port cycles of 32, and
 at most five accesses a slot on each RAM.
 
@@ -194,22 +195,23 @@ and out. Each window column carries its address and line, so writes go to
 the right place at line changes. Two staging columns hold the next two
 columns to enter.
 
-An estimate half is registered where it enters the unit, and in the next
-cycle each of its 32 pixels is multiplied by the patch weight and added
-into the window, together with the weight. The window follows the
-estimates, and the tag tells it how many halves a job brings (two for pass
-1, two for each valid pass-2 patch). In the cycle after a job's last half
-the window steps: it shifts left by two columns, the two staging columns
-enter on the right, and the two columns that leave are written back to the
-ring in that cycle and the next. The first estimate of the next job may
-arrive in that very cycle, since it adds into the shifted window. After the
-step the staging columns are read from the ring for the step that follows.
-So a job's estimates may have any fixed latency and spread, as long as they
-come in job order.
+An estimate half is registered where it enters the unit. In the next cycle
+its 32 pixels are multiplied by the patch weight into a product register,
+and in the cycle after that the products and the weight are added into the
+window. The window follows the estimates, and the tag tells it how many
+halves a job brings (two for pass 1, two for each valid pass-2 patch). In
+the cycle after a job's last half is added the window steps: it shifts left
+by two columns, the two staging columns enter on the right, and the two
+columns that leave are written back to the ring in that cycle and the
+next. The first half of the next job may be added in that very cycle,
+since it adds into the shifted window. After the step the staging columns
+are read from the ring for the step that follows. So a job's estimates may
+have any fixed latency and spread, as long as they come in job order.
 
 At the end of a line (the job whose tag marks its last patch) the step is
 followed by three more steps for pass 1 and four for pass 2, with no
-estimates. They write back the rest of the line and bring in the first
+estimates. Each of these steps is decided a cycle ahead, when the staging
+columns are in and, in pass 1, both dividers are free. They write back the rest of the line and bring in the first
 columns of the next line. The pass-2 sequence of entering columns has one
 empty column before column 0, so that patch A at x0 = 0 finds its nine
 columns in place. When a frame opens, the window makes the same steps from
@@ -218,7 +220,8 @@ empty to load the first line.
 A column entering the window is read from the ring, and a line that enters
 the window for the first time (row 7 of the window, or any row at the
 frame's first line) is taken as zero. So sums from before the frame or from
-before reset never count.
+before reset never count. A staging read still in flight when a frame opens
+or closes is dropped, so that it cannot land as a column of the new frame.
 
 Finished pixels
 ~~~~~~~~~~~~~~~
@@ -242,49 +245,55 @@ Divider
 ~~~~~~~
 
 The divider computes (2 sum + weights) / (2 weights) rounded down, a 10-bit
-quotient. It loads the dividend and the divisor in one cycle and finds one
-quotient bit a cycle with a 12-bit subtract, so the quotient is ready 11
-cycles after the load.
+quotient, which is the model's rounded divide. The top 12 bits of the
+dividend are always below the divisor, so the divider loads them as the
+first remainder and finds one quotient bit a cycle with a 13-bit subtract.
+The quotient is complete ten cycles after the load, and a done pulse
+follows in the next cycle.
 
 Output
 ------
 
 The output delay line has 14 stages. Stage 1 is loaded by the input unit at
 n + 1 with the event of the word or slot of edge n: a forwarded word, a
-pixel slot that emits, and ``out_err``. At stage 3 a pixel slot takes the
-quotient held by ``u_agg2``. Stage 14 is the output register, loaded at
-n + 14, so the downstream stage samples it at edge n + 15. Events already
-in the line still leave after an abort, which is why slots taken before a
-``FRAME`` header still emit their pixels.
+pixel slot that emits, and ``out_err``. Stage 8 of a pixel slot takes the
+quotient held by ``u_agg2``. The reader fetched it after the slot before,
+at least 16 cycles earlier, and replaces it no earlier than 15 cycles after
+this slot, so stage 8 always finds it stable. Stage 14 is the output
+register, loaded at n + 14, so the downstream stage samples it at edge
+n + 15. Events already in the line still leave after an abort, which is why
+slots taken before a ``FRAME`` header still emit their pixels.
 
 Latency budget
 --------------
 
-The figures in this section depend on the core's latencies and are the
-conditions under which the stream side gives the model's results. Let L1
-and L2 be the cycles from a boundary to the last estimate half of that
-job, for pass 1 and pass 2, and let the stream run at the rated interval,
-where the boundaries of two pairs k pairs apart are 32 k cycles apart.
+The stream side gives the model's results as long as the core's estimates
+arrive early enough for the two paths below. Let L1 and L2 be the cycle,
+counted from the boundary as the core counts it (cycle 0 is the phase 0
+after the boundary), in which the last half of a job's pass-1 estimate and
+of its pass-2 estimates leaves the core. At the rated interval the
+boundaries of two pairs k pairs apart are 32 k cycles apart.
 
 Pilot path. The pass-1 job of pair P finishes pilot column P - 7. The
 pass-2 job of pair P + 6 (for ``LAG`` = 20) reads it at phase 26 before its
-boundary, 96 cycles after the boundary of pair P, less six. The path from
-the last estimate half to the pilot word in the RAM is two cycles into the
-window, one to step, 11 to divide, up to 9 to win the RAM and 4 for the
-read-modify-write, 27 cycles. So L1 must be at most 63. Each two more
-columns of lag add 32 cycles to that limit.
+boundary, which is 96 cycles after the boundary of pair P, less five. From
+the cycle of the last half, the pilot word reaches the RAM after three
+cycles into the window and the step, 12 to divide and hand over, up to
+nine to win the RAM, and four for the read-modify-write, 28 cycles. So L1
+must be at most 62. Two more columns of lag add 32 cycles to this limit.
 
 Output path. The pass-2 job of pair Q finishes column Q - 21, whose pixel is
 emitted in the slot of the same column in the next line, W - 21 slots
-later, and read at the slot before. A pair waits at most 35 cycles for its
-boundary, and the write-back reaches the ring three cycles after the last
-half. So L2 must be at most 16 (W - 22) - 38, which is 122 for W = 32.
-Each two more columns of lag take 32 cycles from this limit, and wider
-frames add 16 cycles a column.
+later, and read after the slot before it. A pair waits up to about 40
+cycles for its boundary, and its first column reaches the ring five cycles
+after the last half. So L2 must be at most about 16 (W - 22) - 42, which is
+118 for W = 32. Two more columns of lag take 32 cycles from this limit, and
+each column of width adds 16.
 
-Because the two limits share one line time, a core whose L1 and L2 are both
-96 does not fit at W = 32 with any lag. The lag is a parameter of the line
-buffer alone.
+Both limits share one line time, so no lag serves a core whose L1 and L2
+are both 96 at W = 32. The core as built has L1 = 44 and L2 = 58, which
+leaves 18 and about 60 cycles. The lag is a parameter of the line buffer
+alone.
 
 Requests that meet
 ------------------
@@ -297,7 +306,8 @@ Requests that meet
    * - slot update and pilot update pending together
      - the slot update goes first
    * - pass-2 read at phase 26 or 27 and a read-modify-write
-     - no read-modify-write starts whose write would fall on those phases
+     - no read-modify-write starts whose read or write would fall on those
+       phases
    * - pilot update and pass-2 read of the same column
      - the write is in the RAM before the read when the latency budget
        holds
@@ -306,7 +316,7 @@ Requests that meet
        staging read
    * - output read and write-back of the same ring slot
      - the read comes one line before the next write of that slot
-   * - next job's first estimate in the cycle after a job's last half
+   * - next job's first half added in the cycle of a step
      - it adds into the shifted window
    * - a pair complete while the previous job waits for its boundary
      - it waits in the column queue and takes the next boundary

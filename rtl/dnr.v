@@ -42,7 +42,7 @@ module dnr (
   wire        slot_valid;
   wire        slot_flush;
   wire [7:0]  slot_x;
-  wire [12:0] slot_y;
+  wire [3:0]  slot_line;
   wire [9:0]  slot_pixel;
   wire [7:0]  next_x;
   wire [12:0] next_y;
@@ -79,7 +79,7 @@ module dnr (
     .slot_valid       (slot_valid),
     .slot_flush       (slot_flush),
     .slot_x           (slot_x),
-    .slot_y           (slot_y),
+    .slot_line        (slot_line),
     .slot_pixel       (slot_pixel),
     .next_x           (next_x),
     .next_y           (next_y),
@@ -135,7 +135,7 @@ module dnr (
     .slot_valid    (slot_valid),
     .slot_flush    (slot_flush),
     .slot_x        (slot_x),
-    .slot_y        (slot_y),
+    .slot_line     (slot_line),
     .slot_pixel    (slot_pixel),
     .pilot_valid   (pilot_valid),
     .pilot_ready   (pilot_ready),
@@ -194,12 +194,7 @@ module dnr (
   );
 
   // Aggregation
-  wire [9:0] pilot_unused_result;
   wire [9:0] output_pixel;
-  wire       pass2_pilot_valid;
-  wire [7:0] pass2_pilot_column;
-  wire [2:0] pass2_pilot_slot;
-  wire [9:0] pass2_pilot_data;
 
   dnr_aggregate #(
     .PASS (1)
@@ -225,7 +220,7 @@ module dnr (
     .pilot_column (pilot_column),
     .pilot_slot   (pilot_slot),
     .pilot_data   (pilot_data),
-    .result       (pilot_unused_result)
+    .result       ()
   );
 
   dnr_aggregate #(
@@ -247,11 +242,11 @@ module dnr (
     .slot_valid   (slot_valid),
     .next_x       (next_x),
     .next_y       (next_y),
-    .pilot_valid  (pass2_pilot_valid),
+    .pilot_valid  (),
     .pilot_ready  (1'b0),
-    .pilot_column (pass2_pilot_column),
-    .pilot_slot   (pass2_pilot_slot),
-    .pilot_data   (pass2_pilot_data),
+    .pilot_column (),
+    .pilot_slot   (),
+    .pilot_data   (),
     .result       (output_pixel)
   );
 

@@ -75,13 +75,14 @@ module dnr_aggregate #(
   end
 
   // Estimate register
+  // The weight is kept once for each estimate row to share out its fan-out.
   reg         est_q_valid;
   reg         est_q_last;
   reg         est_q_line_end;
   reg         est_q_half;
   reg         est_q_patch;
   reg [319:0] est_q_data;
-  reg [5:0]   est_q_weight;
+  reg [23:0]  est_q_weight;
 
   always @(posedge clk) begin
     if (rst) begin
@@ -100,41 +101,87 @@ module dnr_aggregate #(
       est_q_half <= est_half;
       est_q_patch <= (PASS == 2) & est_patch;
       est_q_data <= est_data;
-      est_q_weight <= est_weight;
+      est_q_weight <= {4{est_weight}};
     end
   end
 
-  // Weighted estimates, four rows of eight
-  wire [15:0] product [0:31];
+  // Weighted estimates, four rows of eight, registered before the adders
+  reg         mac_valid;
+  reg         mac_last;
+  reg         mac_line_end;
+  reg         mac_half;
+  reg         mac_patch;
+  reg [5:0]   mac_weight;
+  reg [511:0] mac_product;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      mac_valid <= 1'b0;
+      mac_last <= 1'b0;
+      mac_line_end <= 1'b0;
+    end else begin
+      mac_valid <= est_q_valid;
+      mac_last <= est_q_valid & est_q_last;
+      mac_line_end <= est_q_valid & est_q_line_end;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (est_q_valid) begin
+      mac_half <= est_q_half;
+      mac_patch <= est_q_patch;
+      mac_weight <= est_q_weight[5:0];
+    end
+  end
 
   genvar pixel;
   generate
     for (pixel = 0; pixel < 32; pixel = pixel + 1) begin : gen_product
-      assign product[pixel] = est_q_weight * est_q_data[pixel*10 +: 10];
+      always @(posedge clk) begin
+        if (est_q_valid) begin
+          mac_product[pixel*16 +: 16] <= est_q_weight[(pixel/8)*6 +: 6] * est_q_data[pixel*10 +: 10];
+        end
+      end
     end
   endgenerate
 
   // Steps
+  // A sweep step is decided a cycle ahead, so that the step signal, which
+  // selects every window flop, comes straight from registers. Each window
+  // row has its own copy of both registers to keep that fan-out low.
   reg        step_forced;
+  reg        sweep_go;
+  reg  [7:0] row_forced;
+  reg  [7:0] row_sweep;
   reg  [2:0] steps_left;
   reg        retire_pending;
   wire       staging_ready;
   wire       lanes_free;
-  wire       sweep_step = (steps_left != 3'd0) & staging_ready & ~retire_pending & ~step_forced & lanes_free & ~est_q_valid;
-  wire       step_now = step_forced | sweep_step;
+  wire       step_now = step_forced | sweep_go;
+  wire       sweep_ready = (steps_left != 3'd0) & staging_ready & ~retire_pending & ~step_now & lanes_free
+                         & ~est_accept & ~est_q_valid & ~mac_valid;
 
   always @(posedge clk) begin
     if (rst | frame_header) begin
       step_forced <= 1'b0;
+      sweep_go <= 1'b0;
+      row_forced <= 8'd0;
+      row_sweep <= 8'd0;
       steps_left <= 3'd0;
     end else if (frame_open) begin
       step_forced <= 1'b0;
+      sweep_go <= 1'b0;
+      row_forced <= 8'd0;
+      row_sweep <= 8'd0;
       steps_left <= OPEN_STEPS;
     end else begin
-      step_forced <= est_q_valid & est_q_last;
-      if (est_q_valid & est_q_line_end) begin
+      step_forced <= mac_valid & mac_last;
+      sweep_go <= sweep_ready;
+      row_forced <= {8{mac_valid & mac_last}};
+      row_sweep <= {8{sweep_ready}};
+      if (mac_valid & mac_line_end) begin
         steps_left <= LINE_STEPS;
-      end else if (sweep_step) begin
+      end else if (sweep_ready) begin
         steps_left <= steps_left - 3'd1;
       end
     end
@@ -161,9 +208,9 @@ module dnr_aggregate #(
       for (column = 0; column < COLUMNS; column = column + 1) begin : gen_column
         wire [31:0] kept = window[(row*COLUMNS+column)*32 +: 32];
         wire [31:0] shifted;
-        wire        half_match = est_q_valid & (est_q_half == row[2]);
-        wire        patch_a = (column < 8) & ~est_q_patch;
-        wire        patch_b = (column > 0) & est_q_patch;
+        wire        half_match = mac_valid & (mac_half == row[2]);
+        wire        patch_a = (column < 8) & ~mac_patch;
+        wire        patch_b = (column > 0) & mac_patch;
         wire        hit = half_match & (patch_a | patch_b);
         wire [15:0] weighted;
         wire [31:0] base;
@@ -175,16 +222,16 @@ module dnr_aggregate #(
         end
 
         if (column == 0) begin : gen_first
-          assign weighted = product[(row%4)*8];
+          assign weighted = mac_product[((row%4)*8)*16 +: 16];
         end else if (column == 8) begin : gen_last
-          assign weighted = product[(row%4)*8+7];
+          assign weighted = mac_product[((row%4)*8+7)*16 +: 16];
         end else begin : gen_middle
-          assign weighted = est_q_patch ? product[(row%4)*8+column-1] : product[(row%4)*8+column];
+          assign weighted = mac_patch ? mac_product[((row%4)*8+column-1)*16 +: 16] : mac_product[((row%4)*8+column)*16 +: 16];
         end
 
-        assign base = step_now ? shifted : kept;
+        assign base = (row_forced[row] | row_sweep[row]) ? shifted : kept;
         assign window_next[(row*COLUMNS+column)*32 +: 21] = base[20:0] + (hit ? {5'd0, weighted} : 21'd0);
-        assign window_next[(row*COLUMNS+column)*32+21 +: 11] = base[31:21] + (hit ? {5'd0, est_q_weight} : 11'd0);
+        assign window_next[(row*COLUMNS+column)*32+21 +: 11] = base[31:21] + (hit ? {5'd0, mac_weight} : 11'd0);
       end
     end
   endgenerate
@@ -193,7 +240,7 @@ module dnr_aggregate #(
 
   dnr_clock_gate u_window_gate (
     .clk         (clk),
-    .enable      (est_q_valid | step_now),
+    .enable      (mac_valid | step_now),
     .test_enable (scan_en),
     .gated_clk   (window_clock)
   );
@@ -274,14 +321,13 @@ module dnr_aggregate #(
 
   wire [9:0] entering_next = entering + 10'd2;
   wire       entering_wrap = ~entering_next[9] & (entering_next[8:0] >= frame_width);
-  wire       step_advance = step_now;
 
   always @(posedge clk) begin
     if (rst | frame_open) begin
       entering <= FIRST_ENTERING;
       entering_line <= 3'd0;
       entering_first_line <= 1'b1;
-    end else if (step_advance) begin
+    end else if (step_now) begin
       if (entering_wrap) begin
         entering <= FIRST_ENTERING;
         entering_line <= entering_line + 3'd1;
@@ -383,40 +429,46 @@ module dnr_aggregate #(
   wire write_enable = write_first ? tag_valid[0] : (write_second & retire_valid);
   wire [7:0] write_address = write_first ? tag_column[0] : retire_column;
 
+  // The address moves only with an access, so that it is never unknown
   always @(posedge clk) begin
     if (rst) begin
       ram0_ce <= 1'b0;
       ram0_we <= 1'b0;
-      ram0_addr <= 8'd0;
       ram1_ce <= 1'b0;
       ram1_we <= 1'b0;
-      ram1_addr <= 8'd0;
     end else if (~port_free) begin
       ram0_ce <= write_enable;
       ram0_we <= write_enable;
-      ram0_addr <= write_address;
       ram1_ce <= write_enable;
       ram1_we <= write_enable;
-      ram1_addr <= write_address;
     end else if (reader_grant) begin
       ram0_ce <= ~reader_line[2];
       ram0_we <= 1'b0;
-      ram0_addr <= reader_column;
       ram1_ce <= reader_line[2];
       ram1_we <= 1'b0;
-      ram1_addr <= reader_column;
     end else if (fetch_grant) begin
       ram0_ce <= 1'b1;
       ram0_we <= 1'b0;
-      ram0_addr <= fetch_address[7:0];
       ram1_ce <= 1'b1;
       ram1_we <= 1'b0;
-      ram1_addr <= fetch_address[7:0];
     end else begin
       ram0_ce <= 1'b0;
       ram0_we <= 1'b0;
       ram1_ce <= 1'b0;
       ram1_we <= 1'b0;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst) begin
+      ram0_addr <= 8'd0;
+      ram1_addr <= 8'd0;
+    end else if (~port_free & write_enable) begin
+      ram0_addr <= write_address;
+      ram1_addr <= write_address;
+    end else if (port_free & (reader_grant | fetch_grant)) begin
+      ram0_addr <= reader_grant ? reader_column : fetch_address[7:0];
+      ram1_addr <= reader_grant ? reader_column : fetch_address[7:0];
     end
   end
 
@@ -554,7 +606,6 @@ module dnr_aggregate #(
   // Reader divide
   wire [31:0] reader_cell = capture_line[2] ? capture1[capture_line[1:0]*32 +: 32] : capture0[capture_line[1:0]*32 +: 32];
   wire        reader_start = land_reader;
-  wire        reader_busy;
   wire        reader_done;
   wire [9:0]  reader_quotient;
 
@@ -564,20 +615,10 @@ module dnr_aggregate #(
     .start    (reader_start),
     .sum      (reader_cell[20:0]),
     .weights  (reader_cell[31:21]),
-    .busy     (reader_busy),
+    .busy     (),
     .done     (reader_done),
     .quotient (reader_quotient)
   );
-
-  reg  [7:0]  divide_column;
-  reg  [2:0]  divide_line;
-
-  always @(posedge clk) begin
-    if (reader_start) begin
-      divide_column <= capture_column;
-      divide_line <= capture_line;
-    end
-  end
 
   always @(posedge clk) begin
     if (rst) begin
@@ -605,6 +646,15 @@ module dnr_aggregate #(
       wire       pick_first;
       wire       pick_second;
       wire       pick_drain;
+      reg  [7:0] divide_column;
+      reg  [2:0] divide_line;
+
+      always @(posedge clk) begin
+        if (reader_start) begin
+          divide_column <= capture_column;
+          divide_line <= capture_line;
+        end
+      end
 
       assign lane_cell[0] = leaving_first[31:0];
       assign lane_cell[1] = leaving_second[31:0];

@@ -20,11 +20,11 @@ module dnr_input (
   output wire [8:0]  frame_width_new,
   output wire [11:0] frame_height_new,
   output wire [7:0]  frame_lambda_new,
-  output wire        noise_low_write,
-  output wire        noise_high_write,
-  output wire        gain_write,
-  output wire [6:0]  table_index,
-  output wire [8:0]  table_value,
+  output reg         noise_low_write,
+  output reg         noise_high_write,
+  output reg         gain_write,
+  output reg  [6:0]  table_index,
+  output reg  [8:0]  table_value,
 
   output reg         frame_header,
   output reg         frame_open,
@@ -32,7 +32,7 @@ module dnr_input (
   output reg         slot_valid,
   output reg         slot_flush,
   output reg  [7:0]  slot_x,
-  output reg  [12:0] slot_y,
+  output reg  [3:0]  slot_line,
   output reg  [9:0]  slot_pixel,
   output reg  [7:0]  next_x,
   output reg  [12:0] next_y,
@@ -171,11 +171,24 @@ module dnr_input (
   assign frame_width_new = field_width;
   assign frame_height_new = height_candidate;
   assign frame_lambda_new = word_data[7:0];
-  assign noise_low_write = payload_applied & (packet == PACKET_NOISE) & ~packet_index[0];
-  assign noise_high_write = payload_applied & (packet == PACKET_NOISE) & packet_index[0];
-  assign gain_write = payload_applied & (packet == PACKET_GAIN);
-  assign table_index = packet_index[6:0];
-  assign table_value = word_data[8:0];
+
+  // Table writes leave registered, because they fan out to every table
+  // flop. They land one cycle late, before any job can read the tables.
+  always @(posedge clk) begin
+    if (rst) begin
+      noise_low_write <= 1'b0;
+      noise_high_write <= 1'b0;
+      gain_write <= 1'b0;
+      table_index <= 7'd0;
+      table_value <= 9'd0;
+    end else begin
+      noise_low_write <= payload_applied & (packet == PACKET_NOISE) & ~packet_index[0];
+      noise_high_write <= payload_applied & (packet == PACKET_NOISE) & packet_index[0];
+      gain_write <= payload_applied & (packet == PACKET_GAIN);
+      table_index <= packet_index[6:0];
+      table_value <= word_data[8:0];
+    end
+  end
 
   // Slot taken this cycle
   wire slot_take = release_skid | pixel_take | flush_slot;
@@ -304,7 +317,7 @@ module dnr_input (
       slot_valid <= 1'b0;
       slot_flush <= 1'b0;
       slot_x <= 8'd0;
-      slot_y <= 13'd0;
+      slot_line <= 4'd0;
       slot_pixel <= 10'd0;
       next_x <= 8'd0;
       next_y <= 13'd0;
@@ -313,7 +326,7 @@ module dnr_input (
       slot_flush <= flush_slot;
       if (slot_take) begin
         slot_x <= position_x;
-        slot_y <= position_y;
+        slot_line <= position_y[3:0];
         slot_pixel <= slot_value;
         if (at_line_end) begin
           next_x <= 8'd0;

@@ -20,7 +20,7 @@ module dnr_line_buffer #(
   input  wire         slot_valid,
   input  wire         slot_flush,
   input  wire [7:0]   slot_x,
-  input  wire [12:0]  slot_y,
+  input  wire [3:0]   slot_line,
   input  wire [9:0]   slot_pixel,
 
   input  wire         pilot_valid,
@@ -74,7 +74,7 @@ module dnr_line_buffer #(
   always @(posedge clk) begin
     if (slot_valid) begin
       request_x <= slot_x;
-      request_slot <= slot_y[3:0];
+      request_slot <= slot_line;
       request_pixel <= slot_pixel;
     end
   end
@@ -158,7 +158,6 @@ module dnr_line_buffer #(
   reg  [127:0] capture1;
   reg          read_pending;
 
-  wire [127:0] write_word;
   wire         write_ram1 = rmw_pilot ? rmw_slot[2] : rmw_slot[3];
   wire         pilot_in_ram1 = pilot_slot[2];
 
@@ -208,8 +207,8 @@ module dnr_line_buffer #(
 
   always @(posedge clk) begin
     if (rmw_write) begin
-      ram0_wdata <= write_word;
-      ram1_wdata <= write_word;
+      ram0_wdata <= write_source;
+      ram1_wdata <= write_source;
     end
   end
 
@@ -255,22 +254,38 @@ module dnr_line_buffer #(
   reg [159:0] noisy_updated;
   reg [127:0] write_source;
 
+  // Each slot is chosen by a constant-index select, one mux per slot
+  wire [127:0] write_base = write_ram1 ? capture1 : capture0;
+  integer noisy_slot;
+  integer word_slot;
+
   always @(*) begin
-    noisy_updated = noisy_slots;
-    noisy_updated[rmw_slot*10 +: 10] = rmw_value;
+    for (noisy_slot = 0; noisy_slot < 16; noisy_slot = noisy_slot + 1) begin
+      if (rmw_slot == noisy_slot) begin
+        noisy_updated[noisy_slot*10 +: 10] = rmw_value;
+      end else begin
+        noisy_updated[noisy_slot*10 +: 10] = noisy_slots[noisy_slot*10 +: 10];
+      end
+    end
   end
 
   always @(*) begin
-    write_source = write_ram1 ? capture1 : capture0;
-    if (rmw_pilot) begin
-      write_source[80 + rmw_slot[1:0]*10 +: 10] = rmw_value;
-    end else begin
-      write_source[rmw_slot[2:0]*10 +: 10] = rmw_value;
+    for (word_slot = 0; word_slot < 8; word_slot = word_slot + 1) begin
+      if (~rmw_pilot & (rmw_slot[2:0] == word_slot)) begin
+        write_source[word_slot*10 +: 10] = rmw_value;
+      end else begin
+        write_source[word_slot*10 +: 10] = write_base[word_slot*10 +: 10];
+      end
+    end
+    for (word_slot = 0; word_slot < 4; word_slot = word_slot + 1) begin
+      if (rmw_pilot & (rmw_slot[1:0] == word_slot)) begin
+        write_source[80 + word_slot*10 +: 10] = rmw_value;
+      end else begin
+        write_source[80 + word_slot*10 +: 10] = write_base[80 + word_slot*10 +: 10];
+      end
     end
     write_source[127:120] = 8'd0;
   end
-
-  assign write_word = write_source;
 
   // Pass-1 column, lines y - 7 to y, from the updated word
   wire [319:0] noisy_twice = {noisy_updated, noisy_updated};
