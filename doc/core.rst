@@ -167,8 +167,8 @@ Gain unit occupancy
 
 The Wiener path is four stages long. A column enters the index stage in the
 phase given in the table, its gains are looked up one cycle later, the noisy
-column is multiplied two cycles later and the rounded result is written into
-the gained staging three cycles later.
+column is multiplied two cycles later and the saturated result is written
+into the gained staging three cycles later.
 
 =============  ============================  ============================
 staging        patch A (cycles)              patch B (cycles)
@@ -210,9 +210,11 @@ four products does not fit one cycle at the slow corner. Forward and inverse
 share the multipliers. The even part of both reduces to
 c4 (a + b), c4 (a - b), c2 c + c6 d and c6 c - c2 d, and the odd 4 x 4 matrix
 of the constants is symmetric, so the inverse uses it unchanged. A rounded
-sum of at most 28 bits fits every intermediate value. The four lanes share
-one enable and each has its own clock gate, open while any issue is in
-flight. The parameter ``LANES`` must stay 4, since the table, the register
+sum of at most 28 bits fits every intermediate value. The inverse flag
+selects every bit of stages 1, 3 and 4, so each stage keeps a copy of it for
+each of its outputs (eight, four and eight flops) to keep its fan-out low.
+The four lanes share one enable and each has its own clock gate, open while
+any issue is in flight. The parameter ``LANES`` must stay 4, since the table, the register
 file and the gain unit are laid out for four lanes.
 
 Register file
@@ -239,7 +241,9 @@ the staging and the side path.
 
 Pass-1 threshold. When P1F's second-pass halves leave the lanes, 32
 comparators keep each coefficient whose magnitude reaches the threshold T
-(and always DC, coefficient 0 of column 0). The kept columns go straight to
+(and always DC, coefficient 0 of column 0). A negative coefficient is
+compared with -T, which a register forms one cycle after T, so no negation
+stands between the lane output and the kept count. The kept columns go straight to
 the lane operands for P1I, and a population count over two cycles gives the
 kept count N and the weight max(1, 64 - N).
 
@@ -255,28 +259,39 @@ variance code        6          L(max(variance, 1)), one per patch
 gain index           8 x 6      clamp(2 L(abs P) - L(var) + 32, 0, 63), 0
                                 when P is 0
 gain                 8 x 8      gain_table entry
-product              8 x 24     N (g + g >> 7), signed
-gained staging       8 x 14     round_shift(product, 8), eight columns
-gain sum             14         sum of a patch's 64 gains
+product              8 x 16     (N (g + g >> 7) + 128 - s) >> 8, where s
+                                is 1 when the product is negative
+gained staging       8 x 14     product saturated to 14 bits, eight columns
+column gain sum      11         sum of the column's eight gains
+gain sum             14         running sum of a patch's gains
 ===================  =========  ============================================
 
 L(v) is four times the position of the leading one of v plus the two bits
 that follow it, as in the model. Storing the pilot column as its code rather
 than its value halves the pilot staging (448 flops instead of 896) and moves
-the leading-one detection off the index stage. The weight is
-max(1, 31 - (gain sum >> 9)).
+the leading-one detection off the index stage. The sign of a product is
+known from its inputs (a negative N and a nonzero g), so the rounding bias
+joins the product's own sum in the multiply stage and the last stage only
+saturates. The noisy column is chosen by a one-hot select that the look-up
+stage registers, one copy for each element. The column gain sum is
+registered beside the products and added into the running sum in the last
+stage. Patches A and B never use the path at the same time, so one running
+sum serves both. The weight is max(1, 31 - (gain sum >> 9)), formed in the
+last stage from the running sum of columns 0 to 6 plus the sum of column 7,
+so it is ready four cycles after the last column's index stage as before.
 
-Side path. The patch sums do not use the windows. They are taken from the
-lane operand registers one cycle after each first-pass issue of P1F, PA and
-PB, when those registers hold four rows of the patch, so a single adder tree
-of 32 pixels serves all three patches. The pipeline after the second half is
-as follows.
+Side path. The patch sums do not use the windows. The first stage of a
+forward transform forms even_a, the sum of the eight pixels of its row, so
+two cycles after each first-pass issue of P1F, PA and PB the four lanes hold
+the sums of four rows of the patch. The side path adds those four sums and
+needs no adder tree of its own. The pipeline after the second half is as
+follows.
 
 =====================  ========================================================
 cycle after F1 issue   step
 =====================  ========================================================
-1                      sum of the 32 pixels in the operand registers
-2                      patch sum S (both halves)
+1                      row sums formed in the lanes' first stage
+2                      patch sum S (both halves), from the four row sums
 3                      variance = noise_table[(S + 32) >> 10]
 4                      pass 2: variance code. pass 1: square root, first four
                        bits
@@ -285,7 +300,8 @@ cycle after F1 issue   step
 =====================  ========================================================
 
 (S + 32) >> 10 is the top six bits of the rounded mean (S + 32) >> 6. The
-threshold is ready in cycle 18 and first used in cycle 26. The variance codes
+threshold is ready in cycle 18, its negated copy in cycle 19, and both are
+first used in cycle 26. The variance codes
 of A and B are ready in cycles 6 and 22 and first used in cycles 18 and 34.
 
 Ports

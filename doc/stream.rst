@@ -198,7 +198,12 @@ columns to enter.
 An estimate half is registered where it enters the unit. In the next cycle
 its 32 pixels are multiplied by the patch weight into a product register,
 and in the cycle after that the products and the weight are added into the
-window. The window follows the estimates, and the tag tells it how many
+window. The product register already holds one product for each window
+column (pass 2 moves patch B one column to the right there), and the same
+edge registers an add enable for every window cell. The window's adders
+therefore start from registers alone. For the same reason the estimate
+register keeps the weight once for each pixel, and the step select is kept
+once for each window cell (64 flops in pass 1, 72 in pass 2). The window follows the estimates, and the tag tells it how many
 halves a job brings (two for pass 1, two for each valid pass-2 patch). In
 the cycle after a job's last half is added the window steps: it shifts left
 by two columns, the two staging columns enter on the right, and the two
@@ -342,4 +347,8 @@ Clock gating
 Each window has its own ``dnr_clock_gate`` with its test enable on
 ``scan_en``. The pass-1 and pass-2 pixel windows are enabled at the
 boundary that takes a job, and each window of sums in the cycles in which
-it adds or steps. Flops behind these gates have no reset.
+it adds or steps. In each aggregation unit the estimate register and the
+product register have a gate too, enabled by the accepted estimate and by
+its valid one cycle later. A load enable there would put one signal in
+front of about a thousand multiplexers. Flops behind these gates have no
+reset.

@@ -75,14 +75,17 @@ module dnr_aggregate #(
   end
 
   // Estimate register
-  // The weight is kept once for each estimate row to share out its fan-out.
-  reg         est_q_valid;
-  reg         est_q_last;
-  reg         est_q_line_end;
-  reg         est_q_half;
-  reg         est_q_patch;
-  reg [319:0] est_q_data;
-  reg [23:0]  est_q_weight;
+  // The weight is kept once for each pixel, and the patch select once for
+  // each product, so that none of them drives more than a few gates.
+  localparam WEIGHT_BITS = (PASS == 1) ? 6 : 5;
+
+  reg                     est_q_valid;
+  reg                     est_q_last;
+  reg                     est_q_line_end;
+  reg                     est_q_half;
+  wire                    est_q_patch;
+  reg [319:0]             est_q_data;
+  reg [32*WEIGHT_BITS-1:0] est_q_weight;
 
   always @(posedge clk) begin
     if (rst) begin
@@ -96,23 +99,58 @@ module dnr_aggregate #(
     end
   end
 
-  always @(posedge clk) begin
-    if (est_accept) begin
-      est_q_half <= est_half;
-      est_q_patch <= (PASS == 2) & est_patch;
-      est_q_data <= est_data;
-      est_q_weight <= {4{est_weight}};
-    end
+  // The estimate and product registers sit behind clock gates rather than
+  // load enables, which would put est_accept and est_q_valid in front of
+  // about a thousand multiplexers.
+  wire estimate_clock;
+  wire product_clock;
+
+  dnr_clock_gate u_estimate_gate (
+    .clk         (clk),
+    .enable      (est_accept),
+    .test_enable (scan_en),
+    .gated_clk   (estimate_clock)
+  );
+
+  dnr_clock_gate u_product_gate (
+    .clk         (clk),
+    .enable      (est_q_valid),
+    .test_enable (scan_en),
+    .gated_clk   (product_clock)
+  );
+
+  always @(posedge estimate_clock) begin
+    est_q_half <= est_half;
+    est_q_data <= est_data;
+    est_q_weight <= {32{est_weight[WEIGHT_BITS-1:0]}};
   end
 
-  // Weighted estimates, four rows of eight, registered before the adders
-  reg         mac_valid;
-  reg         mac_last;
-  reg         mac_line_end;
-  reg         mac_half;
-  reg         mac_patch;
-  reg [5:0]   mac_weight;
-  reg [511:0] mac_product;
+  // Pass 1 has no patch B, so it keeps no patch flag
+  generate
+    if (PASS == 2) begin : gen_patch
+      reg patch;
+
+      always @(posedge estimate_clock) begin
+        patch <= est_patch;
+      end
+
+      assign est_q_patch = patch;
+    end else begin : gen_no_patch
+      assign est_q_patch = 1'b0;
+    end
+  endgenerate
+
+  // Weighted estimates, four rows of one product per window column
+  // Pass 2 lines the products up with the window columns here (patch B one
+  // column to the right), and each window cell gets its own add enable, so
+  // the adders of the window see only registers.
+  reg                         mac_valid;
+  reg                         mac_last;
+  reg                         mac_line_end;
+  reg  [CELLS-1:0]            mac_hit;
+  reg  [8*WEIGHT_BITS-1:0]    mac_weight;
+  reg  [4*COLUMNS*16-1:0]     mac_product;
+  wire [511:0]                products;
 
   always @(posedge clk) begin
     if (rst) begin
@@ -126,20 +164,61 @@ module dnr_aggregate #(
     end
   end
 
-  always @(posedge clk) begin
-    if (est_q_valid) begin
-      mac_half <= est_q_half;
-      mac_patch <= est_q_patch;
-      mac_weight <= est_q_weight[5:0];
-    end
+  always @(posedge product_clock) begin
+    mac_weight <= est_q_weight[8*WEIGHT_BITS-1:0];
   end
 
   genvar pixel;
   generate
     for (pixel = 0; pixel < 32; pixel = pixel + 1) begin : gen_product
-      always @(posedge clk) begin
-        if (est_q_valid) begin
-          mac_product[pixel*16 +: 16] <= est_q_weight[(pixel/8)*6 +: 6] * est_q_data[pixel*10 +: 10];
+      wire [WEIGHT_BITS-1:0] weight = est_q_weight[pixel*WEIGHT_BITS +: WEIGHT_BITS];
+      assign products[pixel*16 +: 16] = weight * est_q_data[pixel*10 +: 10];
+    end
+  endgenerate
+
+  genvar row;
+  genvar column;
+  generate
+    for (row = 0; row < 4; row = row + 1) begin : gen_lined_up
+      for (column = 0; column < COLUMNS; column = column + 1) begin : gen_column
+        wire [15:0] lined_up;
+
+        if (column == 0) begin : gen_first
+          assign lined_up = products[(row*8)*16 +: 16];
+        end else if (column == 8) begin : gen_last
+          assign lined_up = products[(row*8+7)*16 +: 16];
+        end else if (PASS == 2) begin : gen_middle
+          reg patch_copy;
+
+          always @(posedge estimate_clock) begin
+            patch_copy <= est_patch;
+          end
+
+          assign lined_up = patch_copy ? products[(row*8+column-1)*16 +: 16] : products[(row*8+column)*16 +: 16];
+        end else begin : gen_straight
+          assign lined_up = products[(row*8+column)*16 +: 16];
+        end
+
+        always @(posedge product_clock) begin
+          mac_product[(row*COLUMNS+column)*16 +: 16] <= lined_up;
+        end
+      end
+    end
+  endgenerate
+
+  generate
+    for (row = 0; row < 8; row = row + 1) begin : gen_hit
+      for (column = 0; column < COLUMNS; column = column + 1) begin : gen_column
+        wire half_match = est_q_valid & (est_q_half == row[2]);
+        wire patch_a = (column < 8) & ~est_q_patch;
+        wire patch_b = (column > 0) & est_q_patch;
+
+        always @(posedge clk) begin
+          if (rst) begin
+            mac_hit[row*COLUMNS+column] <= 1'b0;
+          end else begin
+            mac_hit[row*COLUMNS+column] <= half_match & (patch_a | patch_b);
+          end
         end
       end
     end
@@ -148,37 +227,33 @@ module dnr_aggregate #(
   // Steps
   // A sweep step is decided a cycle ahead, so that the step signal, which
   // selects every window flop, comes straight from registers. Each window
-  // row has its own copy of both registers to keep that fan-out low.
-  reg        step_forced;
-  reg        sweep_go;
-  reg  [7:0] row_forced;
-  reg  [7:0] row_sweep;
-  reg  [2:0] steps_left;
-  reg        retire_pending;
-  wire       staging_ready;
-  wire       lanes_free;
-  wire       step_now = step_forced | sweep_go;
-  wire       sweep_ready = (steps_left != 3'd0) & staging_ready & ~retire_pending & ~step_now & lanes_free
-                         & ~est_accept & ~est_q_valid & ~mac_valid;
+  // cell has its own copy of the select to keep that fan-out low.
+  reg              step_forced;
+  reg              sweep_go;
+  reg  [CELLS-1:0] cell_shift;
+  reg  [2:0]       steps_left;
+  reg              retire_pending;
+  wire             staging_ready;
+  wire             lanes_free;
+  wire             step_now = step_forced | sweep_go;
+  wire             sweep_ready = (steps_left != 3'd0) & staging_ready & ~retire_pending & ~step_now & lanes_free
+                               & ~est_accept & ~est_q_valid & ~mac_valid;
 
   always @(posedge clk) begin
     if (rst | frame_header) begin
       step_forced <= 1'b0;
       sweep_go <= 1'b0;
-      row_forced <= 8'd0;
-      row_sweep <= 8'd0;
+      cell_shift <= {CELLS{1'b0}};
       steps_left <= 3'd0;
     end else if (frame_open) begin
       step_forced <= 1'b0;
       sweep_go <= 1'b0;
-      row_forced <= 8'd0;
-      row_sweep <= 8'd0;
+      cell_shift <= {CELLS{1'b0}};
       steps_left <= OPEN_STEPS;
     end else begin
       step_forced <= mac_valid & mac_last;
       sweep_go <= sweep_ready;
-      row_forced <= {8{mac_valid & mac_last}};
-      row_sweep <= {8{sweep_ready}};
+      cell_shift <= {CELLS{(mac_valid & mac_last) | sweep_ready}};
       if (mac_valid & mac_line_end) begin
         steps_left <= LINE_STEPS;
       end else if (sweep_ready) begin
@@ -201,37 +276,25 @@ module dnr_aggregate #(
   reg  [255:0]        staging [0:1];
   wire [32*CELLS-1:0] window_next;
 
-  genvar row;
-  genvar column;
   generate
     for (row = 0; row < 8; row = row + 1) begin : gen_row
       for (column = 0; column < COLUMNS; column = column + 1) begin : gen_column
-        wire [31:0] kept = window[(row*COLUMNS+column)*32 +: 32];
+        localparam CELL = row*COLUMNS + column;
+        wire [31:0] kept = window[CELL*32 +: 32];
         wire [31:0] shifted;
-        wire        half_match = mac_valid & (mac_half == row[2]);
-        wire        patch_a = (column < 8) & ~mac_patch;
-        wire        patch_b = (column > 0) & mac_patch;
-        wire        hit = half_match & (patch_a | patch_b);
-        wire [15:0] weighted;
+        wire [15:0] weighted = mac_product[((row%4)*COLUMNS+column)*16 +: 16];
+        wire [WEIGHT_BITS-1:0] weight = mac_weight[row*WEIGHT_BITS +: WEIGHT_BITS];
         wire [31:0] base;
 
         if (column + 2 < COLUMNS) begin : gen_inner
-          assign shifted = window[(row*COLUMNS+column+2)*32 +: 32];
+          assign shifted = window[(CELL+2)*32 +: 32];
         end else begin : gen_edge
           assign shifted = staging[column+2-COLUMNS][row*32 +: 32];
         end
 
-        if (column == 0) begin : gen_first
-          assign weighted = mac_product[((row%4)*8)*16 +: 16];
-        end else if (column == 8) begin : gen_last
-          assign weighted = mac_product[((row%4)*8+7)*16 +: 16];
-        end else begin : gen_middle
-          assign weighted = mac_patch ? mac_product[((row%4)*8+column-1)*16 +: 16] : mac_product[((row%4)*8+column)*16 +: 16];
-        end
-
-        assign base = (row_forced[row] | row_sweep[row]) ? shifted : kept;
-        assign window_next[(row*COLUMNS+column)*32 +: 21] = base[20:0] + (hit ? {5'd0, weighted} : 21'd0);
-        assign window_next[(row*COLUMNS+column)*32+21 +: 11] = base[31:21] + (hit ? {5'd0, mac_weight} : 11'd0);
+        assign base = cell_shift[CELL] ? shifted : kept;
+        assign window_next[CELL*32 +: 21] = base[20:0] + (mac_hit[CELL] ? {5'd0, weighted} : 21'd0);
+        assign window_next[CELL*32+21 +: 11] = base[31:21] + (mac_hit[CELL] ? {{(11-WEIGHT_BITS){1'b0}}, weight} : 11'd0);
       end
     end
   endgenerate

@@ -109,7 +109,7 @@ module dnr_core #(
   wire [447:0] file_read;
   wire [447:0] thresholded;
   wire [895:0] gained;
-  wire [447:0] lane_operand;
+  wire [67:0]  row_sums;
   wire [447:0] lane_result;
 
   genvar lane;
@@ -161,7 +161,7 @@ module dnr_core #(
         .scan_en    (scan_en),
         .inverse_in (issue_inverse),
         .operand_in (operand_in),
-        .operand    (lane_operand[lane*112 +: 112]),
+        .row_sum    (row_sums[lane*17 +: 17]),
         .result     (lane_result[lane*112 +: 112])
       );
     end
@@ -190,7 +190,7 @@ module dnr_core #(
     .rst            (rst),
     .scan_en        (scan_en),
     .lane_result    (lane_result),
-    .lane_operand   (lane_operand),
+    .row_sums       (row_sums),
     .sum_valid      (sum_valid),
     .sum_patch      (sum_patch),
     .sum_half       (sum_half),

@@ -11,7 +11,7 @@ module dnr_gain (
   input  wire         rst,
   input  wire         scan_en,
   input  wire [447:0] lane_result,
-  input  wire [447:0] lane_operand,
+  input  wire [67:0]  row_sums,
   input  wire         sum_valid,
   input  wire [1:0]   sum_patch,
   input  wire         sum_half,
@@ -61,7 +61,7 @@ module dnr_gain (
     .sum_valid       (sum_valid),
     .sum_patch       (sum_patch),
     .sum_half        (sum_half),
-    .lane_operand    (lane_operand),
+    .row_sums        (row_sums),
     .noise_table     (noise_table),
     .lambda          (lambda),
     .threshold       (threshold),
@@ -70,8 +70,15 @@ module dnr_gain (
   );
 
   // Magnitudes, threshold and pilot codes of the lane outputs
+  // A negative coefficient is compared with the negated threshold, which
+  // keeps the negation out of the compare and the kept count behind it.
   wire [31:0]  kept;
   wire [223:0] pilot_codes;
+  reg  [13:0]  threshold_low;
+
+  always @(posedge clk) begin
+    threshold_low <= 14'd0 - {2'b00, threshold};
+  end
 
   genvar lane;
   genvar element;
@@ -83,7 +90,8 @@ module dnr_gain (
         localparam [0:0] DC = (lane == 0) && (element == 0);
         wire [13:0] value = lane_result[(lane*8 + element)*14 +: 14];
         wire [13:0] magnitude = value[13] ? (~value + 14'd1) : value;
-        wire        keep = (magnitude >= {2'b00, threshold}) || (DC && !writeback_half);
+        wire        reaches = value[13] ? ($signed(value) <= $signed(threshold_low)) : (value >= {2'b00, threshold});
+        wire        keep = reaches || (DC && !writeback_half);
         assign kept[lane*8 + element] = keep;
         assign thresholded[(lane*8 + element)*14 +: 14] = keep ? value : 14'd0;
         assign pilot_codes[(lane*8 + element)*7 +: 7] = {(magnitude != 14'd0), log_code(magnitude)};
@@ -204,6 +212,9 @@ module dnr_gain (
   end
 
   // Wiener stage 2: gain look-up
+  // The noisy column select is kept one-hot, one copy for each element, so
+  // that the select does not sit in front of the multipliers as a wide
+  // fan-out.
   wire [63:0] gain_lookup;
 
   generate
@@ -214,7 +225,9 @@ module dnr_gain (
 
   reg        gain_valid;
   reg        gain_patch;
-  reg [2:0]  gain_column;
+  reg        gain_first;
+  reg        gain_last;
+  reg [63:0] gain_pick;
   reg [63:0] gain_stage;
 
   always @(posedge clk) begin
@@ -226,23 +239,39 @@ module dnr_gain (
   end
 
   always @(posedge clk) begin
-    gain_patch  <= index_patch;
-    gain_column <= index_column;
-    gain_stage  <= gain_lookup;
+    gain_patch <= index_patch;
+    gain_first <= (index_column == 3'd0);
+    gain_last  <= (index_column == 3'd7);
+    gain_pick  <= {8{8'd1 << index_column}};
+    gain_stage <= gain_lookup;
   end
 
-  // Wiener stage 3: products with the noisy column, gain sums
-  wire [111:0] noisy_column = noisy_store[gain_column*112 +: 112];
-  wire [191:0] products;
+  // Wiener stage 3: products with the noisy column, rounding bias, gain sum
+  // of the column. The product's sign is known from its inputs, so the bias
+  // of the rounding joins the product's sum here and the next stage only
+  // saturates.
+  wire [127:0] biased_products;
   reg  [10:0]  column_gain_sum;
 
   generate
     for (element = 0; element < 8; element = element + 1) begin : gen_product
       wire [7:0]         gain = gain_stage[element*8 +: 8];
       wire [8:0]         unity_gain = {1'b0, gain} + {8'd0, gain[7]};
-      wire signed [13:0] noisy = noisy_column[element*14 +: 14];
-      wire signed [23:0] product = noisy * $signed({1'b0, unity_gain});
-      assign products[element*24 +: 24] = product;
+      reg  [13:0]        picked;
+      wire signed [13:0] noisy = picked;
+      wire               negative = noisy[13] & (gain != 8'd0);
+      wire signed [23:0] bias = negative ? 24'sd127 : 24'sd128;
+      wire signed [23:0] product = noisy * $signed({1'b0, unity_gain}) + bias;
+      integer            source;
+
+      always @(*) begin
+        picked = 14'd0;
+        for (source = 0; source < 8; source = source + 1) begin
+          picked = picked | ({14{gain_pick[element*8 + source]}} & noisy_store[source*112 + element*14 +: 14]);
+        end
+      end
+
+      assign biased_products[element*16 +: 16] = product[23:8];
     end
   endgenerate
 
@@ -257,10 +286,11 @@ module dnr_gain (
 
   reg         product_valid;
   reg         product_patch;
-  reg [2:0]   product_column;
-  reg [191:0] product_stage;
-  reg [13:0]  gain_sum_a;
-  reg [13:0]  gain_sum_b;
+  reg         product_first;
+  reg         product_last;
+  reg [7:0]   product_pick;
+  reg [127:0] product_stage;
+  reg [10:0]  product_gain_sum;
 
   always @(posedge clk) begin
     if (rst) begin
@@ -271,27 +301,22 @@ module dnr_gain (
   end
 
   always @(posedge clk) begin
-    product_patch  <= gain_patch;
-    product_column <= gain_column;
-    product_stage  <= products;
-    if (gain_valid && !gain_patch) begin
-      gain_sum_a <= ((gain_column == 3'd0) ? 14'd0 : gain_sum_a) + {3'd0, column_gain_sum};
-    end
-    if (gain_valid && gain_patch) begin
-      gain_sum_b <= ((gain_column == 3'd0) ? 14'd0 : gain_sum_b) + {3'd0, column_gain_sum};
-    end
+    product_patch    <= gain_patch;
+    product_first    <= gain_first;
+    product_last     <= gain_last;
+    product_pick     <= gain_pick[7:0];
+    product_stage    <= biased_products;
+    product_gain_sum <= column_gain_sum;
   end
 
-  // Wiener stage 4: round into the gained staging, pass-2 weights
+  // Wiener stage 4: saturation into the gained staging, pass-2 weights
+  // Patches A and B never share the path, so one running gain sum serves
+  // both. The weight takes the last column's sum straight from the stage.
   wire [111:0] rounded;
 
   generate
     for (element = 0; element < 8; element = element + 1) begin : gen_round
-      wire signed [23:0] value = product_stage[element*24 +: 24];
-      /* verilator lint_off UNUSEDSIGNAL */
-      wire signed [23:0] biased = value + (value[23] ? 24'sd127 : 24'sd128);
-      /* verilator lint_on UNUSEDSIGNAL */
-      wire signed [15:0] shifted = biased[23:8];
+      wire signed [15:0] shifted = product_stage[element*16 +: 16];
       wire               high = (shifted[15] == 1'b0) && (shifted[14:13] != 2'b00);
       wire               low = (shifted[15] == 1'b1) && (shifted[14:13] != 2'b11);
       assign rounded[element*14 +: 14] = high ? 14'h1fff : (low ? 14'h2000 : shifted[13:0]);
@@ -300,13 +325,12 @@ module dnr_gain (
 
   generate
     for (column = 0; column < 8; column = column + 1) begin : gen_gained
-      localparam [2:0] COLUMN_ID = column;
       wire gained_clk;
       reg  [111:0] gained_column;
 
       dnr_clock_gate u_gate (
         .clk         (clk),
-        .enable      (product_valid && (product_column == COLUMN_ID)),
+        .enable      (product_valid && product_pick[column]),
         .test_enable (scan_en),
         .gated_clk   (gained_clk)
       );
@@ -319,16 +343,20 @@ module dnr_gain (
     end
   endgenerate
 
-  wire       last_column = product_valid && (product_column == 3'd7);
-  wire [4:0] weight2_a_raw = 5'd31 - gain_sum_a[13:9];
-  wire [4:0] weight2_b_raw = 5'd31 - gain_sum_b[13:9];
+  reg  [13:0] gain_sum;
+  wire [13:0] gain_total = gain_sum + {3'd0, product_gain_sum};
+  wire [4:0]  weight2_raw = 5'd31 - gain_total[13:9];
+  wire [4:0]  weight2_new = (weight2_raw == 5'd0) ? 5'd1 : weight2_raw;
 
   always @(posedge clk) begin
-    if (last_column && !product_patch) begin
-      weight2_a <= (weight2_a_raw == 5'd0) ? 5'd1 : weight2_a_raw;
+    if (product_valid) begin
+      gain_sum <= (product_first ? 14'd0 : gain_sum) + {3'd0, product_gain_sum};
     end
-    if (last_column && product_patch) begin
-      weight2_b <= (weight2_b_raw == 5'd0) ? 5'd1 : weight2_b_raw;
+    if (product_valid && product_last && !product_patch) begin
+      weight2_a <= weight2_new;
+    end
+    if (product_valid && product_last && product_patch) begin
+      weight2_b <= weight2_new;
     end
   end
 

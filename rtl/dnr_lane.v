@@ -11,7 +11,7 @@ module dnr_lane (
   input  wire         scan_en,
   input  wire         inverse_in,
   input  wire [111:0] operand_in,
-  output wire [111:0] operand,
+  output wire [16:0]  row_sum,
   output wire [111:0] result
 );
 
@@ -25,15 +25,15 @@ module dnr_lane (
   );
 
   // Operand register
+  // The inverse flag is kept once for each output of a stage, because it
+  // selects every bit there.
   reg [111:0] stage0;
-  reg         inverse0;
+  reg [7:0]   inverse0;
 
   always @(posedge lane_clk) begin
     stage0   <= operand_in;
-    inverse0 <= inverse_in;
+    inverse0 <= {8{inverse_in}};
   end
-
-  assign operand = stage0;
 
   wire signed [13:0] x0 = stage0[0*14 +: 14];
   wire signed [13:0] x1 = stage0[1*14 +: 14];
@@ -77,27 +77,20 @@ module dnr_lane (
   reg               inverse1;
 
   always @(posedge lane_clk) begin
-    if (inverse0) begin
-      even_a <= {{2{inverse_a[14]}}, inverse_a};
-      even_b <= {{2{inverse_b[14]}}, inverse_b};
-      even_c <= {{2{x2[13]}}, x2};
-      even_d <= {{2{x6[13]}}, x6};
-      odd0   <= {x1[13], x1};
-      odd1   <= {x3[13], x3};
-      odd2   <= {x5[13], x5};
-      odd3   <= {x7[13], x7};
-    end else begin
-      even_a <= forward_a;
-      even_b <= forward_b;
-      even_c <= outer_diff;
-      even_d <= inner_diff;
-      odd0   <= diff0;
-      odd1   <= diff1;
-      odd2   <= diff2;
-      odd3   <= diff3;
-    end
-    inverse1 <= inverse0;
+    even_a   <= inverse0[0] ? {{2{inverse_a[14]}}, inverse_a} : forward_a;
+    even_b   <= inverse0[1] ? {{2{inverse_b[14]}}, inverse_b} : forward_b;
+    even_c   <= inverse0[2] ? {{2{x2[13]}}, x2} : outer_diff;
+    even_d   <= inverse0[3] ? {{2{x6[13]}}, x6} : inner_diff;
+    odd0     <= inverse0[4] ? {x1[13], x1} : diff0;
+    odd1     <= inverse0[5] ? {x3[13], x3} : diff1;
+    odd2     <= inverse0[6] ? {x5[13], x5} : diff2;
+    odd3     <= inverse0[7] ? {x7[13], x7} : diff3;
+    inverse1 <= inverse0[0];
   end
+
+  // In a forward transform even_a is the sum of the row, which the gain
+  // unit's side path takes as it is.
+  assign row_sum = even_a;
 
   // Stage 2: constant products, odd sums in two halves
   wire signed [27:0] product_p = even_a * 28'sd1448;
@@ -121,7 +114,7 @@ module dnr_lane (
   reg signed [27:0] term_r;
   reg signed [27:0] term_t;
   reg [223:0]       odd_halves;
-  reg               inverse2;
+  reg [3:0]         inverse2;
 
   always @(posedge lane_clk) begin
     term_p                  <= product_p;
@@ -136,13 +129,13 @@ module dnr_lane (
     odd_halves[5*28 +: 28]  <= odd_tail1;
     odd_halves[6*28 +: 28]  <= odd_tail2;
     odd_halves[7*28 +: 28]  <= odd_tail3;
-    inverse2                <= inverse1;
+    inverse2                <= {4{inverse1}};
   end
 
   // Stage 3: odd sums, and the inverse's even butterflies
   reg [111:0] even_terms;
   reg [111:0] odd_terms;
-  reg         inverse3;
+  reg [7:0]   inverse3;
 
   genvar index;
   generate
@@ -156,18 +149,11 @@ module dnr_lane (
   endgenerate
 
   always @(posedge lane_clk) begin
-    if (inverse2) begin
-      even_terms[0*28 +: 28] <= term_p + term_r;
-      even_terms[1*28 +: 28] <= term_q + term_t;
-      even_terms[2*28 +: 28] <= term_q - term_t;
-      even_terms[3*28 +: 28] <= term_p - term_r;
-    end else begin
-      even_terms[0*28 +: 28] <= term_p;
-      even_terms[1*28 +: 28] <= term_r;
-      even_terms[2*28 +: 28] <= term_q;
-      even_terms[3*28 +: 28] <= term_t;
-    end
-    inverse3 <= inverse2;
+    even_terms[0*28 +: 28] <= inverse2[0] ? term_p + term_r : term_p;
+    even_terms[1*28 +: 28] <= inverse2[1] ? term_q + term_t : term_r;
+    even_terms[2*28 +: 28] <= inverse2[2] ? term_q - term_t : term_q;
+    even_terms[3*28 +: 28] <= inverse2[3] ? term_p - term_r : term_t;
+    inverse3               <= {8{inverse2[0]}};
   end
 
   // Stage 4: output butterflies of an inverse, rounding half away from zero,
@@ -181,7 +167,7 @@ module dnr_lane (
       wire signed [27:0] odd = odd_terms[PAIR*28 +: 28];
       wire signed [27:0] butterfly = (index < 4) ? even + odd : even - odd;
       wire signed [27:0] forward = (index % 2 == 0) ? even_terms[(index/2)*28 +: 28] : odd_terms[(index/2)*28 +: 28];
-      wire signed [27:0] value = inverse3 ? butterfly : forward;
+      wire signed [27:0] value = inverse3[index] ? butterfly : forward;
       /* verilator lint_off UNUSEDSIGNAL */
       wire signed [27:0] biased = value + (value[27] ? 28'sd2047 : 28'sd2048);
       /* verilator lint_on UNUSEDSIGNAL */

@@ -157,6 +157,7 @@ module dnr_line_buffer #(
   reg  [127:0] capture0;
   reg  [127:0] capture1;
   reg          read_pending;
+  reg  [127:0] write_source;
 
   wire         write_ram1 = rmw_pilot ? rmw_slot[2] : rmw_slot[3];
   wire         pilot_in_ram1 = pilot_slot[2];
@@ -252,7 +253,6 @@ module dnr_line_buffer #(
 
   // Read-modify-write: the new pixel or pilot pixel goes into its slot
   reg [159:0] noisy_updated;
-  reg [127:0] write_source;
 
   // Each slot is chosen by a constant-index select, one mux per slot
   wire [127:0] write_base = write_ram1 ? capture1 : capture0;

@@ -1,16 +1,17 @@
 // Patch noise level: pass-1 threshold and pass-2 variance codes
 //
-// The sum of a patch comes from the lane operand registers while they hold
-// its rows, 32 pixels in each of two cycles. The rounded mean picks the
-// variance from the noise table. Pass 1 turns it into lambda * sigma / 8
-// through a two-stage integer square root, pass 2 into its log code.
+// The sum of a patch is taken from the lanes, whose first stage forms the
+// sum of each row of a forward transform, four rows in each of two cycles.
+// The rounded mean picks the variance from the noise table. Pass 1 turns it
+// into lambda * sigma / 8 through a two-stage integer square root, pass 2
+// into its log code.
 module dnr_noise_level (
   input  wire         clk,
   input  wire         rst,
   input  wire         sum_valid,
   input  wire [1:0]   sum_patch,
   input  wire         sum_half,
-  input  wire [447:0] lane_operand,
+  input  wire [67:0]  row_sums,
   input  wire [895:0] noise_table,
   input  wire [7:0]   lambda,
   output reg  [11:0]  threshold,
@@ -54,21 +55,14 @@ module dnr_noise_level (
     end
   endfunction
 
-  // Sum of four operand rows
-  reg [14:0] partial;
-  integer pixel;
-
-  always @(*) begin
-    partial = 15'd0;
-    for (pixel = 0; pixel < 32; pixel = pixel + 1) begin
-      partial = partial + {5'd0, lane_operand[pixel*14 +: 10]};
-    end
-  end
-
+  // Sum of four rows
+  // A row sum is at most 8 x 1023, so its low 15 bits are the whole value.
+  // The row sums sit in the lanes one cycle after the operands, which is
+  // when the descriptors below reach them.
   reg        partial_valid;
   reg [1:0]  partial_patch;
   reg        partial_half;
-  reg [14:0] partial_sum;
+  wire [14:0] partial_sum = row_sums[0*17 +: 15] + row_sums[1*17 +: 15] + row_sums[2*17 +: 15] + row_sums[3*17 +: 15];
 
   always @(posedge clk) begin
     if (rst) begin
@@ -81,7 +75,6 @@ module dnr_noise_level (
   always @(posedge clk) begin
     partial_patch <= sum_patch;
     partial_half  <= sum_half;
-    partial_sum   <= partial;
   end
 
   // Patch sum
