@@ -135,7 +135,9 @@ module dnr_input (
   wire pixel_wait = pixel_allowed & ~skid_busy & ~pixel_take;
 
   // Header and payload words
-  wire flushing = (state_mid == STATE_FLUSH);
+  // A word in the cycle of the last flush slot still counts as in the
+  // flush, because that slot's pixel takes the word's output cycle.
+  wire flushing = (state == STATE_FLUSH) | (state_mid == STATE_FLUSH);
   wire header_dropped = is_header & flushing & ~is_frame_header;
   wire payload_dropped = is_payload & flushing;
   wire forward = is_packet & ~header_dropped & ~payload_dropped;
