@@ -54,7 +54,9 @@
       "+case=flushframe",
       "+case=tables",
       "+case=reset",
-      "+case=narrow"
+      "+case=narrow",
+      "+case=quiet",
+      "+case=lastword"
     ]
   },
   "spec": "doc/specification.rst",

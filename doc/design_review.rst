@@ -5,9 +5,10 @@ The plan was reviewed before design work by readers who had no part in it
 and who had only the requirements and the plan. Each finding below has a
 failing case worked through the plan, its severity, the fix that is now
 part of the specification, and the test or run that covers it. A second
-round of cases (S1 and S2) came from a later reading of the plan and the
-requirements, with nothing run. The column "Status" says what has run so
-far.
+round of cases (S1 to S3) came from a later reading of the plan and the
+requirements. The column "Status" says what has run so far: covered means
+that every test in the row has run and passed, in part that some of them
+have, and open that none has.
 
 .. list-table::
    :header-rows: 1
@@ -30,7 +31,7 @@ far.
        specification.
      - the schedule check script on the RTL's table (and once on a broken
        table); the workload run's pixel interval of 16
-     - open
+     - covered
    * - R2
      - The pass-1 threshold needs DC, which leaves the lanes with the 31
        coefficients it must threshold; the look-up, square root and
@@ -39,7 +40,7 @@ far.
      - The patch mean is the rounded mean of the 64 pixels, known ahead of
        the transform, and the threshold comes from a pipelined side path.
      - every bench run against the model; placed timing of the gain path
-     - open
+     - in part
    * - R3
      - No ASAP7 scan flop has a reset, so asynchronous reset and full scan
        cannot both hold.
@@ -49,7 +50,7 @@ far.
        synchronizer's flops stay outside the chains.
      - the reset bench run; the four-state simulation after reset; the scan
        shift simulation; the crossings check
-     - open
+     - in part
    * - R4
      - A header sampled one edge before the block leaves reset is lost and
        its payload is parsed as a header.
@@ -59,7 +60,7 @@ far.
        applied, and reported.
      - the reset bench run (a packet straddling the release, and one in the
        first cycle after it)
-     - open
+     - covered
    * - R5
      - With frames counted only by pixels, one early pixel shifts the rest
        of the frame, refuses the next ``FRAME`` and loses frame 2.
@@ -69,7 +70,7 @@ far.
        minimum gap is 15 W I + 1 cycles.
      - the early, short, flushframe and tables runs, and the workload and
        narrow runs at the minimum gap
-     - open
+     - covered
    * - R6
      - Turned RAMs need 252 um of a 270 um edge and put their M4 pins on a
        horizontal edge.
@@ -101,7 +102,7 @@ far.
      - The project's own RAM model, in which a write replaces the word,
        named for sign-off and used in every simulation.
      - the workload run, which rewrites every line-buffer and ring slot
-     - open
+     - covered
    * - R10
      - At full pass-1 weight, estimates averaging 1,041 overflow the 21-bit
        sum, and undershoot beside a dark edge adds negative terms.
@@ -109,7 +110,7 @@ far.
      - Every estimate is clipped to 0 .. 1023 before weighting, in the model
        and the RTL.
      - the extremes run (saturated field and a dark edge)
-     - open
+     - covered
    * - S1
      - Pixels at cycles 0, 16 and 33 (a legal gap) shift the next period of
        a static 32-cycle schedule against operations still in flight, or
@@ -119,7 +120,7 @@ far.
        at a period boundary, with valid bits; its pixel windows are staged
        and held for the whole period.
      - the gaps run (random gaps of up to 20 cycles) and the early run
-     - open
+     - covered
    * - S2
      - An asynchronous clear on the synchronizer lets ``rst_n`` falling
        300 ps before an edge reach some output bits and not others, so a
@@ -130,4 +131,18 @@ far.
        reset pulse is two cycles.
      - the reset run (reset in mid-traffic); the crossings check on the
        final netlist
-     - open
+     - in part
+   * - S3
+     - After line 15, pixels arrive at cycles 0 and 11. The second is early
+       and waits in the skid register for its slot at cycle 16, and a
+       refused table header arriving at cycle 16 is forwarded. Both words
+       are due at the output at cycle 16 + D.
+     - major
+     - The skid register releases in the first cycle at or after the
+       previous slot plus 16 in which no packet word arrives, so the slot
+       moves to cycle 17. Later pixels at 27, 43 and on keep the interval
+       and wait in the skid register until a longer gap.
+     - the tables run (a GAIN header in the slot's cycle, and a NOISE header
+       with a payload word in that cycle and the next); the early run (a
+       pixel arriving in the cycle in which the skid register is due)
+     - covered

@@ -206,6 +206,7 @@ class Stream:
         self.skid = None
         self.flush_slot = None
         self.flush_count = 0
+        self.flush_end = None
         self.frame_id = 0
         self.pending = []
         self.in_reset = True
@@ -278,6 +279,7 @@ class Stream:
         self.flush_count += 1
         if self.flush_count == LATENCY_LINES * self.width:
             self.state = "idle"
+            self.flush_end = cycle
             self.flush_slot = None
             self.resolve()
         else:
@@ -319,9 +321,13 @@ class Stream:
             if early:
                 self.error(cycle)
 
+    def flushing(self, cycle):
+        # the word that meets the last flush slot still counts as in the flush
+        return self.state == "flush" or self.flush_end == cycle
+
     def header(self, cycle, data):
         kind = data & 7
-        if self.state == "flush" and kind != HEADER_FRAME:
+        if self.flushing(cycle) and kind != HEADER_FRAME:
             self.packet = None
             self.error(cycle)
             return
@@ -346,7 +352,7 @@ class Stream:
             self.error(cycle)
 
     def payload(self, cycle, data):
-        if self.state == "flush":
+        if self.flushing(cycle):
             self.error(cycle)
             return
         self.forward(cycle, 1, data)

@@ -68,6 +68,10 @@ def image(width, height, seed, sigma=6.0, kind="scene"):
         # saturated field with a dark edge down the middle
         clean = np.where(xs < width // 2, 1023.0, 4.0)
         clean = np.where((ys % 8) < 2, 1023.0, clean)
+    elif kind == "steps":
+        # 8x8 blocks at 64 levels, one in each noise-table bin
+        level = (xs // 8) + (width // 8) * (ys // 8)
+        clean = 16.0 * (level % 64) + 8.0
     else:
         raise ValueError(kind)
     noisy = clean + rng.normal(0.0, sigma, size=clean.shape)
@@ -81,8 +85,12 @@ class Builder:
         self.cycle = RESET_CYCLES
 
     def word(self, ctrl, data, gap=1):
-        self.words_at[self.cycle] = (ctrl, data)
+        self.at(self.cycle, ctrl, data)
         self.cycle += gap
+
+    def at(self, cycle, ctrl, data):
+        assert cycle not in self.words_at, "two words at cycle %d" % cycle
+        self.words_at[cycle] = (ctrl, data)
 
     def words(self, words):
         for ctrl, data in words:
@@ -170,7 +178,16 @@ def frame(builder, width, height, lam, noise, gain, seed, **options):
     builder.words(frame_packet(width, height, lam))
     builder.words(noise_packet(noise))
     builder.words(gain_packet(gain))
-    builder.pixels(image(width, height, seed, kind=options.pop("kind", "scene")), **options)
+    picture = image(width, height, seed, sigma=options.pop("sigma", 6.0), kind=options.pop("kind", "scene"))
+    builder.pixels(picture, **options)
+
+
+def smooth_image(width, height, seed, sigma=1.5):
+    rng = np.random.default_rng(seed)
+    ys, xs = np.mgrid[0:height, 0:width]
+    clean = 400 + 1.5 * xs + 2.0 * ys
+    noisy = clean + rng.normal(0.0, sigma, size=clean.shape)
+    return np.clip(np.round(noisy), 0, 1023).astype(np.int64)
 
 
 def main():
@@ -187,9 +204,14 @@ def main():
     frame(b, 64, 16, 30, noise_b, gain_b, 2)
     write_case("workload", *b.finish(), "W=64, H=20 then H=16, rated interval, minimum gap")
 
+    # Every noise-table entry and every gain index takes part, and clearing
+    # either half of a noise entry or any gain entry changes the output.
+    # Variances fall in four octave quarters, so that the gain index reaches
+    # every value from 0 to 63.
     b = Builder()
-    frame(b, 256, 16, 22, noise_a, gain_a, 3)
-    write_case("wide", *b.finish(), "W=256, H=16")
+    noise_steps = [(600, 800, 950, 1300)[index % 4] + index for index in range(64)]
+    frame(b, 256, 16, 8, noise_steps, wiener_table(16), 3, kind="steps", sigma=20.0)
+    write_case("wide", *b.finish(), "W=256, H=16, 64 levels of 8x8 blocks, noise sigma 20")
 
     b = Builder()
     frame(b, 32, 20, 22, noise_a, gain_a, 4, gaps=20, rng=np.random.default_rng(5))
@@ -205,11 +227,16 @@ def main():
     b.words(noise_packet(noise_a))
     b.words(gain_packet(gain_a))
     flat = image(32, 16, 7).flatten()
+    # Pixel 470 comes late enough to take its slot on arrival again, so that
+    # pixel 490 arrives in the very cycle in which pixel 489 leaves the skid
+    # register for its slot.
+    gaps = {100: 9, 300: 4, 301: 4, 469: 40, 488: 5, 489: 11}
     for index, value in enumerate(flat):
-        gap = {100: 9, 300: 4, 301: 4}.get(index, model.PIXEL_INTERVAL)
-        b.word(0, int(value), gap)
+        b.word(0, int(value), gaps.get(index, model.PIXEL_INTERVAL))
     b.word(0, 600, model.PIXEL_INTERVAL)
-    write_case("early", *b.finish(), "W=32, H=16, early pixel 101, early pixels 301 and 302 (dropped), one pixel added")
+    write_case("early", *b.finish(),
+               "W=32, H=16, early pixel 101, early pixels 301 and 302 (dropped), "
+               "pixel 490 arriving as the skid register falls due, one pixel added")
 
     # a short frame closed by the next FRAME
     b = Builder()
@@ -229,8 +256,26 @@ def main():
     b.word(1, 5)
     b.words(gain_packet(gain_b)[:3])
     b.wait(16 * 32 * 3)
-    frame(b, 32, 16, 22, noise_a, gain_b, 11)
-    write_case("flushframe", *b.finish(), "W=32, FRAME in the fifth flush line")
+    b.words(frame_packet(32, 16, 22))
+    b.words(noise_packet(noise_a))
+    b.words(gain_packet(gain_b))
+
+    # The last pixel is early, and a GAIN header arrives while it waits in
+    # the skid register. Payload words of that refused packet are dropped
+    # during the flush and must not count towards its length, so all 60
+    # words after the flush are forwarded without a report.
+    picture = image(32, 16, 11).flatten()
+    for index, value in enumerate(picture):
+        arrival = b.cycle
+        b.word(0, int(value), 8 if index == 510 else model.PIXEL_INTERVAL)
+    b.at(arrival + 4, *header(model.HEADER_GAIN))
+    for line in range(10):
+        b.at(arrival + 100 + 16 * 32 * line, 1, line)
+    b.cycle = arrival + 16 * 32 * 15 + 40
+    for index in range(60):
+        b.word(1, index)
+    write_case("flushframe", *b.finish(),
+               "W=32, FRAME in the fifth flush line, payload of a refused packet across a flush")
 
     # table packets outside the configuration window, orphan payload, bad FRAME
     b = Builder()
@@ -242,13 +287,26 @@ def main():
     b.words(gain_packet(gain_a))
     b.word(1, 300)
     picture = image(32, 16, 12).flatten()
+    gaps = {200: 2, 482: 11, 489: 22, 494: 11}
     for index, value in enumerate(picture):
-        b.word(0, int(value), model.PIXEL_INTERVAL if index != 200 else 2)
+        arrival = b.cycle
+        b.word(0, int(value), gaps.get(index, model.PIXEL_INTERVAL))
         if index == 200:
             b.words(gain_packet(gain_b)[:5])
             b.word(1, (1 << 9) | 6)
             b.word(1, 1, model.PIXEL_INTERVAL - 8)
-    write_case("tables", *b.finish(), "W=32, refused packets, orphan payload, bad width")
+
+        # Pixel 483 is early and its slot falls due at arrival + 16, where a
+        # refused GAIN header arrives, so the slot moves to the next cycle
+        # without a packet word. Pixels 484 on keep the interval and stay
+        # behind in the skid register until pixel 490 comes late enough.
+        if index == 482:
+            b.at(arrival + 16, *header(model.HEADER_GAIN))
+        if index == 494:
+            b.at(arrival + 16, *header(model.HEADER_NOISE))
+            b.at(arrival + 17, 1, 0x15A)
+    write_case("tables", *b.finish(),
+               "W=32, refused packets, orphan payload, bad width, packet words in a skid slot")
 
     # reset in mid-traffic; a packet straddling the release, then one in the first cycle
     b = Builder()
@@ -276,6 +334,33 @@ def main():
     b.flush_gap(32)
     frame(b, 32, 16, 22, noise_a, gain_b, 17)
     write_case("narrow", *b.finish(), "W=32, H=18 then H=16 at the minimum gap")
+
+    # Variances near the top of the 14-bit table over a smooth stripe, so the
+    # pass-1 threshold drops every AC coefficient and small pilot coefficients
+    # give gain indices below 0, which clamp to 0. The second frame sends no
+    # tables and runs on the first frame's.
+    b = Builder()
+    b.words(frame_packet(32, 16, 255))
+    b.words(noise_packet(noise_table(3000, 250)))
+    b.words(gain_packet(wiener_table()))
+    b.pixels(smooth_image(32, 16, 18))
+    b.flush_gap(32)
+    b.words(frame_packet(32, 16, 255))
+    b.pixels(image(32, 16, 19))
+    write_case("quiet", *b.finish(), "W=32, H=16 twice, variances up to 16383, lambda 255, tables kept")
+
+    # A payload word, then a GAIN header, in the cycle of a frame's last
+    # flush slot. The slot is taken and the word is dropped and reported.
+    b = Builder()
+    for seed, word in ((20, (1, 7)), (21, header(model.HEADER_GAIN))):
+        b.words(frame_packet(32, 16, 22))
+        b.words(noise_packet(noise_a))
+        b.words(gain_packet(gain_a))
+        b.pixels(image(32, 16, seed))
+        last = b.cycle - model.PIXEL_INTERVAL
+        b.at(last + model.LATENCY_LINES * 32 * model.PIXEL_INTERVAL, *word)
+        b.flush_gap(32)
+    write_case("lastword", *b.finish(), "W=32, H=16 twice, a packet word in the last flush slot")
 
 
 if __name__ == "__main__":

@@ -1,0 +1,334 @@
+Verification
+============
+
+The ``dnr`` block is checked at its ports against the reference model
+(``model/dnr_model.py``). The model's ``Stream`` class replays a word stream
+cycle by cycle, and ``model/make_cases.py`` turns each directed case into a
+stimulus file and an expected-output file in ``tests/cases`` (``NAME.in``
+and ``NAME.out``). The top-level testbench (``tb/dnr_tb.sv``) drives the
+stimulus and compares every output word, its cycle and every ``out_err``
+pulse with the expected file. It also asserts the rules of the interface
+that hold without the model: no unknown ``out_valid`` or ``out_err``, quiet
+outputs in reset, packet words and error pulses exactly 15 cycles after
+their input word, and output pixels at least 16 cycles apart. A run ends
+with ``BENCH PASS`` or ``BENCH FAIL`` as its last line.
+
+Idle cycles carry random ``in_ctrl`` and ``in_data``, which the block must
+ignore. The case files are generated, so every change to a case is made in
+the generator and the files are written again with
+``python3 model/make_cases.py``.
+
+Bench runs
+----------
+
+Each run takes one case with ``+case=NAME``. The sign-off command runs the
+list in ``design.json`` in the simulator. Unless a row says otherwise, a
+frame is 32 pixels wide and 16 lines high, and pixels come at the rated
+interval of 16 cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 48 40
+
+   * - Run
+     - Stimulus
+     - Purpose
+   * - workload
+     - W 64, frames of 20 and 16 lines with different tables, the second
+       at the minimum gap of 15 W I + 1 cycles
+     - pixel interval and latency figures, every RAM slot rewritten
+   * - wide
+     - W 256, 64 levels of 8x8 blocks with noise of sigma 20, variances
+       in four quarters of an octave, lambda 1.0
+     - widest stripe; every noise-table entry, in both halves, and every
+       gain index changes the output
+   * - gaps
+     - 20 lines, random gaps of 0 to 20 cycles between pixels
+     - slots after legal gaps
+   * - extremes
+     - 24 lines, saturated field with a dark edge
+     - clipping of estimates before weighting
+   * - early
+     - an early pixel; two early pixels, the second dropped; a pixel
+       arriving in the cycle in which the skid register is due; one pixel
+       too many, which lands in the flush
+     - skid register and its reports
+   * - short
+     - 17 lines of a frame declared with 20, then a frame
+     - a ``FRAME`` header closing an active frame
+   * - flushframe
+     - ``FRAME`` in the fifth flush line, words dropped in the flush,
+       payload of a refused packet before, during and after a flush
+     - flush and its dropped words
+   * - tables
+     - table packets outside the configuration window, payload without a
+       header, a refused width, packet words in the cycle of a skid slot
+     - refused packets, and a skid slot that meets a packet word
+   * - reset
+     - two resets in mid-frame, a packet across the release and one in the
+       first cycle after it
+     - reset behaviour at the ports
+   * - narrow
+     - frames of 18 and 16 lines at the minimum gap
+     - narrowest stripe back to back
+   * - quiet
+     - variances up to 16,383 and lambda 255 over a smooth stripe, then a
+       frame on the kept tables
+     - thresholds above every AC coefficient, gain indices clamped to 0
+   * - lastword
+     - two frames, each with a packet word (a payload word, then a
+       ``GAIN`` header) in the cycle of its last flush slot
+     - the slot emits its pixel and the word is dropped and reported
+
+The workload run prints ``FIGURE pixel_interval_cycles`` and
+``FIGURE latency_lines``, which the sign-off holds to 16 and 15.
+
+A skid slot that meets a packet word is the case S3 of the design review.
+In the tables run pixel 483 comes 11 cycles after pixel 482 and waits in
+the skid register for its slot 16 cycles after pixel 482. A refused
+``GAIN`` header arrives in exactly that cycle, so the slot moves one cycle
+later and the header leaves alone. Later pixels keep the interval and
+wait 6 cycles in the skid register each, until pixel 490 comes 22 cycles
+after its predecessor. Pixel 495 repeats the case with a ``NOISE`` header
+and one payload word in two consecutive cycles.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - bench, 12 runs
+     - pass, 4.5 s of simulation in all; pixel interval 16 cycles, latency
+       15 lines
+   * - line coverage
+     - 100% (1,033 of 1,033)
+   * - branch coverage
+     - 99.2% (524 of 528)
+   * - mutants over all modules
+     - 29 of 30 caught (at least 26)
+   * - mutants in control logic
+     - 18 of 20 caught (at least 14), one more set aside by the sign-off's
+       rule and redrawn
+
+The four branches not taken are the two saturation arms of the 14-bit
+rounding in ``dnr_lane`` and in ``dnr_gain``. We found no input that
+reaches them. The transform is orthonormal and every Wiener gain is at most
+1, so a coefficient or an intermediate sample stays near the patch's
+energy bound of 8 x 1,023 = 8,184, below the limit of 8,191. The DC of a
+flat patch at 1,023, the largest coefficient, is 8,182. No coverage
+exclusion is used.
+
+We found no input that shows any of the three surviving mutants, and the
+reasons below are worked out by hand, not proved.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Mutant
+     - Why no run sees it
+   * - ``u_agg2.fetch_wanted`` ignores ``step_now``
+     - In a step cycle the ring port carries the write-back, so no fetch
+       is granted, and the step clears the fetch state at the same edge. A
+       skip in that cycle zeroes a staging column that the window has
+       already taken, and the next cycle fetches or skips it again.
+   * - ``u_agg1.discard`` resets to 16 instead of 0
+     - Estimates are dropped for 16 cycles after reset, but the first
+       estimate of a frame needs its ``FRAME`` packet and seven lines of
+       pixels, far more than 16 cycles.
+   * - ``u_gain.gain_valid`` stuck at 1
+     - The Wiener stages then also write the gained staging and the gain
+       sum in cycles without a column. The schedule runs the same 32-cycle
+       table with or without a job, so an extra write that fell between a
+       column's write and its read would do so in every period, and every
+       run would show it unless the write repeated the same value.
+
+Own checks
+----------
+
+Three short checks cover what the sign-off command does not measure: shift
+through every scan chain of the stitched netlist, the outputs after reset
+in a four-state simulation, and the share of SLVT cells. Each prints one
+line that begins with its name and PASS or FAIL. It exits non-zero when it
+fails and also when it cannot run, for example on a missing netlist or
+chain file, a simulator that does not start or a log without the result
+line. The simulator's command line is kept in ``tools/checks.mk``, and the
+scripts and testbenches name no tool.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Make target
+     - Script
+     - Run time
+   * - reset in four states
+     - ``check-reset``
+     - ``scripts/xcheck.sh rtl [PATCH]`` or ``scripts/xcheck.sh NETLIST``
+     - 1 to 3 s
+   * - threshold voltage mix
+     - ``check-vt``
+     - ``scripts/check_vt.py NETLIST_OR_DEF``
+     - 2 s
+   * - scan shift
+     - ``check-scan``
+     - ``scripts/scan_shift.sh NETLIST CHAINS``
+     - 3 s
+
+``make check-own-bad`` runs each check on its bad input and passes only
+when each fails for the expected reason. ``make check-own`` runs all four
+targets. The make file takes the netlists from the build folder
+(``BUILD``), the synthesized netlist from ``synth/``, the stitched netlist
+and chain file from ``stitch/``, and the layout DEF from the stage in
+``CHECK_STAGE``. The checks write into ``CHECK_WORK``, by default
+``checks/`` in the build folder.
+
+The netlists are simulated with the platform's cell models and without
+their timing. The platform has Verilog for RVT cells only, so
+``scripts/cell_models.py`` writes a small module for each LVT and SLVT cell
+of the netlist that instantiates its RVT twin. The RAMs use the project's
+own model, as in every other simulation.
+
+Scan shift
+~~~~~~~~~~
+
+The stitch writes the order of each chain next to its netlist
+(``scan_chains.txt``), one flop a line with its chain, its position, its
+name and whether it holds the inverted bit. The testbench
+(``tb/scan_shift_tb.sv``) holds ``scan_en`` at 1
+and ``rst_n`` at 1, and clocks ``core_clk`` at 200 MHz. Every flop starts
+unknown, so ``scan_out[i]`` stays X until the first bit shifted in reaches
+the end of chain i. The number of edges until then is the measured length,
+and it must equal the number of flops that the chain file lists. Each chain
+gets its own 96-bit pattern, repeated: a walking one at bit i, a walking
+zero at bit 32 + (i + 7) mod 32, and a 32-bit word made from the chain
+number. Once a chain is full, every bit at its output must equal the bit
+shifted in one chain length earlier, with one polarity for the whole run.
+
+``SDFHx1`` has only an inverting output, so every stage inverts. The end
+cell of each chain restores the polarity of ``scan_in``, and the testbench
+prints the polarity that it measured, which is "same" for all 16 chains.
+Because the flops behind every clock gate sit in the chains, a pass also
+shows that ``scan_en`` opens every gate.
+
+Reset in four states
+~~~~~~~~~~~~~~~~~~~~
+
+The testbench (``tb/xcheck_tb.sv``) starts with every register, RAM word
+and input unknown, with ``scan_en`` at 0 and ``core_clk`` running. The
+interface's edges a and b are edges 4 and 8 of the run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edges
+     - ``rst_n``
+     - Words
+   * - 1 to 3
+     - X
+     - X on every input
+   * - 4 to 7
+     - 0
+     - X on every input
+   * - 8 and 9
+     - 1
+     - X on every input, which the block ignores in these two edges
+   * - 10 to 29
+     - 1
+     - idle: ``in_valid`` 0, ``in_ctrl`` and ``in_data`` X
+   * - 30 to 39
+     - 1
+     - ``FRAME`` (W 32, H 16, lambda 1.0), a ``GAIN`` packet cut short
+       after two words, a header of unknown type
+   * - 42 to 260
+     - 1
+     - six pixels 16 edges apart, one early pixel at edge 79, then idle
+
+``out_valid`` and ``out_err`` must be known at every edge from a + 3 (edge
+7) to the end. ``out_ctrl`` and ``out_data`` must be known from edge 7
+through edge 24, because the interface gives 0 on every output until the
+first word taken after reset (edge 10) reaches the output at edge 25. After
+that they must be known whenever ``out_valid`` is 1. The run must also see
+the nine forwarded packet words and at least two ``out_err`` pulses, so
+that a block that never leaves reset does not pass.
+
+The same testbench runs on the RTL, the synthesized netlist and the
+stitched netlist. ``scripts/xcheck.sh rtl PATCH`` applies a patch to a
+scratch copy of the RTL first.
+
+Threshold voltage mix
+~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/check_vt.py`` counts the cells of a Verilog netlist or a DEF by
+the suffix of their ASAP7 name (``_R``, ``_L``, ``_SL``). Taps, fillers and
+decaps carry no logic and are not counted, and neither are the RAMs. SLVT
+cells may be at most 32% of the counted cells.
+
+Results of the own checks
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+These ran on the layout build of the current RTL (synthesis, stitched
+global placement and timing-driven placement).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Design
+     - Result
+   * - reset in four states
+     - RTL, synthesized netlist, stitched netlist
+     - pass: 9 forwarded words, 3 error pulses, no unknown output
+   * - reset in four states
+     - RTL with ``tests/faults/unreset_valid.patch``
+     - fail: ``out_valid`` unknown at edge 22
+   * - threshold voltage mix
+     - synthesized netlist
+     - pass: no SLVT among 128,196 cells
+   * - threshold voltage mix
+     - stitched placement (DEF)
+     - pass: no SLVT among 127,309 cells
+   * - threshold voltage mix
+     - timing-driven placement (DEF)
+     - pass: SLVT 7.4% of 134,397 cells
+   * - threshold voltage mix
+     - ``tests/cases/vt_slvt_heavy.v``
+     - fail: SLVT 40.0% of 10 cells
+   * - scan shift
+     - stitched netlist
+     - pass: 16 chains of 1,443 or 1,444 flops, lengths as listed,
+       polarity same, 1,636 shift cycles
+   * - scan shift
+     - stitched netlist with chain 5 cut at position 700
+     - fail: chain 5 measured 744 flops, 98 wrong bits
+
+The failing cases are made as follows. ``scripts/break_chain.py`` writes a
+copy of the stitched netlist into the build folder with the scan input of
+one flop tied low, which cuts its chain. ``tests/faults/unreset_valid.patch``
+removes the reset of ``stage_valid[2]`` in ``dnr_output``, the first valid
+bit of the output delay line. ``tests/cases/vt_slvt_heavy.v`` has four
+SLVT cells among ten.
+
+What is not checked
+-------------------
+
+The bench compares the block with the model, so a rule that both read the
+same wrong way is not found. The model's port behaviour is held to the
+interface description only through the cases above.
+
+The scan shift test checks shift alone. It does not capture, so the
+functional paths in test mode are not exercised, and it does not see two
+flops that trade places inside a chain, because such a chain shifts the
+same. Shift timing belongs to the sign-off's shift mode.
+
+The four-state check looks for unknown outputs and not for their values,
+which the testbench checks against the reference model. It covers one reset
+from power-up. Reset in mid-traffic is the testbench's reset run, and a
+random start state is the sign-off's gate-level simulation. Data registers
+that valid bits guard may stay unknown, as the specification allows, as
+long as no output shows it.
+
+The threshold voltage check counts cells and not their area or leakage.
