@@ -8,7 +8,7 @@ export CHECK_WORK
 SYNTH_NETLIST := $(BUILD)/synth/dnr.v
 STITCH_NETLIST := $(BUILD)/stitch/dnr.v
 SCAN_CHAINS := $(BUILD)/stitch/scan_chains.txt
-BAD := $(CHECK_WORK)/bad
+OWN_BAD := $(CHECK_WORK)/bad
 
 .PHONY: check-reset check-vt check-scan check-own check-own-bad
 
@@ -28,12 +28,12 @@ check-own: check-reset check-vt check-scan check-own-bad
 # Each check must fail on its bad input, and for the expected reason, so
 # that a check which cannot start does not count as a seen failure.
 check-own-bad: $(BUILD)/stitch/dnr.odb
-	@mkdir -p $(BAD)
-	! scripts/xcheck.sh rtl tests/faults/unreset_valid.patch > $(BAD)/xcheck.log 2>&1
-	grep -q "out_valid unknown" $(BAD)/xcheck.log
-	! python3 scripts/check_vt.py tests/cases/vt_slvt_heavy.v > $(BAD)/vt.log 2>&1
-	grep -q "^VT FAIL: SLVT 40.0% of 10 cells" $(BAD)/vt.log
-	python3 scripts/break_chain.py $(STITCH_NETLIST) $(SCAN_CHAINS) $(BAD)/dnr.v
-	! scripts/scan_shift.sh $(BAD)/dnr.v $(SCAN_CHAINS) > $(BAD)/scan_shift.log 2>&1
-	grep -q "^SCAN SHIFT FAIL: 1 of 16 chains" $(BAD)/scan_shift.log
+	@mkdir -p $(OWN_BAD)
+	! scripts/xcheck.sh rtl tests/faults/unreset_valid.patch > $(OWN_BAD)/xcheck.log 2>&1
+	grep -q "out_valid unknown" $(OWN_BAD)/xcheck.log
+	! python3 scripts/check_vt.py tests/cases/vt_slvt_heavy.v > $(OWN_BAD)/vt.log 2>&1
+	grep -q "^VT FAIL: SLVT 40.0% of 10 cells" $(OWN_BAD)/vt.log
+	python3 scripts/break_chain.py $(STITCH_NETLIST) $(SCAN_CHAINS) $(OWN_BAD)/dnr.v
+	! scripts/scan_shift.sh $(OWN_BAD)/dnr.v $(SCAN_CHAINS) > $(OWN_BAD)/scan_shift.log 2>&1
+	grep -q "^SCAN SHIFT FAIL: 1 of 16 chains" $(OWN_BAD)/scan_shift.log
 	@echo "check-own-bad: every check failed on its bad input"

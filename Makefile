@@ -1,0 +1,165 @@
+# dnr: the block's build, from RTL to GDS and its hand-off views
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+.DEFAULT_GOAL := place
+
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+export PLATFORM_DIR
+
+BUILD := build
+RTL := $(sort $(wildcard rtl/*.v rtl/*.sv))
+RTL_INCLUDES := $(wildcard rtl/*.vh rtl/*.svh)
+SDC_FUNC := constraints/dnr_func.sdc
+SDC_SHIFT := constraints/dnr_shift.sdc
+LAYOUT_COMMON := flow/settings.tcl flow/load.tcl flow/save.tcl $(SDC_FUNC)
+
+include tools/tools.mk
+
+# Content stamps
+# Each stage depends on a stamp that holds the hash of its inputs. The stamp
+# is rewritten only when that hash changes, so a stage is redone when the
+# content of an input changes, and not when only its date does.
+# $(call stamp,stage,input files,settings text)
+define stamp
+$(BUILD)/$(1)/inputs.sha: $(2) FORCE
+	@mkdir -p $$(@D)
+	@{ sha256sum $(2); echo '$(3)'; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+.PHONY: FORCE synth floorplan scan gplace stitch place cts route eco final check check-bad equiv check-floorplan early picture ci-flow ci clean-layout
+
+# Synthesis
+synth: $(BUILD)/synth/dnr.v
+$(eval $(call stamp,synth,$(RTL) $(RTL_INCLUDES) $(SDC_FUNC) $(SYNTH_SCRIPT) $(TOOL_FILES),$(SYNTH_VT)))
+$(BUILD)/synth/dnr.v: $(BUILD)/synth/inputs.sha
+	$(call synth_run,$(@D))
+
+# Floorplan: outline, SRAMs, taps, power grid, pins
+floorplan: $(BUILD)/floorplan/dnr.odb
+$(eval $(call stamp,floorplan,$(BUILD)/synth/dnr.v $(LAYOUT_COMMON) flow/floorplan.tcl flow/pdn.tcl flow/pins.tcl $(TOOL_FILES)))
+$(BUILD)/floorplan/dnr.odb: $(BUILD)/floorplan/inputs.sha
+	$(call layout_run,$(BUILD)/synth/dnr.v,$(@D),floorplan)
+
+# Scan flops in place of plain ones
+scan: $(BUILD)/scan/dnr.odb
+$(eval $(call stamp,scan,$(BUILD)/floorplan/dnr.odb $(LAYOUT_COMMON) flow/scan_swap.tcl $(TOOL_FILES)))
+$(BUILD)/scan/dnr.odb: $(BUILD)/scan/inputs.sha
+	$(call layout_run,$(BUILD)/floorplan/dnr.odb,$(@D),scan_swap)
+
+# First global placement
+gplace: $(BUILD)/gplace/dnr.odb
+$(eval $(call stamp,gplace,$(BUILD)/scan/dnr.odb $(LAYOUT_COMMON) flow/place.tcl $(TOOL_FILES)))
+$(BUILD)/gplace/dnr.odb: $(BUILD)/gplace/inputs.sha
+	$(call layout_run,$(BUILD)/scan/dnr.odb,$(@D),place)
+
+# Scan chains by place
+stitch: $(BUILD)/stitch/dnr.odb
+$(eval $(call stamp,stitch,$(BUILD)/gplace/dnr.odb $(LAYOUT_COMMON) flow/stitch.tcl flow/pins.tcl $(TOOL_FILES)))
+$(BUILD)/stitch/dnr.odb: $(BUILD)/stitch/inputs.sha
+	$(call layout_run,$(BUILD)/gplace/dnr.odb,$(@D),stitch)
+
+# Timing-driven placement and repair
+place: $(BUILD)/place/dnr.odb
+$(eval $(call stamp,place,$(BUILD)/stitch/dnr.odb $(LAYOUT_COMMON) flow/place_timing.tcl $(TOOL_FILES)))
+$(BUILD)/place/dnr.odb: $(BUILD)/place/inputs.sha
+	$(call layout_run,$(BUILD)/stitch/dnr.odb,$(@D),place_timing)
+
+# Clock tree, setup and hold repair
+cts: $(BUILD)/cts/dnr.odb
+$(eval $(call stamp,cts,$(BUILD)/place/dnr.odb $(LAYOUT_COMMON) flow/cts.tcl $(TOOL_FILES)))
+$(BUILD)/cts/dnr.odb: $(BUILD)/cts/inputs.sha
+	$(call layout_run,$(BUILD)/place/dnr.odb,$(@D),cts)
+
+# Global and detailed routing, fill
+route: $(BUILD)/route/dnr.odb
+$(eval $(call stamp,route,$(BUILD)/cts/dnr.odb $(LAYOUT_COMMON) flow/route.tcl $(TOOL_FILES)))
+$(BUILD)/route/dnr.odb: $(BUILD)/route/inputs.sha
+	$(call layout_run,$(BUILD)/cts/dnr.odb,$(@D),route)
+
+# Timing ECO on the routed design
+eco: $(BUILD)/eco/dnr.odb
+$(eval $(call stamp,eco,$(BUILD)/route/dnr.odb $(LAYOUT_COMMON) flow/eco.tcl $(TOOL_FILES)))
+$(BUILD)/eco/dnr.odb: $(BUILD)/eco/inputs.sha
+	$(call layout_run,$(BUILD)/route/dnr.odb,$(@D),eco)
+
+# Extraction, final reports and files, GDS
+final: $(BUILD)/final/dnr.gds
+$(eval $(call stamp,final,$(BUILD)/eco/dnr.odb $(LAYOUT_COMMON) flow/final.tcl flow/gds.py $(TOOL_FILES)))
+$(BUILD)/final/dnr.odb: $(BUILD)/final/inputs.sha
+	$(call layout_run,$(BUILD)/eco/dnr.odb,$(@D),final)
+$(BUILD)/final/dnr.gds: $(BUILD)/final/dnr.odb
+	DEF=$(BUILD)/final/dnr.def GDS=$@ klayout -zz -r flow/gds.py > $(BUILD)/final/gds.log 2>&1 \
+		|| { tail -20 $(BUILD)/final/gds.log; exit 1; }
+
+# Checks on the last stage of the CI flow, which ends at the stitched global
+# placement; CHECK_STAGE=place takes the timing-driven placement instead
+CHECK_STAGE ?= stitch
+CHECKED := $(BUILD)/$(CHECK_STAGE)
+check: $(CHECKED)/dnr.odb
+	@mkdir -p $(BUILD)/check
+	$(call layout_run,$<,$(BUILD)/check,check)
+
+# Each bad case must fail the checks for its own reason
+BAD := $(BUILD)/check/bad
+check-bad: $(CHECKED)/dnr.odb
+	! $(call layout_try,$<,$(BAD)/open_output,check,STAGE_SDC=tests/cases/check_open_output.sdc)
+	grep -q "check failed: constraints" $(BAD)/open_output/check.log
+	! $(call layout_try,$<,$(BAD)/unmatched,check,STAGE_SDC=tests/cases/check_unmatched.sdc)
+	grep -q "constraint matches nothing" $(BAD)/unmatched/check.log
+	! $(call layout_try,$<,$(BAD)/ram_overlap,check,CHECK_EDIT=tests/cases/check_ram_overlap.tcl)
+	grep -q "check failed: macro: .* overlaps" $(BAD)/ram_overlap/check.log
+	! $(call layout_try,$<,$(BAD)/ram_off_grid,check,CHECK_EDIT=tests/cases/check_ram_off_grid.tcl)
+	grep -q "check failed: macro: .* off the M4 tracks" $(BAD)/ram_off_grid/check.log
+	! $(call layout_try,$<,$(BAD)/ram_turned,check,CHECK_EDIT=tests/cases/check_ram_turned.tcl)
+	grep -q "check failed: macro: .* is turned" $(BAD)/ram_turned/check.log
+	! $(call layout_try,$<,$(BAD)/ram_outside,check,CHECK_EDIT=tests/cases/check_ram_outside.tcl)
+	grep -q "check failed: macro: .* outside the core" $(BAD)/ram_outside/check.log
+	! $(call layout_try,$<,$(BAD)/open_supply,check,CHECK_EDIT=tests/cases/check_open_supply.tcl)
+	grep -q "check failed: supply: 2 supply pins" $(BAD)/open_supply/check.log
+
+equiv: $(CHECKED)/dnr.odb $(EQUIV_FILES)
+	$(call equiv_run,$(CHECKED)/dnr.v,$(BUILD)/equiv,$(BUILD)/synth/stages)
+
+check-floorplan: $(CHECKED)/dnr.odb $(BUILD)/floorplan/dnr.odb
+	python3 scripts/check_floorplan.py $(BUILD)/floorplan/dnr.def $(CHECKED)/dnr.def
+	@mkdir -p $(BUILD)/check
+	! python3 scripts/check_floorplan.py tests/cases/floorplan_turned_ram.def tests/cases/floorplan_turned_ram.def > $(BUILD)/check/floorplan_bad.log
+	grep -q "u_agg1.u_ram1.u_macro is turned" $(BUILD)/check/floorplan_bad.log
+
+early: $(CHECKED)/dnr.odb
+	signoff run signoff/dnr.toml -j $(THREADS) --early $(CHECKED)/dnr.def --out $(BUILD)/signoff/early
+
+# Pictures of the placement and its routing congestion, drawn by OpenROAD
+# from the DEF
+picture: $(BUILD)/place/dnr.odb
+	@mkdir -p $(BUILD)/pictures
+	DEF=$(BUILD)/place/dnr.def PICTURES=$(BUILD)/pictures THREADS=$(THREADS) QT_QPA_PLATFORM=offscreen \
+		openroad -no_splash -exit flow/picture.tcl > $(BUILD)/pictures/picture.log 2>&1
+
+# CI: the flow through global placement and its checks
+ci-flow: check check-bad equiv check-floorplan early
+
+# Function: the testbench, its mutants, the model's cases and the schedule
+# table, with each own check seen to fail on its bad input
+include checks.mk
+
+.PHONY: function cases schedule
+function:
+	signoff run signoff/dnr.toml -j $(THREADS) --only lock,design,bench,mutants --out $(BUILD)/signoff/function
+
+cases:
+	python3 model/make_cases.py
+	git diff --exit-code tests/cases
+	test -z "$$(git ls-files --others --exclude-standard 'tests/cases/*.in' 'tests/cases/*.out')"
+
+schedule:
+	python3 scripts/check_schedule.py
+	python3 scripts/check_schedule.py --expect-failure tests/cases/schedule_broken.vh
+
+ci: cases schedule function ci-flow check-own
+
+clean-layout:
+	rm -rf $(addprefix $(BUILD)/,floorplan scan gplace stitch place check equiv)

@@ -1,0 +1,105 @@
+# Clock tree from the north pin to the registers, clock gates and RAMs, then
+# setup and hold repair on the propagated clock
+
+set timing_corners {slow fast}
+source flow/load.tcl
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+
+# RAM clock pins
+# The tree builder gives macros a tree of their own, which clocks them well
+# ahead of the registers around them. Their pins leave the clock net for the
+# build and join the nearest register leaf after it.
+set ram_pins {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set pin [$inst findITerm clk]
+    lappend ram_pins [list $pin [$pin getNet]]
+    $pin disconnect
+}
+
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
+    -max_skew $clock_max_skew -sink_clustering_size $clock_cluster_size
+
+# The nearest net of the tree that drives registers and comes from the RAM's
+# own clock net through buffers alone, so never from behind a clock gate
+proc from_source {net source} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        if {$net eq $source} { return 1 }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} { return 0 }
+        set cell [[$driver getInst] getMaster]
+        if {![string match {BUF*} [$cell getName]]} { return 0 }
+        set input ""
+        foreach iterm [[$driver getInst] getITerms] {
+            if {[$iterm isInputSignal]} { set input [$iterm getNet] }
+        }
+        if {$input eq "" || $input eq "NULL"} { return 0 }
+        set net $input
+    }
+    return 0
+}
+
+proc nearest_leaf {pin source} {
+    global block
+    lassign [$pin getAvgXY] found x y
+    set best ""
+    set best_distance 1e30
+    foreach net [$block getNets] {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        if {![string match {BUF*} [[[$driver getInst] getMaster] getName]]} continue
+        set sinks 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isSequential]} { incr sinks }
+        }
+        if {$sinks == 0} continue
+        lassign [$driver getAvgXY] found driver_x driver_y
+        set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+        if {$distance < $best_distance && [from_source $net $source]} {
+            set best $net
+            set best_distance $distance
+        }
+    }
+    return $best
+}
+
+foreach entry $ram_pins {
+    lassign $entry pin source
+    set leaf [nearest_leaf $pin $source]
+    if {$leaf eq ""} { error "no clock leaf found for [[$pin getInst] getName]" }
+    $pin connect $leaf
+    puts "[[$pin getInst] getName] clocked from [$leaf getName]"
+}
+
+# Constraints again, now that the tree is built, so that the port budgets
+# count from the mean arrival at the registers
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Repair
+repair_design -max_utilization $max_utilization
+repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization
+repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
+detailed_placement
+check_placement -verbose
+
+# Reports in function mode
+set_case_analysis 0 [get_ports scan_en]
+estimate_parasitics -placement
+set reports $stage_output/reports
+file mkdir $reports
+report_clock_skew > $reports/clock_skew.rpt
+report_clock_latency > $reports/clock_latency.rpt
+foreach corner $timing_corners {
+    report_checks -corner $corner -path_delay max -group_path_count 20 -digits 1 > $reports/setup_$corner.rpt
+    report_checks -corner $corner -path_delay min -group_path_count 20 -digits 1 > $reports/hold_$corner.rpt
+}
+report_wns > $reports/summary.rpt
+report_tns >> $reports/summary.rpt
+report_worst_slack -min >> $reports/summary.rpt
+report_design_area
+
+source flow/save.tcl

@@ -1,0 +1,42 @@
+# Timing ECO on the routed design: setup and hold repair on extracted wires,
+# with the touched nets routed again
+
+set ::clock_tree_built 1
+set timing_corners {slow fast}
+source flow/load.tcl
+set_propagated_clock [all_clocks]
+set reports $stage_output/reports
+file mkdir $reports
+
+# Timing before
+extract_wires $stage_output/before.spef
+set_case_analysis 0 [get_ports scan_en]
+puts "before the ECO, function mode:"
+report_wns
+report_tns
+report_worst_slack -min
+unset_case_analysis [get_ports scan_en]
+
+# Repair
+# Fillers leave no room for new buffers, so they come out for the ECO and
+# go back after it.
+remove_fillers
+global_route -start_incremental
+repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization
+repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
+detailed_placement
+global_route -end_incremental
+detailed_route -output_drc $reports/drc.rpt -verbose 1
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+# Timing after
+extract_wires $stage_output/after.spef
+set_case_analysis 0 [get_ports scan_en]
+puts "after the ECO, function mode:"
+report_wns
+report_tns
+report_worst_slack -min
+
+source flow/save.tcl

@@ -1,0 +1,91 @@
+# Layout settings of dnr, by stage
+
+# Platform
+set platform $::env(PLATFORM_DIR)
+set tech_lef $platform/lef/asap7_tech_1x_201209.lef
+set cell_lefs [lmap vt {R L SL} { string cat $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef }]
+set sram_lef $platform/lef/fakeram_256x128.lef
+set sram_master fakeram_256x128
+# Liberty of the slow (SS) and fast (FF) corners. The RAM has a typical view
+# alone, which serves both with the derate of the constraints.
+set lib_versions {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120}
+foreach {corner process} {slow SS fast FF} {
+    set ${corner}_libs {}
+    foreach vt {RVT LVT SLVT} {
+        foreach {group version} $lib_versions {
+            lappend ${corner}_libs {*}[glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${process}_nldm_${version}.lib*]
+        }
+    }
+    lappend ${corner}_libs $platform/lib/NLDM/fakeram_256x128.lib
+}
+set rc_script $platform/setRC.tcl
+set rcx_rules $platform/rcx_patterns.rules
+set tracks_script $platform/openRoad/make_tracks.tcl
+set site asap7sc7p5t
+set tap_master TAPCELL_ASAP7_75t_R
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DFFASRHQN* DHL* DLL*}
+set sdc constraints/dnr_func.sdc
+
+# Floorplan
+# The outline is 2:1, long axis west to east, and sized at the floorplan for
+# 50% utilization of cells and macros over the core. It is fixed at RTL
+# freeze by giving die_size {width height}; until then it follows the
+# netlist.
+set utilization 0.50
+set aspect_ratio 2.0
+set die_size {}
+set core_margin 1.08
+set macro_halo_x 3.0
+set macro_halo_y 2.0
+set line_buffer_channel 20.0
+set sum_channel 30.0
+set sum_pair_gap 20.0
+set tap_distance 25
+
+# Pins
+set pin_layer_west_east M4
+set pin_layer_north M5
+set west_pins {in_valid in_ctrl in_data[*]}
+set east_pins {out_valid out_ctrl out_data[*] out_err}
+set north_pins {core_clk rst_n scan_en scan_in[*] scan_out[*]}
+
+# Routing layers
+set signal_layers M2-M7
+set clock_layers M4-M7
+set supply_pin_layers {M8 M9}
+
+# Power grid
+set rail_width 0.018
+set m5_strap {width 0.12 spacing 0.072 pitch 5.4 offset 0.300}
+set m6_strap {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
+set m7_strap {width 0.544 spacing 0.544 pitch 10.8 offset 2.0}
+set m8_strap {width 1.6 spacing 1.6 pitch 21.6 offset 4.0}
+set m9_strap {width 1.6 spacing 1.6 pitch 21.6 offset 4.0}
+set m6_m7_cut_pitch 0.078
+set m8_m9_cut_pitch 0.114
+
+# Scan
+set scan_chains 16
+set scan_master_pattern {^DFFHQNx([0-9])_ASAP7_75t_(R|L|SL)$}
+set scan_exclude {u_rst?stage1* u_rst?stage2*}
+set scan_end_cells {BUFx2_ASAP7_75t_R INVx2_ASAP7_75t_R}
+
+# Placement
+set place_density 0.60
+set timing_density 0.62
+
+# Repair
+set setup_margin 0
+set hold_margin 5
+set max_utilization 75
+
+# Routing and fill
+set fill_cells {DECAP*_ASAP7_75t_* FILLER*_ASAP7_75t_*}
+
+# Clock tree
+# Low-Vt buffers keep the insertion delay short, so that hold at the RAMs
+# and the port budgets move little from the ideal clock.
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_max_skew 40
+set clock_cluster_size 24
