@@ -1,0 +1,52 @@
+Runs
+====
+
+Each row is a run that decided something. Slack is setup at the slow corner
+in mode ``func`` unless the record says otherwise, and hold is the worst
+hold slack over the corners that the run timed. Area is the standard-cell
+area, without the six RAMs (8,427 um2). A dash means the run did not reach
+the stage that gives the figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL commit
+     - Stage reached
+     - Cells
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - synth-01
+     - ``bba93c4``
+     - synthesis
+     - 128,202
+     - +24 (estimate)
+     - --
+     - --
+     - --
+     - --
+     - 17,786
+   * - synth-02
+     - ``f957ea6``
+     - synthesis
+     - 125,618
+     - +11 (estimate)
+     - --
+     - --
+     - --
+     - --
+     - 17,588
+   * - place-01
+     - ``54bfcc3``
+     - timing-driven placement, global route
+     - 129,647
+     - -3.1
+     - -3.3
+     - --
+     - 0
+     - --
+     - 20,010
