@@ -40,7 +40,8 @@ have, and open that none has.
      - The patch mean is the rounded mean of the 64 pixels, known ahead of
        the transform, and the threshold comes from a pipelined side path.
      - every bench run against the model; placed timing of the gain path
-     - in part
+       (run place-01: the square-root step has 12.8 ps to spare)
+     - covered
    * - R3
      - No ASAP7 scan flop has a reset, so asynchronous reset and full scan
        cannot both hold.
@@ -77,24 +78,28 @@ have, and open that none has.
      - major
      - All six RAMs stand unturned, the line-buffer pair at the west end
        facing east, each pair of RAMs of sums facing across its window.
-     - the first placement and global route; the floorplan check script
-       (orientation, pin sides)
-     - open
+     - the first placement and global route (run place-01, no overflow);
+       the floorplan check script (orientation, pin sides), which fails on
+       a turned RAM
+     - covered
    * - R7
      - The unit estimates add to 57,500 cells at four lanes, and five lanes
        give neither a shorter interval nor four ports.
      - major
      - Four lanes; the planned size follows the first synthesis.
-     - the cell count of the first synthesis
-     - open
+     - the cell count of the first synthesis (run synth-01: 128,202
+       cells, so four lanes are kept and the planned size follows the
+       count)
+     - covered
    * - R8
      - A gain unit east of the lanes adds about 1,100 bits a cycle across
        the congested cluster.
      - minor
      - The gain unit sits inside the transform core with the lanes and the
        register file.
-     - the congestion map of the first global route
-     - open
+     - the congestion map of the first global route (run place-01: the
+       cluster averages 40 to 60%)
+     - covered
    * - R9
      - The platform's RAM model ORs a write into the old word, so a
        rewritten slot reads 0x3FF for 0x2A5 then 0x15A.
