@@ -1,10 +1,14 @@
 include = "signoff/dnr.limits.toml"
 design = "design.json"
 
+# The build folder, as make's BUILD: signoff run ... -D build=build/other
+[vars]
+build = "build"
+
 [files]
-synth = "build/synth/dnr.v"
-def = "build/final/dnr.def"
-gds = "build/final/dnr.gds"
+synth = "$build/synth/dnr.v"
+def = "$build/final/dnr.def"
+gds = "$build/final/dnr.gds"
 
 [[mode]]
 name = "func"
