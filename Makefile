@@ -29,7 +29,7 @@ $(BUILD)/$(1)/inputs.sha: $(2) FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-.PHONY: FORCE synth floorplan scan gplace stitch place cts route eco final check check-bad equiv check-floorplan early picture ci-flow ci clean-layout
+.PHONY: FORCE synth floorplan scan gplace stitch place cts route eco final handoff signoff check check-bad check-layout equiv check-floorplan early picture ci-flow ci clean-layout
 
 # Synthesis
 synth: $(BUILD)/synth/dnr.v
@@ -41,55 +41,55 @@ $(BUILD)/synth/dnr.v: $(BUILD)/synth/inputs.sha
 floorplan: $(BUILD)/floorplan/dnr.odb
 $(eval $(call stamp,floorplan,$(BUILD)/synth/dnr.v $(LAYOUT_COMMON) flow/floorplan.tcl flow/pdn.tcl flow/pins.tcl $(TOOL_FILES)))
 $(BUILD)/floorplan/dnr.odb: $(BUILD)/floorplan/inputs.sha
-	$(call layout_run,$(BUILD)/synth/dnr.v,$(@D),floorplan)
+	$(call layout_run,$(BUILD)/synth/dnr.v,$(@D),flow/floorplan.tcl)
 
 # Scan flops in place of plain ones
 scan: $(BUILD)/scan/dnr.odb
 $(eval $(call stamp,scan,$(BUILD)/floorplan/dnr.odb $(LAYOUT_COMMON) flow/scan_swap.tcl $(TOOL_FILES)))
 $(BUILD)/scan/dnr.odb: $(BUILD)/scan/inputs.sha
-	$(call layout_run,$(BUILD)/floorplan/dnr.odb,$(@D),scan_swap)
+	$(call layout_run,$(BUILD)/floorplan/dnr.odb,$(@D),flow/scan_swap.tcl)
 
 # First global placement
 gplace: $(BUILD)/gplace/dnr.odb
 $(eval $(call stamp,gplace,$(BUILD)/scan/dnr.odb $(LAYOUT_COMMON) flow/place.tcl $(TOOL_FILES)))
 $(BUILD)/gplace/dnr.odb: $(BUILD)/gplace/inputs.sha
-	$(call layout_run,$(BUILD)/scan/dnr.odb,$(@D),place)
+	$(call layout_run,$(BUILD)/scan/dnr.odb,$(@D),flow/place.tcl)
 
 # Scan chains by place
 stitch: $(BUILD)/stitch/dnr.odb
 $(eval $(call stamp,stitch,$(BUILD)/gplace/dnr.odb $(LAYOUT_COMMON) flow/stitch.tcl flow/pins.tcl $(TOOL_FILES)))
 $(BUILD)/stitch/dnr.odb: $(BUILD)/stitch/inputs.sha
-	$(call layout_run,$(BUILD)/gplace/dnr.odb,$(@D),stitch)
+	$(call layout_run,$(BUILD)/gplace/dnr.odb,$(@D),flow/stitch.tcl)
 
 # Timing-driven placement and repair
 place: $(BUILD)/place/dnr.odb
 $(eval $(call stamp,place,$(BUILD)/stitch/dnr.odb $(LAYOUT_COMMON) flow/place_timing.tcl $(TOOL_FILES)))
 $(BUILD)/place/dnr.odb: $(BUILD)/place/inputs.sha
-	$(call layout_run,$(BUILD)/stitch/dnr.odb,$(@D),place_timing)
+	$(call layout_run,$(BUILD)/stitch/dnr.odb,$(@D),flow/place_timing.tcl)
 
 # Clock tree, setup and hold repair
 cts: $(BUILD)/cts/dnr.odb
-$(eval $(call stamp,cts,$(BUILD)/place/dnr.odb $(LAYOUT_COMMON) flow/cts.tcl $(TOOL_FILES)))
+$(eval $(call stamp,cts,$(BUILD)/place/dnr.odb $(LAYOUT_COMMON) flow/cts.tcl flow/scan_order.tcl $(TOOL_FILES)))
 $(BUILD)/cts/dnr.odb: $(BUILD)/cts/inputs.sha
-	$(call layout_run,$(BUILD)/place/dnr.odb,$(@D),cts)
+	$(call layout_run,$(BUILD)/place/dnr.odb,$(@D),flow/cts.tcl)
 
 # Global and detailed routing, fill
 route: $(BUILD)/route/dnr.odb
 $(eval $(call stamp,route,$(BUILD)/cts/dnr.odb $(LAYOUT_COMMON) flow/route.tcl $(TOOL_FILES)))
 $(BUILD)/route/dnr.odb: $(BUILD)/route/inputs.sha
-	$(call layout_run,$(BUILD)/cts/dnr.odb,$(@D),route)
+	$(call layout_run,$(BUILD)/cts/dnr.odb,$(@D),flow/route.tcl)
 
 # Timing ECO on the routed design
 eco: $(BUILD)/eco/dnr.odb
 $(eval $(call stamp,eco,$(BUILD)/route/dnr.odb $(LAYOUT_COMMON) flow/eco.tcl $(TOOL_FILES)))
 $(BUILD)/eco/dnr.odb: $(BUILD)/eco/inputs.sha
-	$(call layout_run,$(BUILD)/route/dnr.odb,$(@D),eco)
+	$(call layout_run,$(BUILD)/route/dnr.odb,$(@D),flow/eco.tcl)
 
 # Extraction, final reports and files, GDS
 final: $(BUILD)/final/dnr.gds
 $(eval $(call stamp,final,$(BUILD)/eco/dnr.odb $(LAYOUT_COMMON) flow/final.tcl flow/gds.py $(TOOL_FILES)))
 $(BUILD)/final/dnr.odb: $(BUILD)/final/inputs.sha
-	$(call layout_run,$(BUILD)/eco/dnr.odb,$(@D),final)
+	$(call layout_run,$(BUILD)/eco/dnr.odb,$(@D),flow/final.tcl)
 $(BUILD)/final/dnr.gds: $(BUILD)/final/dnr.odb
 	DEF=$(BUILD)/final/dnr.def GDS=$@ klayout -zz -r flow/gds.py > $(BUILD)/final/gds.log 2>&1 \
 		|| { tail -20 $(BUILD)/final/gds.log; exit 1; }
@@ -100,24 +100,24 @@ CHECK_STAGE ?= stitch
 CHECKED := $(BUILD)/$(CHECK_STAGE)
 check: $(CHECKED)/dnr.odb
 	@mkdir -p $(BUILD)/check
-	$(call layout_run,$<,$(BUILD)/check,check)
+	$(call layout_run,$<,$(BUILD)/check,flow/check.tcl)
 
 # Each bad case must fail the checks for its own reason
 BAD := $(BUILD)/check/bad
 check-bad: $(CHECKED)/dnr.odb
-	! $(call layout_try,$<,$(BAD)/open_output,check,STAGE_SDC=tests/cases/check_open_output.sdc)
+	! $(call layout_try,$<,$(BAD)/open_output,flow/check.tcl,STAGE_SDC=tests/cases/check_open_output.sdc)
 	grep -q "check failed: constraints" $(BAD)/open_output/check.log
-	! $(call layout_try,$<,$(BAD)/unmatched,check,STAGE_SDC=tests/cases/check_unmatched.sdc)
+	! $(call layout_try,$<,$(BAD)/unmatched,flow/check.tcl,STAGE_SDC=tests/cases/check_unmatched.sdc)
 	grep -q "constraint matches nothing" $(BAD)/unmatched/check.log
-	! $(call layout_try,$<,$(BAD)/ram_overlap,check,CHECK_EDIT=tests/cases/check_ram_overlap.tcl)
+	! $(call layout_try,$<,$(BAD)/ram_overlap,flow/check.tcl,CHECK_EDIT=tests/cases/check_ram_overlap.tcl)
 	grep -q "check failed: macro: .* overlaps" $(BAD)/ram_overlap/check.log
-	! $(call layout_try,$<,$(BAD)/ram_off_grid,check,CHECK_EDIT=tests/cases/check_ram_off_grid.tcl)
+	! $(call layout_try,$<,$(BAD)/ram_off_grid,flow/check.tcl,CHECK_EDIT=tests/cases/check_ram_off_grid.tcl)
 	grep -q "check failed: macro: .* off the M4 tracks" $(BAD)/ram_off_grid/check.log
-	! $(call layout_try,$<,$(BAD)/ram_turned,check,CHECK_EDIT=tests/cases/check_ram_turned.tcl)
+	! $(call layout_try,$<,$(BAD)/ram_turned,flow/check.tcl,CHECK_EDIT=tests/cases/check_ram_turned.tcl)
 	grep -q "check failed: macro: .* is turned" $(BAD)/ram_turned/check.log
-	! $(call layout_try,$<,$(BAD)/ram_outside,check,CHECK_EDIT=tests/cases/check_ram_outside.tcl)
+	! $(call layout_try,$<,$(BAD)/ram_outside,flow/check.tcl,CHECK_EDIT=tests/cases/check_ram_outside.tcl)
 	grep -q "check failed: macro: .* outside the core" $(BAD)/ram_outside/check.log
-	! $(call layout_try,$<,$(BAD)/open_supply,check,CHECK_EDIT=tests/cases/check_open_supply.tcl)
+	! $(call layout_try,$<,$(BAD)/open_supply,flow/check.tcl,CHECK_EDIT=tests/cases/check_open_supply.tcl)
 	grep -q "check failed: supply: 2 supply pins" $(BAD)/open_supply/check.log
 
 equiv: $(CHECKED)/dnr.odb $(EQUIV_FILES)
@@ -139,16 +139,56 @@ picture: $(BUILD)/place/dnr.odb
 	DEF=$(BUILD)/place/dnr.def PICTURES=$(BUILD)/pictures THREADS=$(THREADS) QT_QPA_PLATFORM=offscreen \
 		openroad -no_splash -exit flow/picture.tcl > $(BUILD)/pictures/picture.log 2>&1
 
+# Own checks of the final layout, for what sign-off does not measure:
+# floorplan and scan targets again, and clock skew and insertion delay over
+# registers and RAMs together
+FINAL := $(BUILD)/final
+check-layout: $(FINAL)/dnr.gds
+	python3 scripts/check_floorplan.py $(BUILD)/floorplan/dnr.def $(FINAL)/dnr.def
+	@mkdir -p $(BUILD)/check/final
+	SPEF=$(FINAL)/dnr.spef $(call layout_run,$(FINAL)/dnr.odb,$(BUILD)/check/final,scripts/check_clock.tcl)
+	! $(call layout_try,$(FINAL)/dnr.odb,$(BAD)/clock_ram_on_root,scripts/check_clock.tcl,SPEF=$(FINAL)/dnr.spef CHECK_EDIT=tests/cases/clock_ram_on_root.tcl)
+	grep -q "check failed: clock skew" $(BAD)/clock_ram_on_root/check_clock.log
+	! python3 scripts/check_floorplan.py tests/cases/floorplan_square.def tests/cases/floorplan_square.def > $(BUILD)/check/floorplan_square.log
+	grep -q "is not 2:1" $(BUILD)/check/floorplan_square.log
+	grep -q "pin out_valid on the west edge, planned east" $(BUILD)/check/floorplan_square.log
+	grep -q "scan chains are unequal" $(BUILD)/check/floorplan_square.log
+
+# Hand-off views: GDS, abstract LEF, a Liberty view for each corner, each
+# written in a session of its own, netlist, parasitics and constraints
+HANDOFF := $(BUILD)/handoff
+handoff: $(HANDOFF)/dnr.lef $(HANDOFF)/dnr_slow.lib $(HANDOFF)/dnr_fast.lib
+	cp $(FINAL)/dnr.gds $(FINAL)/dnr.v $(FINAL)/dnr.def $(FINAL)/dnr.spef $(HANDOFF)/
+	cp $(SDC_FUNC) $(SDC_SHIFT) $(HANDOFF)/
+$(HANDOFF)/dnr.lef: $(FINAL)/dnr.gds
+	@mkdir -p $(@D)/abstract
+	$(call layout_run,$(FINAL)/dnr.odb,$(@D)/abstract,flow/abstract.tcl)
+	mv $(@D)/abstract/dnr.lef $@
+$(HANDOFF)/dnr_%.lib: $(FINAL)/dnr.gds
+	@mkdir -p $(@D)/$*
+	VIEW_CORNER=$* SPEF=$(FINAL)/dnr.spef $(call layout_run,$(FINAL)/dnr.odb,$(@D)/$*,flow/timing_view.tcl)
+	mv $(@D)/$*/dnr_$*.lib $@
+
+# Sign-off: a clean rebuild to GDS in the default build folder, whose paths
+# the sign-off configuration names, then the sign-off command and the own
+# checks. Memory bounds the sign-off's parallel jobs at this size.
+SIGNOFF_JOBS ?= 2
+signoff:
+	rm -rf $(addprefix build/,synth floorplan scan gplace stitch place cts route eco final check equiv handoff)
+	$(MAKE) BUILD=build final handoff
+	signoff run signoff/dnr.toml -j $(SIGNOFF_JOBS) --out build/signoff/full
+	$(MAKE) BUILD=build check-layout check-own
+
 # CI: the flow through global placement and its checks
 ci-flow: check check-bad equiv check-floorplan early
 
-# Function: the testbench, its mutants, the model's cases and the schedule
+# Function: the testbench, its coverage and mutants, the model's cases and the schedule
 # table, with each own check seen to fail on its bad input
 include checks.mk
 
 .PHONY: function cases schedule
 function:
-	signoff run signoff/dnr.toml -j $(THREADS) --only lock,design,bench,mutants --out $(BUILD)/signoff/function
+	signoff run signoff/dnr.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
 
 cases:
 	python3 model/make_cases.py
@@ -162,4 +202,4 @@ schedule:
 ci: cases schedule function ci-flow check-own
 
 clean-layout:
-	rm -rf $(addprefix $(BUILD)/,floorplan scan gplace stitch place check equiv)
+	rm -rf $(addprefix $(BUILD)/,floorplan scan gplace stitch place cts route eco final check equiv handoff pictures)

@@ -19,7 +19,11 @@ set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram_256x128]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_256x128]
 
 # Port drive and load
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# A timing view of the block is written without the input drive, which
+# would otherwise count into every arc of the view, clock port included.
+if {![info exists ::timing_view]} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 10 [all_outputs]
 
 # Port budgets count from the mean clock arrival at the registers

@@ -4,12 +4,13 @@
 set timing_corners {slow fast}
 source flow/load.tcl
 set block [ord::get_db_block]
-set dbu [$block getDefUnits]
 
 # RAM clock pins
 # The tree builder gives macros a tree of their own, which clocks them well
 # ahead of the registers around them. Their pins leave the clock net for the
-# build and join the nearest register leaf after it.
+# build, and each RAM then gets a buffer of its own beside the nearest leaf
+# buffer of the register tree, driven from the same net, so that it sees the
+# clock at the level of the registers.
 set ram_pins {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
@@ -68,9 +69,30 @@ foreach entry $ram_pins {
     lassign $entry pin source
     set leaf [nearest_leaf $pin $source]
     if {$leaf eq ""} { error "no clock leaf found for [[$pin getInst] getName]" }
-    $pin connect $leaf
-    puts "[[$pin getInst] getName] clocked from [$leaf getName]"
+    set leaf_buffer [[$leaf getFirstOutput] getInst]
+    set parent ""
+    foreach iterm [$leaf_buffer getITerms] {
+        if {[$iterm isInputSignal]} { set parent [$iterm getNet] }
+    }
+    set name [[$pin getInst] getName]
+    regsub -all {[^A-Za-z0-9_]} $name _ suffix
+    set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] "clkbuf_ram_$suffix"]
+    set net [odb::dbNet_create $block "clknet_ram_$suffix"]
+    $net setSigType CLOCK
+    foreach iterm [$buffer getITerms] {
+        if {[$iterm isInputSignal]} { $iterm connect $parent }
+        if {[$iterm isOutputSignal]} { $iterm connect $net }
+    }
+    $pin connect $net
+    lassign [$pin getAvgXY] found x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts "$name clocked by [$buffer getName] beside [$leaf_buffer getName]"
 }
+global_connect
+detailed_placement
+
+source flow/scan_order.tcl
 
 # Constraints again, now that the tree is built, so that the port budgets
 # count from the mean arrival at the registers

@@ -13,7 +13,8 @@ file mkdir $stage_output
 
 # Libraries
 # Stages from the clock tree on set timing_corners to both corners before
-# they source this file, for hold at the fast one.
+# they source this file, for hold at the fast one, and a timing view to the
+# one corner it is written for.
 if {![info exists timing_corners]} { set timing_corners slow }
 if {[llength $timing_corners] > 1} {
     define_corners {*}$timing_corners
@@ -21,7 +22,7 @@ if {[llength $timing_corners] > 1} {
         foreach lib [set ${corner}_libs] { read_liberty -corner $corner $lib }
     }
 } else {
-    foreach lib $slow_libs { read_liberty $lib }
+    foreach lib [set ${timing_corners}_libs] { read_liberty $lib }
 }
 if {[file extension $stage_input] eq ".v"} {
     read_lef $tech_lef

@@ -65,7 +65,23 @@ proc draw {} {
 gui::show draw false
 
 # Congestion around each unit: mean and worst use of the gcells in its box,
-# and the share of gcells above 80%
+# and the share of gcells above 80%. Gcells over the RAMs are left out,
+# because the map shows them as full.
+set rams {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    lappend rams [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] \
+        [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
+}
+proc over_ram {x y} {
+    global rams
+    foreach ram $rams {
+        lassign $ram left bottom right top
+        if {$x >= $left && $x <= $right && $y >= $bottom && $y <= $top} { return 1 }
+    }
+    return 0
+}
 set cells {}
 set csv [open $folder/congestion.csv]
 gets $csv
@@ -88,6 +104,7 @@ foreach unit $units {
         set x [expr {($x0 + $x1) / 2.0}]
         set y [expr {($y0 + $y1) / 2.0}]
         if {$x < $left || $x > $right || $y < $bottom || $y > $top} continue
+        if {[over_ram $x $y]} continue
         incr inside
         set total [expr {$total + $value}]
         if {$value > $worst} { set worst $value }

@@ -79,9 +79,6 @@ set setup_margin 0
 set hold_margin 5
 set max_utilization 75
 
-# Routing and fill
-set fill_cells {DECAP*_ASAP7_75t_* FILLER*_ASAP7_75t_*}
-
 # Clock tree
 # Low-Vt buffers keep the insertion delay short, so that hold at the RAMs
 # and the port budgets move little from the ideal clock.
@@ -89,3 +86,10 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_max_skew 40
 set clock_cluster_size 24
+
+# Routing and fill
+set fill_cells {DECAP*_ASAP7_75t_* FILLER*_ASAP7_75t_*}
+
+# Own clock check on the final layout, RAM clock pins included
+set clock_skew_limit 60
+set clock_latency_limit 400

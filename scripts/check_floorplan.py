@@ -2,10 +2,6 @@
 """Holds a placed dnr to its floorplan and scan targets.
 
 Usage: check_floorplan.py FLOORPLAN_DEF PLACED_DEF [SETTINGS]
-
-The first DEF is the floorplan stage (for the starting utilization), the
-second the placed and stitched design. Settings default to flow/settings.tcl.
-Every failed check is printed, and the exit status is 1 if any failed.
 """
 
 import glob
