@@ -8,15 +8,17 @@ SYNTH_VT ?= R L
 synth_run = SYNTH_THREADS=$(THREADS) SYNTH_VT='$(SYNTH_VT)' SYNTH_RTL='$(RTL)' SYNTH_SDC=$(SDC_FUNC) \
 	gatesyn tools/synth.tcl $(1) > $(1)/synth.log 2>&1 || { tail -40 $(1)/synth.log; exit 1; }
 
-# Floorplan, placement and later layout steps: laypnr, one stage a session
+# Floorplan, placement, later layout steps and layout checks: laypnr, one
+# stage a session
 # $(call layout_run,input,output folder,script)
 layout_run = STAGE_INPUT=$(1) STAGE_OUTPUT=$(2) LAYOUT_HOOKS=tools/layout_hooks.tcl \
-	laypnr -threads $(THREADS) -no_splash -exit flow/$(3).tcl > $(2)/$(3).log 2>&1 || { tail -40 $(2)/$(3).log; exit 1; }
+	laypnr -threads $(THREADS) -no_splash -exit $(3) > $(2)/$(basename $(notdir $(3))).log 2>&1 \
+	|| { tail -40 $(2)/$(basename $(notdir $(3))).log; exit 1; }
 
 # The same for a run that is expected to fail, with its log kept and the
 # settings of the fourth argument in its environment
 layout_try = { mkdir -p $(2) && $(4) STAGE_INPUT=$(1) STAGE_OUTPUT=$(2) LAYOUT_HOOKS=tools/layout_hooks.tcl \
-	laypnr -threads $(THREADS) -no_splash -exit flow/$(3).tcl > $(2)/$(3).log 2>&1; }
+	laypnr -threads $(THREADS) -no_splash -exit $(3) > $(2)/$(basename $(notdir $(3))).log 2>&1; }
 
 # Equivalence: eqcheck of a layout netlist against the RTL
 # $(call equiv_run,netlist,work folder,synthesis stages folder)
