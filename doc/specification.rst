@@ -268,6 +268,16 @@ output logic at the east edge. The RAMs stand unturned, because their 267
 pins lie on M4, a horizontal layer, along one 84 um edge, and only a
 vertical pin edge is reached by preferred-direction M4.
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit ``54bfcc3``. Later RTL changes need a reason
+from a report, a review or a failing test. The outline was fixed from the
+frozen netlist: 17,607 um2 of cells, 8,427 um2 of RAMs and room for a tap
+every 25 um of each row, at 50% utilization, give a core of 327.24 x
+162.54 um inside a die of 329.40 x 164.70 um (54,252 um2), with a margin of
+1.08 um on each side.
+
 Clock and power
 ~~~~~~~~~~~~~~~
 

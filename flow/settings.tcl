@@ -27,13 +27,13 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DFFASRHQN* DHL* DLL*}
 set sdc constraints/dnr_func.sdc
 
 # Floorplan
-# The outline is 2:1, long axis west to east, and sized at the floorplan for
-# 50% utilization of cells and macros over the core. It is fixed at RTL
-# freeze by giving die_size {width height}; until then it follows the
-# netlist.
+# The outline is 2:1, long axis west to east, sized for 50% utilization of
+# cells and macros over the core. It was fixed at RTL freeze from the frozen
+# netlist (17,607 um2 of cells, 8,427 um2 of RAMs and room for the taps). With
+# die_size empty the floorplan sizes it from the netlist again.
 set utilization 0.50
 set aspect_ratio 2.0
-set die_size {}
+set die_size {329.40 164.70}
 set core_margin 1.08
 set macro_halo_x 3.0
 set macro_halo_y 2.0
