@@ -50,3 +50,13 @@ the stage that gives the figure.
      - 0
      - --
      - 20,010
+   * - signoff-01
+     - ``54bfcc3``
+     - GDS, whole sign-off
+     - 134,190
+     - +30.6
+     - 0
+     - +6.8
+     - 0
+     - 0
+     - 20,421
