@@ -177,7 +177,7 @@ signoff:
 	rm -rf $(addprefix build/,synth floorplan scan gplace stitch place cts route eco final check equiv handoff)
 	$(MAKE) BUILD=build final handoff
 	signoff run signoff/dnr.toml -j $(SIGNOFF_JOBS) --out build/signoff/full
-	$(MAKE) BUILD=build check-layout check-own
+	$(MAKE) BUILD=build check-layout check-own check-final
 
 # CI: the flow through global placement and its checks
 ci-flow: check check-bad equiv check-floorplan early

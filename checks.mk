@@ -10,7 +10,7 @@ STITCH_NETLIST := $(BUILD)/stitch/dnr.v
 SCAN_CHAINS := $(BUILD)/stitch/scan_chains.txt
 OWN_BAD := $(CHECK_WORK)/bad
 
-.PHONY: check-reset check-vt check-scan check-own check-own-bad
+.PHONY: check-reset check-vt check-scan check-own check-own-bad check-final
 
 check-reset: $(SYNTH_NETLIST)
 	scripts/xcheck.sh rtl
@@ -24,6 +24,14 @@ check-scan: $(BUILD)/stitch/dnr.odb
 	scripts/scan_shift.sh $(STITCH_NETLIST) $(SCAN_CHAINS)
 
 check-own: check-reset check-vt check-scan check-own-bad
+
+# The same checks on the routed netlist and DEF. The chains keep the order
+# that the clock tree stage gave them.
+FINAL_NETLIST := $(BUILD)/final/dnr.v
+check-final: $(BUILD)/final/dnr.gds
+	scripts/xcheck.sh $(FINAL_NETLIST)
+	python3 scripts/check_vt.py $(BUILD)/final/dnr.def
+	scripts/scan_shift.sh $(FINAL_NETLIST) $(BUILD)/cts/scan_chains.txt
 
 # Each check must fail on its bad input, and for the expected reason, so
 # that a check which cannot start does not count as a seen failure.

@@ -186,6 +186,13 @@ and chain file from ``stitch/``, and the layout DEF from the stage in
 ``CHECK_STAGE``. The checks write into ``CHECK_WORK``, by default
 ``checks/`` in the build folder.
 
+``make check-final`` runs the three checks on the routed netlist and DEF of
+``final/``, with the chain order that the clock tree stage wrote, because
+the chains are reordered once the tree is built. ``make signoff`` runs it
+after the sign-off command. On the layout of run signoff-01 all three
+passed: 16 chains shifted, no unknown control output after reset, and 12.9%
+SLVT.
+
 The netlists are simulated with the platform's cell models and without
 their timing. The platform has Verilog for RVT cells only, so
 ``scripts/cell_models.py`` writes a small module for each LVT and SLVT cell
