@@ -50,8 +50,9 @@ have, and open that none has.
        flops carry no reset or have their gate forced on in reset, and the
        synchronizer's flops stay outside the chains.
      - the reset bench run; the four-state simulation after reset; the scan
-       shift simulation; the crossings check
-     - in part
+       shift simulation; the crossings check (all on the final netlist of
+       run signoff-01)
+     - covered
    * - R4
      - A header sampled one edge before the block leaves reset is lost and
        its payload is parsed as a header.
@@ -135,8 +136,8 @@ have, and open that none has.
        asynchronous clear, so assertion is timed like release; the minimum
        reset pulse is two cycles.
      - the reset run (reset in mid-traffic); the crossings check on the
-       final netlist
-     - in part
+       final netlist (run signoff-01)
+     - covered
    * - S3
      - After line 15, pixels arrive at cycles 0 and 11. The second is early
        and waits in the skid register for its slot at cycle 16, and a
