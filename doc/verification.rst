@@ -121,7 +121,7 @@ energy bound of 8 x 1,023 = 8,184, below the limit of 8,191. The DC of a
 flat patch at 1,023, the largest coefficient, is 8,182. No coverage
 exclusion is used.
 
-We found no input that shows any of the three surviving mutants, and the
+We found no input that shows any of the four surviving mutants, and the
 reasons below are worked out by hand, not proved.
 
 .. list-table::
@@ -134,7 +134,14 @@ reasons below are worked out by hand, not proved.
      - In a step cycle the ring port carries the write-back, so no fetch
        is granted, and the step clears the fetch state at the same edge. A
        skip in that cycle zeroes a staging column that the window has
-       already taken, and the next cycle fetches or skips it again.
+       already taken, and the next cycle fetches or skips it again. The
+       mutant acts only in a step taken while the second column's fetch is
+       still outstanding. A sweep step waits until both columns have
+       landed. Pass 2 forces a step after a job's last estimate, at least
+       16 cycles after the previous one and far from the sweeps of a line
+       change, while both fetches go out within a few cycles of a step. A
+       simulation of the twelve runs with a probe on this condition found
+       no such step.
    * - ``u_agg1.discard`` resets to 16 instead of 0
      - Estimates are dropped for 16 cycles after reset, but the first
        estimate of a frame needs its ``FRAME`` packet and seven lines of
@@ -145,6 +152,19 @@ reasons below are worked out by hand, not proved.
        table with or without a job, so an extra write that fell between a
        column's write and its read would do so in every period, and every
        run would show it unless the write repeated the same value.
+   * - ``u_lb.decide`` ignores the phase (``phase == 30`` stuck at 1)
+     - The line buffer then decides a job in every cycle of a running frame,
+       not only in phase 30, so ``take``, the job valid bits and the tag
+       are also written in phase 31 and in phases 0 to 29. Only their
+       values in phase 31 are used. The core samples the valid bits and
+       the tag at the boundary, and the column queue pops only in phase 31.
+       In phase 31 these registers hold the decision of phase 30, with or
+       without the mutant. ``running`` falls only with a reset or a
+       ``FRAME`` header, which clear the same registers. The registers can
+       differ for up to 31 cycles before phase 30 writes them again, so a
+       proof has to cover a whole period. The sign-off's proof of this
+       mutant ends close to its time limit, so some mutant runs set it
+       aside and others leave it as a survivor.
 
 Own checks
 ----------
