@@ -81,7 +81,11 @@ Mutant survivors
 Four mutants survived this draw, within both bars. Three of them are
 argued unreachable in the verification document, by hand and not by proof.
 The fourth (the line buffer's decision in phase 30 stuck true) is new to
-this draw and has no better test yet.
+this draw. It changes only registers that the schedule samples in phase 31,
+when both versions hold the same value, so no output can show it and no test
+can catch it. That argument is in the verification document too. The
+sign-off's own proof of it finished 0.1 s inside its time limit in another
+run and set it aside there.
 
 Next
 ----
