@@ -288,6 +288,14 @@ the macros, and the block's supply pins on an M8 and M9 mesh. The static
 drop must stay within 2% of each rail with each RAM taken as 3 mW over its
 footprint.
 
+The tree is held to its own targets, measured over the registers and the
+six RAM clock pins together at the slow corner: at most 60 ps of skew and
+400 ps of insertion delay. The RAMs hang on the register tree, each with a
+buffer beside the nearest register leaf, because a separate macro tree
+clocked them up to 45 ps late. After the tree is built each scan chain is
+regrouped by clock leaf, with its members and length unchanged, so that
+fewer shift paths cross between leaves and need hold buffers.
+
 Size
 ~~~~
 
