@@ -60,3 +60,13 @@ the stage that gives the figure.
      - 0
      - 0
      - 20,421
+   * - signoff-02
+     - ``54bfcc3``
+     - GDS, whole sign-off, SIGNOFF PASS
+     - 134,190
+     - +30.6
+     - 0
+     - +6.8
+     - 0
+     - 0
+     - 20,421
