@@ -7,15 +7,15 @@ corner, RVT and LVT cells, registers kept with their names and polarity.
 Result
 ------
 
-=========================  ==========  ===========
-Figure                     Plan        Measured
-=========================  ==========  ===========
-cells                      50,000      128,202
-flip-flops                 about 17,000  23,099
-cell area                  about 19,000 um2 with RAMs  26,213 um2 of cells
-estimated setup slack      --          +24 ps
-worst path, ideal clock    --          -157 ps
-=========================  ==========  ===========
+=========================  ==========================  ===================
+Figure                     Plan                        Measured
+=========================  ==========================  ===================
+cells                      50,000                      128,202
+flip-flops                 about 17,000                23,099
+area                       about 19,000 um2 with RAMs  26,213 um2 with RAMs
+estimated setup slack      --                          +24 ps
+worst path, ideal clock    --                          -157 ps
+=========================  ==========================  ===================
 
 The count is 2.6 times the planned 50,000 cells and 2.1 times the
 architecture's own estimate of 60,000. It is under the sign-off ceiling of
