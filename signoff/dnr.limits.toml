@@ -3,7 +3,7 @@
 kind = "block"
 kit = "asap7"
 
-# About 50,000 cells are planned; the ceiling is twice that.
+# About 50,000 cells were planned; the ceiling is twice that.
 cells = 100000
 
 [limits]
@@ -69,3 +69,10 @@ max = 16
 figure = "bench_latency_lines"
 min = 15
 max = 15
+
+# Outline fixed at RTL freeze: 329.40 x 164.70 um, 2:1 west to east, sized
+# for 50% starting utilization of the frozen netlist
+[[goal]]
+figure = "die_area_um2"
+min = 54252
+max = 54253
