@@ -299,17 +299,95 @@ fewer shift paths cross between leaves and need hold buffers.
 Size
 ~~~~
 
-The block is built with four lanes. Trial synthesis of the full RTL at four
-lanes gave 128,202 cells (23,099 flops), against the 50,000 of the
-requirements and the 60,000 that the unit estimates add up to, and 125,618
-cells after the long paths were shortened (run records synth-01 and
-synth-02). The planned size is corrected to that count, with no function
-added or removed. The aggregation units hold about 40% of the cells, since
-every window cell has its own adder, and every flop comes with an inverter,
-because the only scan-capable flop type has an inverted output and
-registers keep their polarity. Five lanes would add about 10,000 cells and
-need a 64-cycle schedule that this specification does not have, so LANES
-stays at 4, which gives the 16-cycle interval.
+The block is built with four lanes, the smallest setting. The requirements
+name about 50,000 cells, and the unit estimates of the plan add up to about
+60,000. Trial synthesis of the full RTL at four lanes measured 128,202 cells
+(run synth-01), and the frozen netlist has 123,145 (runs synth-02 and
+signoff-02). The planned size is corrected to that measurement, about
+125,000 cells at four lanes, with no function added or removed. The
+sign-off's size check passes at this count.
+
+The table splits the frozen netlist of run signoff-02 by unit. A flop
+belongs to the unit of its instance name, and a gate to the unit of the
+nearest flop, RAM or clock gate that it feeds, so a cone shared by two
+units is counted once, in the nearer one. The table is written by
+``scripts/cell_breakdown.py`` from the synthesized netlist. The six RAMs are
+macros and are not counted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Unit
+     - Cells
+     - Flops
+     - Inverters at a flop
+     - Share
+   * - pass-2 aggregation (``u_agg2``)
+     - 25,962
+     - 5,130
+     - 2,833
+     - 21.1%
+   * - pass-1 aggregation (``u_agg1``)
+     - 25,378
+     - 4,928
+     - 2,559
+     - 20.6%
+   * - four lanes (``u_core.gen_lane``)
+     - 39,486
+     - 3,724
+     - 2,926
+     - 32.1%
+   * - gain unit (``u_core.u_gain``)
+     - 13,479
+     - 2,783
+     - 423
+     - 10.9%
+   * - line buffer (``u_lb``)
+     - 9,449
+     - 3,323
+     - 2,938
+     - 7.7%
+   * - configuration and noise tables (``u_cfg``)
+     - 4,783
+     - 1,437
+     - 1,458
+     - 3.9%
+   * - coefficient register file (``u_core.u_rf``)
+     - 2,254
+     - 1,792
+     - 452
+     - 1.8%
+   * - rest of the core (schedule, tags, estimate staging)
+     - 1,180
+     - 412
+     - 84
+     - 1.0%
+   * - input, output, reset synchronizer and port logic
+     - 1,174
+     - 347
+     - 153
+     - 1.0%
+   * - total
+     - 123,145
+     - 23,876
+     - 13,826
+     -
+
+Three things make up most of the difference from the plan:
+
+* Each aggregation unit keeps its window in flops and gives every window
+  cell its own adder and step multiplexer, so the two units hold 42% of the
+  cells, about 51,000 against the 12,000 of the unit estimates.
+* Each lane carries 28-bit intermediates and 16 constant products, so the
+  four lanes come to about 39,500 cells against the estimated 18,000.
+* The only scan-capable flop type has an inverted output, and registers
+  keep their polarity, so 13,826 inverters (11% of the cells) sit on a
+  flop's D or output.
+
+Five lanes would add about 10,000 cells and need a 64-cycle schedule that
+this specification does not have, so LANES stays at 4, which gives the
+16-cycle interval.
 
 Timing
 ~~~~~~
