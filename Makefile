@@ -29,7 +29,7 @@ $(BUILD)/$(1)/inputs.sha: $(2) FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-.PHONY: FORCE synth floorplan scan gplace stitch place cts route eco final handoff signoff check check-bad check-layout equiv check-floorplan early picture ci-flow ci clean-layout
+.PHONY: FORCE synth floorplan scan gplace stitch place cts route eco final handoff signoff check check-bad check-layout equiv check-floorplan early picture report-paths ci-flow ci clean-layout
 
 # Synthesis
 synth: $(BUILD)/synth/dnr.v
@@ -153,6 +153,21 @@ check-layout: $(FINAL)/dnr.gds
 	grep -q "is not 2:1" $(BUILD)/check/floorplan_square.log
 	grep -q "pin out_valid on the west edge, planned east" $(BUILD)/check/floorplan_square.log
 	grep -q "scan chains are unequal" $(BUILD)/check/floorplan_square.log
+
+# Worst paths, port paths and clock tree at SS and FF, on the parasitics and
+# Liberty copies of a sign-off run, for its record. The report stops if its
+# worst slack differs from the sign-off's own figure.
+SIGNOFF_RUN ?= $(BUILD)/signoff/full
+report-paths: $(FINAL)/dnr.gds
+	for corner in SS FF; do \
+		mkdir -p $(BUILD)/paths/$$corner; \
+		REPORT_CORNER=$$corner SIGNOFF_DIR=$(SIGNOFF_RUN) $(call layout_run,$(FINAL)/dnr.odb,$(BUILD)/paths/$$corner,scripts/report_paths.tcl); \
+	done
+	rm -rf $(BAD)/paths_signoff && mkdir -p $(BAD)/paths_signoff
+	ln -s $(abspath $(SIGNOFF_RUN))/liberty $(abspath $(SIGNOFF_RUN))/parasitics $(BAD)/paths_signoff/
+	sed 's/"setup_slack_func_SS_ns": [-0-9.e]*/"setup_slack_func_SS_ns": 0.0406/' $(SIGNOFF_RUN)/report.json > $(BAD)/paths_signoff/report.json
+	! $(call layout_try,$(FINAL)/dnr.odb,$(BAD)/paths,scripts/report_paths.tcl,REPORT_CORNER=SS SIGNOFF_DIR=$(BAD)/paths_signoff)
+	grep -q "report differs from the sign-off" $(BAD)/paths/report_paths.log
 
 # Hand-off views: GDS, abstract LEF, a Liberty view for each corner, each
 # written in a session of its own, netlist, parasitics and constraints
