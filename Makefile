@@ -9,6 +9,7 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 export PLATFORM_DIR
 
 BUILD := build
+FINAL := $(BUILD)/final
 RTL := $(sort $(wildcard rtl/*.v rtl/*.sv))
 RTL_INCLUDES := $(wildcard rtl/*.vh rtl/*.svh)
 SDC_FUNC := constraints/dnr_func.sdc
@@ -29,7 +30,7 @@ $(BUILD)/$(1)/inputs.sha: $(2) FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-.PHONY: FORCE synth floorplan scan gplace stitch place cts route eco final handoff signoff check check-bad check-layout equiv check-floorplan early picture report-paths ci-flow ci clean-layout
+.PHONY: FORCE synth floorplan scan gplace stitch place cts route eco final handoff signoff check check-bad check-layout equiv check-floorplan early picture picture-final report-paths ci-flow ci clean-layout
 
 # Synthesis
 synth: $(BUILD)/synth/dnr.v
@@ -136,13 +137,18 @@ early: $(CHECKED)/dnr.odb
 # from the DEF
 picture: $(BUILD)/place/dnr.odb
 	@mkdir -p $(BUILD)/pictures
-	DEF=$(BUILD)/place/dnr.def PICTURES=$(BUILD)/pictures THREADS=$(THREADS) QT_QPA_PLATFORM=offscreen \
+	DEF=$(BUILD)/place/dnr.def PICTURES=$(BUILD)/pictures RESOLUTION=0.25 THREADS=$(THREADS) QT_QPA_PLATFORM=offscreen \
 		openroad -no_splash -exit flow/picture.tcl > $(BUILD)/pictures/picture.log 2>&1
+
+# The same units picture of the final layout, for the README
+picture-final: $(FINAL)/dnr.gds
+	@mkdir -p $(BUILD)/pictures/final
+	DEF=$(FINAL)/dnr.def PICTURES=$(BUILD)/pictures/final ROUTED=1 RESOLUTION=0.5 THREADS=$(THREADS) QT_QPA_PLATFORM=offscreen \
+		openroad -no_splash -exit flow/picture.tcl > $(BUILD)/pictures/final/picture.log 2>&1
 
 # Own checks of the final layout, for what sign-off does not measure:
 # floorplan and scan targets again, and clock skew and insertion delay over
 # registers and RAMs together
-FINAL := $(BUILD)/final
 check-layout: $(FINAL)/dnr.gds
 	python3 scripts/check_floorplan.py $(BUILD)/floorplan/dnr.def $(FINAL)/dnr.def
 	@mkdir -p $(BUILD)/check/final

@@ -1,5 +1,6 @@
 # Pictures of a placed DEF: the units by colour, and the routing congestion
-# map with its figures around each unit
+# map with its figures around each unit. A routed DEF (ROUTED=1) gets the
+# units picture only.
 
 source flow/settings.tcl
 set folder $::env(PICTURES)
@@ -9,11 +10,14 @@ read_lef $tech_lef
 foreach lef $cell_lefs { read_lef $lef }
 read_lef $sram_lef
 read_def $::env(DEF)
+set routed [expr {[info exists ::env(ROUTED)] && $::env(ROUTED) eq "1"}]
 
 # Global route of our own, for the heat map
-source $tracks_script
-set_routing_layers -signal $signal_layers -clock $clock_layers
-global_route -allow_congestion
+if {!$routed} {
+    source $tracks_script
+    set_routing_layers -signal $signal_layers -clock $clock_layers
+    global_route -allow_congestion
+}
 
 # Units
 # Only registers keep the names of their units after synthesis, so each
@@ -44,7 +48,7 @@ proc unit_box {pattern} {
 }
 
 proc draw {} {
-    global folder units
+    global folder units routed
     gui::set_display_controls "*" visible false
     gui::set_display_controls "Instances/*" visible true
     gui::set_display_controls "Instances/Physical/*" visible false
@@ -54,7 +58,8 @@ proc draw {} {
         select -type Inst -name "${unit}*" -highlight $group
         incr group
     }
-    save_image -resolution 0.25 $folder/placement.png
+    save_image -resolution $::env(RESOLUTION) $folder/placement.png
+    if {$routed} return
 
     gui::clear_highlights -1
     gui::set_display_controls "Heat Maps/Routing Congestion" visible true
@@ -63,6 +68,7 @@ proc draw {} {
     gui::dump_heatmap Routing $folder/congestion.csv
 }
 gui::show draw false
+if {$routed} { exit }
 
 # Congestion around each unit: mean and worst use of the gcells in its box,
 # and the share of gcells above 80%. Gcells over the RAMs are left out,
