@@ -70,3 +70,13 @@ the stage that gives the figure.
      - 0
      - 0
      - 20,421
+   * - signoff-03
+     - ``54bfcc3``
+     - clean checkout of ``25207cd`` to GDS, whole sign-off, SIGNOFF PASS
+     - 134,190
+     - +30.6
+     - 0
+     - +6.8
+     - 0
+     - 0
+     - 20,421
