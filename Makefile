@@ -30,7 +30,7 @@ $(BUILD)/$(1)/inputs.sha: $(2) FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-.PHONY: FORCE synth floorplan scan gplace stitch place cts route eco final handoff signoff check check-bad check-layout equiv check-floorplan early picture picture-final report-paths ci-flow ci clean-layout
+.PHONY: FORCE synth floorplan scan gplace stitch place cts route eco final handoff check-handoff check-handoff-bad signoff check check-bad check-layout equiv check-floorplan early picture picture-final report-paths ci-flow ci clean-layout
 
 # Synthesis
 synth: $(BUILD)/synth/dnr.v
@@ -176,29 +176,85 @@ report-paths: $(FINAL)/dnr.gds
 	grep -q "report differs from the sign-off" $(BAD)/paths/report_paths.log
 
 # Hand-off views: GDS, abstract LEF, a Liberty view for each corner, each
-# written in a session of its own, netlist, parasitics and constraints
+# written in a session of its own, netlist, parasitics and the constraints
+# of each mode with their budgets as numbers
 HANDOFF := $(BUILD)/handoff
-handoff: $(HANDOFF)/dnr.lef $(HANDOFF)/dnr_slow.lib $(HANDOFF)/dnr_fast.lib
-	cp $(FINAL)/dnr.gds $(FINAL)/dnr.v $(FINAL)/dnr.def $(FINAL)/dnr.spef $(HANDOFF)/
-	cp $(SDC_FUNC) $(SDC_SHIFT) $(HANDOFF)/
-$(HANDOFF)/dnr.lef: $(FINAL)/dnr.gds
+MODES := func shift
+HANDOFF_SCRIPTS := flow/abstract.tcl flow/timing_view.tcl flow/handoff_netlist.tcl flow/handoff_sdc.tcl
+$(eval $(call stamp,handoff,$(FINAL)/dnr.gds $(LAYOUT_COMMON) $(SDC_SHIFT) $(HANDOFF_SCRIPTS) $(TOOL_FILES)))
+handoff: $(HANDOFF)/dnr.lef $(HANDOFF)/dnr_slow.lib $(HANDOFF)/dnr_fast.lib $(HANDOFF)/dnr.v \
+		$(foreach mode,$(MODES),$(HANDOFF)/dnr_$(mode).sdc)
+	cp $(FINAL)/dnr.gds $(FINAL)/dnr.def $(FINAL)/dnr.spef $(HANDOFF)/
+$(HANDOFF)/dnr.lef: $(HANDOFF)/inputs.sha
 	@mkdir -p $(@D)/abstract
 	$(call layout_run,$(FINAL)/dnr.odb,$(@D)/abstract,flow/abstract.tcl)
 	mv $(@D)/abstract/dnr.lef $@
-$(HANDOFF)/dnr_%.lib: $(FINAL)/dnr.gds
+$(HANDOFF)/dnr_%.lib: $(HANDOFF)/inputs.sha
 	@mkdir -p $(@D)/$*
 	VIEW_CORNER=$* SPEF=$(FINAL)/dnr.spef $(call layout_run,$(FINAL)/dnr.odb,$(@D)/$*,flow/timing_view.tcl)
 	mv $(@D)/$*/dnr_$*.lib $@
+$(HANDOFF)/dnr.v: $(HANDOFF)/inputs.sha
+	@mkdir -p $(@D)/netlist
+	$(call layout_run,$(FINAL)/dnr.odb,$(@D)/netlist,flow/handoff_netlist.tcl)
+	mv $(@D)/netlist/dnr.v $@
+$(HANDOFF)/dnr_%.sdc: $(HANDOFF)/inputs.sha
+	@mkdir -p $(@D)/$*
+	MODE_SDC=constraints/dnr_$*.sdc SPEF=$(FINAL)/dnr.spef \
+		$(call layout_run,$(FINAL)/dnr.odb,$(@D)/$*,flow/handoff_sdc.tcl)
+	mv $(@D)/$*/dnr_$*.sdc $@
+
+# Read-back of the hand-off views in plain tools, against the floorplan, the
+# GDS and the sign-off run of the same layout (SIGNOFF_RUN)
+HANDOFF_CHECK := $(BUILD)/check/handoff
+HANDOFF_READS := abstract netlist parasitics $(addprefix sdc-,$(MODES)) view-slow view-fast
+check-handoff: $(addprefix check-handoff-,$(HANDOFF_READS))
+check-handoff-abstract: handoff
+	python3 scripts/check_abstract.py $(HANDOFF)/dnr.lef $(BUILD)/floorplan/dnr.def $(HANDOFF)/dnr.gds
+check-handoff-netlist: handoff
+	python3 scripts/check_netlist.py $(HANDOFF)/dnr.v $(SIGNOFF_RUN) $(HANDOFF)/dnr.def
+check-handoff-parasitics: handoff
+	python3 scripts/check_parasitics.py $(HANDOFF)/dnr.spef $(HANDOFF)/dnr.def $(SIGNOFF_RUN)/parasitics/SS.spef
+check-handoff-sdc-%: handoff
+	python3 scripts/check_handoff_sdc.py constraints/dnr_$*.sdc $(HANDOFF)/dnr_$*.sdc $(HANDOFF)/dnr.v \
+		$(HANDOFF)/dnr.spef $(HANDOFF_CHECK)/$*
+check-handoff-view-%: handoff
+	python3 scripts/check_timing_view.py $(HANDOFF)/dnr_$*.lib $* $(SIGNOFF_RUN) $(HANDOFF_CHECK)/$* \
+		--netlist $(HANDOFF)/dnr.v --spef $(HANDOFF)/dnr.spef
+
+# Each read-back must fail on a broken copy of its view, for its own reason
+HANDOFF_BAD := $(HANDOFF_CHECK)/bad
+check-handoff-bad: handoff
+	@mkdir -p $(HANDOFF_BAD)
+	sed '/PIN in_ctrl/,/END in_ctrl/ s/RECT  0 \([0-9.]*\) 0.084 /RECT  329.316 \1 329.4 /' $(HANDOFF)/dnr.lef > $(HANDOFF_BAD)/moved_pin.lef
+	! python3 scripts/check_abstract.py $(HANDOFF_BAD)/moved_pin.lef $(BUILD)/floorplan/dnr.def $(HANDOFF)/dnr.gds \
+		> $(HANDOFF_BAD)/abstract.log
+	grep -q "pin in_ctrl on the east edge in the LEF, west in the floorplan" $(HANDOFF_BAD)/abstract.log
+	sed 's/clkbuf_0_core_clk (.A(core_clk)/clkbuf_0_core_clk (.A(rst_n)/' $(HANDOFF)/dnr.v > $(HANDOFF_BAD)/rewired.v
+	! python3 scripts/check_netlist.py $(HANDOFF_BAD)/rewired.v $(SIGNOFF_RUN) $(HANDOFF)/dnr.def > $(HANDOFF_BAD)/netlist.log
+	grep -q "clkbuf_0_core_clk pin A: rst_n, signed off core_clk" $(HANDOFF_BAD)/netlist.log
+	sed '0,/^\*I \(\*[0-9]*\):A I/s//*I \1:B I/' $(HANDOFF)/dnr.spef > $(HANDOFF_BAD)/renamed_pin.spef
+	! python3 scripts/check_parasitics.py $(HANDOFF_BAD)/renamed_pin.spef $(HANDOFF)/dnr.def \
+		$(SIGNOFF_RUN)/parasitics/SS.spef > $(HANDOFF_BAD)/parasitics.log
+	grep -q "^FAIL net .*: pins .*:B.* in the SPEF" $(HANDOFF_BAD)/parasitics.log
+	! python3 scripts/check_handoff_sdc.py constraints/dnr_func.sdc constraints/dnr_func.sdc $(HANDOFF)/dnr.v \
+		$(HANDOFF)/dnr.spef $(HANDOFF_BAD)/sdc > $(HANDOFF_BAD)/sdc.log
+	grep -q "runs source" $(HANDOFF_BAD)/sdc.log
+	! python3 scripts/check_timing_view.py $(HANDOFF)/slow/model.lib slow $(SIGNOFF_RUN) $(HANDOFF_BAD)/slow \
+		--netlist $(HANDOFF)/dnr.v --spef $(HANDOFF)/dnr.spef > $(HANDOFF_BAD)/timing_view.log
+	grep -q "^FAIL setup slack at out_" $(HANDOFF_BAD)/timing_view.log
+	@echo "check-handoff-bad: every read-back failed on its bad input"
 
 # Sign-off: a clean rebuild to GDS in the default build folder, whose paths
-# the sign-off configuration names, then the sign-off command and the own
-# checks. Memory bounds the sign-off's parallel jobs at this size.
+# the sign-off configuration names, then the sign-off command, the own
+# checks, the read-back of the hand-off views and the path report. Memory
+# bounds the sign-off's parallel jobs at this size.
 SIGNOFF_JOBS ?= 2
 signoff:
 	rm -rf $(addprefix build/,synth floorplan scan gplace stitch place cts route eco final check equiv handoff)
 	$(MAKE) BUILD=build final handoff
 	signoff run signoff/dnr.toml -j $(SIGNOFF_JOBS) --out build/signoff/full
 	$(MAKE) BUILD=build check-layout check-own check-final
+	$(MAKE) BUILD=build check-handoff check-handoff-bad report-paths
 
 # CI: the flow through global placement and its checks
 ci-flow: check check-bad equiv check-floorplan early

@@ -80,3 +80,13 @@ the stage that gives the figure.
      - 0
      - 0
      - 20,421
+   * - handoff-01
+     - ``54bfcc3``
+     - hand-off views of signoff-03, read back
+     - 134,190
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 20,421
