@@ -1,0 +1,273 @@
+Muntin-DNR integration notes
+============================
+
+The ``dnr`` block is a hard macro of 329.40 x 164.70 um in ASAP7, one per
+camera pipe, so the ISP holds four instances. Each instance has its own
+``core_clk`` at 1.125 GHz, its own reset, its own 16 scan chains and its own
+stream ports, and the instances share nothing. This page gives what the top
+level needs to place, supply, clock, time and test an instance. The
+figures come from run signoff-03, the whole sign-off of commit ``25207cd``
+from a clean checkout, and from its path report (``make report-paths``).
+
+Views
+-----
+
+``make signoff`` builds the block from a clean checkout and signs it off,
+and ``make handoff`` writes the views below into ``build/handoff``.
+``make check-handoff`` reads each one back in plain tools (run record
+handoff-01).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - File
+     - Content
+   * - ``dnr.gds``
+     - the layout, with the ASAP7 cells and the six RAMs merged in
+   * - ``dnr.lef``
+     - abstract: outline, signal pins, supply pins on M8 and M9, and
+       obstructions on M1 to M7 over the whole outline
+   * - ``dnr_slow.lib``, ``dnr_fast.lib``
+     - timing views at SS and FF of mode ``func``, each written in a session
+       of its own, with the derates in every arc and in the clock latency
+   * - ``dnr.v``
+     - the signed-off netlist, without taps, fill and decap cells
+   * - ``dnr.spef``
+     - parasitics of the final layout, extracted by the layout flow
+   * - ``dnr_func.sdc``, ``dnr_shift.sdc``
+     - the block's constraints, written from the final database, with every
+       port budget as a number against one register's clock pin
+
+The timing views follow the signed-off port paths within 3 ps at the east
+outputs. At the west inputs they read hold up to 18 ps better than the
+sign-off, because the view's input arcs drift as the edge at the pin slows
+(82 to 101 ps at ``in_valid``), so the top should time those inputs with
+25 ps of hold margin. The delivered SPEF reads about 10% more capacitance than the
+sign-off's own extraction of the same layout, so flat timing on it is
+slightly pessimistic. There is no typical-corner view and no view of mode
+``shift``.
+
+Outline and pins
+----------------
+
+The die is 329.40 um west to east and 164.70 um south to north, and the core
+sits 1.08 um inside it on every side. The block was placed, routed and
+timed unturned (orientation R0). It can be placed mirrored, but its pin
+edges then move with it, and the data flow of the ISP runs west to east
+through it as drawn. Signal pins are on the tracks of their layer and 24 nm
+wide. The table gives each group's edge, layer and span, in um from the
+die's lower left corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 10 10 54
+
+   * - Pins
+     - Edge
+     - Layer
+     - Position
+   * - ``in_valid``, ``in_ctrl``, ``in_data[9:0]``
+     - west
+     - M4
+     - y from 76.524 to 77.580, 0.096 apart
+   * - ``out_data[9:0]``, ``out_valid``
+     - east
+     - M4
+     - y from 87.372 to 92.844
+   * - ``out_ctrl``
+     - east
+     - M4
+     - y = 119.916
+   * - ``out_err``
+     - east
+     - M4
+     - y = 157.740
+   * - ``core_clk``
+     - north
+     - M5
+     - x = 187.980
+   * - ``rst_n``
+     - north
+     - M5
+     - x = 255.660
+   * - ``scan_en``
+     - north
+     - M5
+     - x = 163.788
+   * - ``scan_in[15:0]``, ``scan_out[15:0]``
+     - north
+     - M5
+     - x from 32.844 to 324.012, each chain's pair near its flops
+   * - ``VDD``, ``VSS``
+     - top
+     - M9, M8
+     - 15 vertical M9 straps each, 1.6 um wide at a 21.6 um pitch over the
+       full height, and 8 horizontal M8 straps each over the core
+
+Signals route on M2 to M7 inside the block, and M8 and M9 carry only the
+supply. The top can route over the block on M8 and M9 between the
+straps.
+
+Power
+-----
+
+The block has one supply, ``VDD`` at 0.7 V, and ground ``VSS``. Its grid has
+rails on M1 and M2, straps on M5 to M9, and the block's pins on the M8 and
+M9 straps. The top's grid joins the pins from above or on the same layers.
+Straps of the top on M9 at the block's pitch of 21.6 um, or a macro grid
+that connects the top's straps to the block's M8 and M9 pins, both serve.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Figure
+     - Value
+   * - static IR drop inside the block
+     - 0.86% of VDD (6.0 mV), with the supply held at every M9 strap
+   * - share of the 2% limit left to the levels above
+     - 1.14%
+   * - power at the workload, typical corner
+     - 70.5 mW, of which 37.0 mW in the six RAMs
+
+Both figures are estimates. The RAMs have a typical Liberty view only, and
+the drop takes each RAM as 3 mW spread over its footprint. The power
+figure is the sign-off's, at the switching activity of the workload run
+(a 64-pixel stripe of two frames at the rated pixel interval), so a wider
+stripe or a busier image will draw somewhat more. The drop assumes that
+the top holds every M9 strap at the supply. With bumps or straps that feed
+only some of them, the top must add the drop across its own grid.
+
+Clock and reset
+---------------
+
+``core_clk`` has a period of 889 ps. One balanced tree inside the block
+drives every flop, the clock gates and the six RAM clock pins, so the top
+sees one clock pin with a fixed insertion delay.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Insertion delay from ``core_clk`` (ps)
+     - SS
+     - FF
+   * - registers, earliest to latest
+     - 289 to 313
+     - 167 to 184
+   * - RAM clock pins, earliest to latest
+     - 317 to 330
+     - 180 to 191
+   * - skew over registers and RAMs
+     - 40.3
+     - 23.8
+
+The port budgets below count from the mean clock arrival at the block's
+registers. The top must therefore balance the flops that face the block
+against that insertion delay, about 300 ps at SS and 175 ps at FF, or take
+it from the timing views, which carry it.
+
+``rst_n`` is active low and synchronous to ``core_clk``. It enters a two-flop
+synchronizer inside the block, and every register resets through D, so the
+top needs no reset tree of its own for the block. The pulse must last at
+least two rising edges of a running ``core_clk``. A reset in mid-traffic
+ends the frame: words that would leave the block from the third edge after
+``rst_n`` is sampled low are lost, and the word at the second edge after it
+is sampled high again is the first that the block takes. The Muntin-DNR
+interface gives the exact edges in its section Reset.
+
+Port budgets
+------------
+
+The budgets are the delays outside the block, as fractions of the period
+that the block's constraints give its neighbours. Every input is registered
+near the west edge and every output comes from a register near the east
+edge, so the block uses little of the cycle at its ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 20 20 20
+
+   * - Ports
+     - Mode
+     - Outside, setup (ps)
+     - Outside, hold (ps)
+     - Slack left at SS (ps)
+   * - ``in_valid``, ``in_ctrl``, ``in_data``
+     - func
+     - 400
+     - 0
+     - 132
+   * - ``out_valid``, ``out_ctrl``, ``out_data``, ``out_err``
+     - func
+     - 356
+     - 0
+     - 271
+   * - ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
+     - func
+     - 355.6 (40%)
+     - 0
+     -
+   * - every port
+     - shift
+     - 2,000 (40% of 5 ns)
+     - 0
+     -
+
+Each input is driven by a ``BUFx4_ASAP7_75t_R`` and each output carries
+10 fF in the block's own timing. The slack column is the block's worst at
+that group, from the path report of the run.
+
+Scan
+----
+
+Every flop but the reset synchronizer's two is a scan flop, stitched into
+16 chains of 1,492 or 1,493 flops from ``scan_in[i]`` to ``scan_out[i]``. The
+scan flop has an inverted output only, so each chain inverts at every
+stage, and a pattern generator must be told so. ``scan_en`` must be held at
+0 in function. At 1 it selects the scan input of every flop and opens every
+clock gate. Shift runs at 200 MHz (mode ``shift``, 5 ns). Capture at speed
+was not timed as a mode of its own, because capture is mode ``func`` with
+``scan_en`` at 0.
+
+Stream rules
+------------
+
+The Muntin-DNR interface is the reference for the stream. The points that
+the top must respect are in these of its sections:
+
+* Words: the 10-bit word, ``in_ctrl`` for packet words, and the packet
+  formats.
+* Frames and Pixel slots: at most one pixel every 16 cycles, the one-word
+  skid register, and the flush of 15 lines after a frame.
+* Output timing: every output pixel leaves exactly 15 lines after its input
+  pixel, plus 15 cycles, and the top must leave at least 15 W x 16 + 1
+  cycles after a frame's last pixel before the next ``FRAME`` header.
+* Errors: ``out_err`` pulses 15 cycles after the word that caused it.
+
+There is no back-pressure, so the stage after the block must take every
+output word in its cycle.
+
+Not signed off or not checked
+-----------------------------
+
+The whole sign-off ended in SIGNOFF PASS, with nothing in the pending list.
+These points are open or rest on estimates:
+
+* The RAMs have a typical Liberty view only. Their arcs take a 10% derate
+  at SS and FF, so every path into or out of a RAM, the power and the IR
+  drop are estimates.
+* The DRC deck ran on 113 of the 561 windows of the die, and 72,391
+  markers in 15 rules that stock blocks also break were not judged. ASAP7
+  has no LVS deck here, so the GDS's metal and vias were traced to the
+  cells' pins instead.
+* Equivalence of the final netlist with the RTL is a full proof except for
+  1,965 of 72,475 compare points in the aggregation products, which rest
+  on 20,000 random cycles.
+* The clock tree's targets of 60 ps of skew and 400 ps of insertion are
+  the specification's own. The requirements ask for a balanced tree only.
+* Timing at the top was not run. The block's hold slack at FF is 6.8 ps, and
+  flat timing at a top can read hold inside a block a few ps worse than the
+  block alone, so the top should time the instances flat with the
+  delivered netlist and parasitics.
