@@ -276,7 +276,7 @@ schedule:
 	python3 scripts/check_schedule.py
 	python3 scripts/check_schedule.py --expect-failure tests/cases/schedule_broken.vh
 
-ci: cases schedule function ci-flow check-own
+ci: cases schedule function ci-flow check-own check-mutants
 
 clean-layout:
 	rm -rf $(addprefix $(BUILD)/,floorplan scan gplace stitch place cts route eco final check equiv handoff pictures)

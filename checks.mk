@@ -45,3 +45,41 @@ check-own-bad: $(BUILD)/stitch/dnr.odb
 	! scripts/scan_shift.sh $(OWN_BAD)/dnr.v $(SCAN_CHAINS) > $(OWN_BAD)/scan_shift.log 2>&1
 	grep -q "^SCAN SHIFT FAIL: 1 of 16 chains" $(OWN_BAD)/scan_shift.log
 	@echo "check-own-bad: every check failed on its bad input"
+
+# Design invariants on every bench run of the RTL, and the proofs of the
+# mutants that no bench run can show. Each bad input must fail for its reason.
+.PHONY: check-mutants check-invariants check-invariants-bad check-proofs check-proofs-bad
+
+check-mutants: check-invariants check-invariants-bad check-proofs check-proofs-bad
+
+check-invariants:
+	scripts/invariants.sh
+
+check-invariants-bad:
+	@mkdir -p $(OWN_BAD)
+	! scripts/invariants.sh tests/faults/early_sweep.patch > $(OWN_BAD)/early_sweep.log 2>&1
+	grep -q "INVARIANT pass 2: window step before both staging columns landed" $(OWN_BAD)/early_sweep.log
+	! scripts/invariants.sh tests/faults/wiener_job.patch > $(OWN_BAD)/wiener_job.log 2>&1
+	grep -q "INVARIANT gain: gained columns .* read after a write slot without a job" $(OWN_BAD)/wiener_job.log
+	! scripts/invariants.sh tests/faults/unreset_jobs.patch > $(OWN_BAD)/unreset_jobs.log 2>&1
+	grep -q "INVARIANT pass [12]: estimate [0-9]* cycles after reset" $(OWN_BAD)/unreset_jobs.log
+	! scripts/invariants.sh tests/faults/file_write_any.patch > $(OWN_BAD)/file_write_any.log 2>&1
+	grep -q "INVARIANT gain: lane result of an issue without a job kept" $(OWN_BAD)/file_write_any.log
+	@echo "check-invariants-bad: every invariant failed on its bad input"
+
+check-proofs:
+	scripts/prove.sh job_decision
+	scripts/prove.sh estimate_discard
+	scripts/prove.sh wiener_staging
+
+check-proofs-bad:
+	@mkdir -p $(OWN_BAD)
+	! scripts/prove.sh job_decision tests/proofs/decide_phase_29.patch > $(OWN_BAD)/decide_phase_29.log 2>&1
+	grep -q "failed assertion job_decision" $(OWN_BAD)/decide_phase_29.log
+	! scripts/prove.sh estimate_discard tests/proofs/discard_reset_128.patch > $(OWN_BAD)/discard_reset_128.log 2>&1
+	grep -q "failed assertion estimate_discard" $(OWN_BAD)/discard_reset_128.log
+	! scripts/prove.sh wiener_staging tests/faults/wiener_job.patch > $(OWN_BAD)/wiener_job_proof.log 2>&1
+	grep -q "failed assertion wiener_staging" $(OWN_BAD)/wiener_job_proof.log
+	! scripts/prove.sh wiener_staging tests/faults/file_write_any.patch > $(OWN_BAD)/file_write_any_proof.log 2>&1
+	grep -q "failed assertion wiener_staging" $(OWN_BAD)/file_write_any_proof.log
+	@echo "check-proofs-bad: every proof failed on its bad input"

@@ -121,50 +121,182 @@ energy bound of 8 x 1,023 = 8,184, below the limit of 8,191. The DC of a
 flat patch at 1,023, the largest coefficient, is 8,182. No coverage
 exclusion is used.
 
-We found no input that shows any of the four surviving mutants, and the
-reasons below are worked out by hand, not proved.
+Surviving mutants
+~~~~~~~~~~~~~~~~~
+
+Four mutants of the draw survived the bench in run signoff-01. In runs
+signoff-02 and signoff-03 the sign-off's own proof set the line buffer's
+phase mutant aside and redrew it, so three survive there. No bench run can
+catch any of the four, because none of them changes an output. Three are
+proved here to change no value at the point where the design reads it. The
+fetch mutant rests on an invariant that every run of ``make
+check-invariants`` checks but that no proof covers, so it stays listed as a
+survivor.
 
 .. list-table::
    :header-rows: 1
-   :widths: 35 65
+   :widths: 24 54 22
 
    * - Mutant
      - Why no run sees it
-   * - ``u_agg2.fetch_wanted`` ignores ``step_now``
-     - In a step cycle the ring port carries the write-back, so no fetch
-       is granted, and the step clears the fetch state at the same edge. A
-       skip in that cycle zeroes a staging column that the window has
-       already taken, and the next cycle fetches or skips it again. The
-       mutant acts only in a step taken while the second column's fetch is
-       still outstanding. A sweep step waits until both columns have
-       landed. Pass 2 forces a step after a job's last estimate, at least
-       16 cycles after the previous one and far from the sweeps of a line
-       change, while both fetches go out within a few cycles of a step. A
-       simulation of the twelve runs with a probe on this condition found
-       no such step.
-   * - ``u_agg1.discard`` resets to 16 instead of 0
-     - Estimates are dropped for 16 cycles after reset, but the first
-       estimate of a frame needs its ``FRAME`` packet and seven lines of
-       pixels, far more than 16 cycles.
-   * - ``u_gain.gain_valid`` stuck at 1
-     - The Wiener stages then also write the gained staging and the gain
-       sum in cycles without a column. The schedule runs the same 32-cycle
-       table with or without a job, so an extra write that fell between a
-       column's write and its read would do so in every period, and every
-       run would show it unless the write repeated the same value.
+     - Settled by
    * - ``u_lb.decide`` ignores the phase (``phase == 30`` stuck at 1)
-     - The line buffer then decides a job in every cycle of a running frame,
-       not only in phase 30, so ``take``, the job valid bits and the tag
-       are also written in phase 31 and in phases 0 to 29. Only their
-       values in phase 31 are used. The core samples the valid bits and
-       the tag at the boundary, and the column queue pops only in phase 31.
-       In phase 31 these registers hold the decision of phase 30, with or
-       without the mutant. ``running`` falls only with a reset or a
-       ``FRAME`` header, which clear the same registers. The registers can
-       differ for up to 31 cycles before phase 30 writes them again, so a
-       proof has to cover a whole period. The sign-off's proof of this
-       mutant ends close to its time limit, so some mutant runs set it
-       aside and others leave it as a survivor.
+     - The line buffer then decides a job in every running cycle, so
+       ``take``, the job valid bits and the tag also change in phases 31
+       and 0 to 29. They are read in phase 31 only: ``take`` through
+       ``queue_pop``, and the job outputs by the schedule's sample at the
+       boundary. In phase 31 both designs hold the decision of phase 30.
+     - proof ``job_decision``
+   * - ``u_agg1.discard`` resets to 16 instead of 0
+     - Estimates are then dropped for 16 cycles after a reset, but none
+       arrives that early. The first one needs a job sampled at a boundary
+       and passed on at the next. The proof also passes with 64 cycles, and
+       fails with 128 on an estimate 76 cycles after a reset.
+     - proof ``estimate_discard``
+   * - ``u_gain.gain_valid`` stuck at 1
+     - The product stage then also writes a gained column, the gain sum or
+       a pass-2 weight in write slots without a job. A valid pass-2 inverse
+       and its estimate weight read only values whose last write slot
+       carried a job, so both designs give them the same values. An issue
+       without a job can read the other values, but none of its lane
+       results is kept.
+     - proof ``wiener_staging``
+   * - ``u_agg2.fetch_wanted`` ignores ``step_now``
+     - The mutant acts only in a window step taken while the second staging
+       column is still to be fetched. No step is taken before both staging
+       columns have landed: a sweep step waits for them, and a forced step
+       comes only after a job's last estimate. The job at x = 13 ends a
+       pass-2 line, and the jobs at x = 15, 17 and 19 carry no pass-2
+       patch, so the four sweeps of the line change have at least 96 cycles
+       without a pass-2 estimate. They need about 36. Within a line the
+       forced steps are at least 16 cycles apart, and both fetches land
+       about 8 cycles after a step.
+     - invariant checked on every bench run, still a survivor
+
+Invariant check
+^^^^^^^^^^^^^^^
+
+``tb/dnr_invariants.sv`` holds checkers of four design invariants, and
+``tb/dnr_invariants_bind.sv`` binds them into the RTL. They reach inside the
+design, which the sign-off's bench may not, so they are not in its file
+list. ``scripts/invariants.sh`` runs every bench run of ``design.json`` on
+the RTL with the checkers bound in, in the simulator, and ends with
+``INVARIANTS PASS`` or ``INVARIANTS FAIL``. A run fails on a checker's
+error, on a last bench line other than ``BENCH PASS``, or when the
+simulator stops with an error. The gate-level and Verilator runs of the
+sign-off do not see the checkers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Invariant
+     - Bad input
+     - Result on it
+   * - every window step of either aggregation finds both staging columns
+       landed (``staging_ready``)
+     - ``early_sweep.patch``: a sweep step does not wait for the staging
+       columns
+     - fails in all 12 runs, in both passes
+   * - no estimate reaches an aggregation within 16 cycles of a reset
+     - ``unreset_jobs.patch``: the schedule's job valid bits keep no reset
+     - fails in all 12 runs, an estimate 9 cycles after a reset
+   * - a valid pass-2 inverse reads gained columns, its estimate a pass-2
+       weight, and the weight a gain sum, only where the last write slot
+       carried a job
+     - ``wiener_job.patch``: the Wiener path takes the valid bits of the
+       other job
+     - fails in all 12 runs
+   * - no lane result of an issue without a job that read the gained
+       columns is kept, also after it comes back as a thresholded operand
+     - ``file_write_any.patch``: the register file also takes the results
+       of issues without a job
+     - fails in all 12 runs
+
+The bad inputs are in ``tests/faults``. ``make check-invariants`` runs the
+check on the RTL, where all 12 runs pass in 20 to 40 s. ``make
+check-invariants-bad`` runs it on each bad input and passes only when each
+fails with its own invariant.
+
+Proofs
+^^^^^^
+
+``scripts/prove.sh NAME`` runs one proof with SymbiYosys and ABC's PDR
+engine, and ends with ``PROOF NAME PASS`` or ``PROOF NAME FAIL``. A proof
+that runs out of its 30 minutes fails. The equivalence checker of the flow
+(Tools, section Steps) was tried first, each time against a synthesized
+mutant. It gave no answer within 15 minutes on the whole block for the
+discard mutant, and within 9 and 12 minutes on the line buffer and the
+pass-1 aggregation.
+
+A proof reads the RTL with every clock gate turned into an enable of its
+flops (``scripts/clock_gates.py``), which holds with ``scan_en`` low. RAM
+reads are free values, undefined constants are read as 0, and every
+register starts free. The two-copy proofs take the mutant from a patch in
+``tests/proofs`` and claim nothing before the first reset, because the
+copies start apart. Inputs are free unless the table says otherwise, which
+allows more than the block can see.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 40 26 18
+
+   * - Proof
+     - Claim
+     - Harness
+     - Run time
+   * - ``job_decision``
+     - in every phase-31 cycle after a reset, ``take``, the three job valid
+       bits and the tag of the line buffer equal those of its mutant
+     - both line buffers on the same inputs, the phase from a counter like
+       the schedule's
+     - 3 to 8 min
+   * - ``estimate_discard``
+     - in every cycle after a reset, the pass-1 aggregation and its mutant
+       accept the same estimates (``est_accept``)
+     - the schedule and the ``est1_valid`` register of ``dnr_core`` feed
+       both aggregations
+     - 5 to 8 min
+   * - ``wiener_staging``
+     - the last two invariants of the table above, in every cycle after a
+       reset
+     - ``dnr_core`` with its checker
+     - 5 s
+
+The only constrained input is the phase of ``job_decision``. In ``dnr.v``
+the line buffer takes ``phase`` from the schedule's ``phase_count``, which
+the same reset clears and which counts up by one every cycle, and the
+harness builds it the same way.
+
+``make check-proofs`` runs the three proofs, all of which pass.
+``make check-proofs-bad`` runs each proof on a bad input and passes only
+when it fails with a failed assertion: ``decide_phase_29.patch`` (a decision
+in phase 29) fails ``job_decision`` at step 32, ``discard_reset_128.patch``
+(estimates dropped for 128 cycles after a reset) fails ``estimate_discard``
+at step 76, and ``wiener_job.patch`` and ``file_write_any.patch`` fail
+``wiener_staging`` at steps 79 and 6.
+
+What the proofs leave open
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The step from a proved claim to the ports is taken by reading the RTL. In
+the line buffer, ``take`` is read only by ``queue_pop``, which also needs
+phase 31, and ``dnr_core`` passes the job outputs only to the schedule's
+sample at the boundary. In the aggregation, ``discard`` is read only by
+``est_accept``. In the gain unit, ``gain_valid`` reaches only the product
+stage's writes of the gained columns, the gain sum and the pass-2 weights.
+The gained columns are read only by the lane operands, the weights only by
+the estimate register, and the gain sum only by the weight. The checker of
+the lanes models each lane as its five registers on ``lane_enable``, with
+the row sums taken from stage 1 and the result from stage 4, which is how
+``dnr_lane`` is built, and it lists every register that keeps a lane result.
+The discard mutant changes nothing before the first reset. The other two
+can act before it, where no check judges an output.
+
+The fetch invariant has no proof. A PDR run on the whole block with the
+invariant as its property gave no answer in 45 minutes. A bounded proof from
+reset says nothing here, because the first pass-2 estimate needs a
+``FRAME`` packet and 15 lines of pixels.
 
 Own checks
 ----------

@@ -1,0 +1,107 @@
+// Design invariants of dnr, bound into the RTL by dnr_invariants_bind.sv
+
+// Aggregation
+module dnr_aggregate_invariants #(
+  parameter PASS = 1
+) (
+  input wire clk,
+  input wire rst,
+  input wire step_now,
+  input wire staging_ready,
+  input wire est_valid
+);
+
+  bit reset_seen = 1'b0;
+  int since_reset = 0;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+      since_reset <= 0;
+    end else if (since_reset < 16) begin
+      since_reset <= since_reset + 1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (reset_seen && !rst) begin
+      assert (!step_now || staging_ready)
+        else $error("INVARIANT pass %0d: window step before both staging columns landed", PASS);
+      assert (!est_valid || since_reset >= 16)
+        else $error("INVARIANT pass %0d: estimate %0d cycles after reset", PASS, since_reset);
+    end
+  end
+
+endmodule
+
+// Wiener staging and the lanes
+// A write slot is a cycle in which the product stage points at a gained
+// column or weight, whether it carries a job or not. A valid pass-2 inverse
+// must find a job in the last write slot of everything it reads. An issue
+// without a job may still read the gained columns, and its lane results,
+// also when they come back as thresholded operands, must never be kept. The
+// lanes are five registers on one enable. The noise level takes the row sums
+// from stage 1 a cycle after sum_valid, and the result is stage 4.
+module dnr_gain_invariants (
+  input wire       clk,
+  input wire       rst,
+  input wire       issue_valid,
+  input wire       source_gained,
+  input wire       source_threshold,
+  input wire       issue_half,
+  input wire       lane_enable,
+  input wire       sum_valid,
+  input wire       file_write,
+  input wire       count_valid,
+  input wire       pilot_write,
+  input wire       noisy_write,
+  input wire       estimate1_write,
+  input wire       estimate2_write,
+  input wire       estimate_patch,
+  input wire       product_valid,
+  input wire       product_first,
+  input wire       product_last,
+  input wire       product_patch,
+  input wire [7:0] product_pick
+);
+
+  bit       reset_seen = 1'b0;
+  bit [7:0] column_stale = '1;
+  bit       weight_a_stale = 1'b1;
+  bit       weight_b_stale = 1'b1;
+  bit       sum_clean = 1'b0;
+  bit [4:0] lane_taint = '0;
+  bit       sums_taken = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst) reset_seen <= 1'b1;
+    sums_taken <= sum_valid && !rst;
+
+    for (int column = 0; column < 8; column++) begin
+      if (product_pick[column]) column_stale[column] <= !product_valid;
+    end
+    if (product_last && !product_patch) weight_a_stale <= !product_valid;
+    if (product_last && product_patch) weight_b_stale <= !product_valid;
+    if (product_first) sum_clean <= product_valid;
+    else if (!product_valid) sum_clean <= 1'b0;
+    if (lane_enable) lane_taint <= {lane_taint[3:0], (source_gained && !issue_valid) || (source_threshold && lane_taint[4])};
+
+    if (reset_seen && !rst) begin
+      assert (!(issue_valid && source_gained) || column_stale[issue_half*4 +: 4] == 4'd0)
+        else $error("INVARIANT gain: gained columns %0d to %0d read after a write slot without a job",
+                    issue_half*4, issue_half*4 + 3);
+      assert (!(estimate2_write && !estimate_patch) || !weight_a_stale)
+        else $error("INVARIANT gain: patch A weight read after a write slot without a job");
+      assert (!(estimate2_write && estimate_patch) || !weight_b_stale)
+        else $error("INVARIANT gain: patch B weight read after a write slot without a job");
+      assert (!(product_valid && product_last) || sum_clean)
+        else $error("INVARIANT gain: gain sum taken over a slot without a job");
+      assert (!(file_write || count_valid || pilot_write || noisy_write || estimate1_write || estimate2_write) ||
+              !lane_taint[4])
+        else $error("INVARIANT gain: lane result of an issue without a job kept");
+      assert (!sums_taken || !lane_taint[1])
+        else $error("INVARIANT gain: row sums of an issue without a job kept");
+    end
+  end
+
+endmodule

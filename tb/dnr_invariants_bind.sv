@@ -1,0 +1,32 @@
+// Invariant checkers bound into the RTL, for simulation of the RTL only
+
+bind dnr_aggregate dnr_aggregate_invariants #(.PASS(PASS)) u_invariants (
+  .clk           (clk),
+  .rst           (rst),
+  .step_now      (step_now),
+  .staging_ready (staging_ready),
+  .est_valid     (est_valid)
+);
+
+bind dnr_core dnr_gain_invariants u_invariants (
+  .clk              (clk),
+  .rst              (rst),
+  .issue_valid      (u_sched.issue_valid),
+  .source_gained    (source_gained),
+  .source_threshold (source_threshold),
+  .issue_half       (issue_half),
+  .lane_enable      (lane_enable),
+  .sum_valid        (sum_valid),
+  .file_write       (file_write),
+  .count_valid      (count_valid),
+  .pilot_write      (pilot_write),
+  .noisy_write      (noisy_write),
+  .estimate1_write  (estimate1_write),
+  .estimate2_write  (estimate2_write),
+  .estimate_patch   (estimate_patch),
+  .product_valid    (u_gain.product_valid),
+  .product_first    (u_gain.product_first),
+  .product_last     (u_gain.product_last),
+  .product_patch    (u_gain.product_patch),
+  .product_pick     (u_gain.product_pick)
+);
