@@ -90,3 +90,14 @@ the stage that gives the figure.
      - --
      - --
      - 20,421
+   * - mutants-01
+     - ``54bfcc3``
+     - ``make ci`` of ``bfd14d6``: invariants and three mutant proofs pass,
+       each fails on its bad input
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
