@@ -101,3 +101,14 @@ the stage that gives the figure.
      - --
      - --
      - --
+   * - release-1.0
+     - ``54bfcc3``
+     - clean checkout of ``bfd14d6``: ``make signoff``, then the release
+       run, SIGNOFF PASS
+     - 134,190
+     - +30.6
+     - 0
+     - +6.8
+     - 0
+     - 0
+     - 20,421
