@@ -71,6 +71,9 @@ check-proofs:
 	scripts/prove.sh job_decision
 	scripts/prove.sh estimate_discard
 	scripts/prove.sh wiener_staging
+	scripts/prove.sh pass2_jobs
+	scripts/prove.sh pass2_estimates
+	scripts/prove.sh staging_reads
 
 check-proofs-bad:
 	@mkdir -p $(OWN_BAD)
@@ -82,4 +85,10 @@ check-proofs-bad:
 	grep -q "failed assertion wiener_staging" $(OWN_BAD)/wiener_job_proof.log
 	! scripts/prove.sh wiener_staging tests/faults/file_write_any.patch > $(OWN_BAD)/file_write_any_proof.log 2>&1
 	grep -q "failed assertion wiener_staging" $(OWN_BAD)/file_write_any_proof.log
+	! scripts/prove.sh pass2_jobs tests/proofs/pass2_rows_any.patch > $(OWN_BAD)/pass2_rows_any.log 2>&1
+	grep -q "failed assertion pass2_jobs" $(OWN_BAD)/pass2_rows_any.log
+	! scripts/prove.sh pass2_estimates tests/faults/unreset_jobs.patch > $(OWN_BAD)/unreset_jobs_proof.log 2>&1
+	grep -q "failed assertion pass2_estimates" $(OWN_BAD)/unreset_jobs_proof.log
+	! scripts/prove.sh staging_reads tests/faults/early_sweep.patch > $(OWN_BAD)/early_sweep_proof.log 2>&1
+	grep -q "failed assertion staging_reads" $(OWN_BAD)/early_sweep_proof.log
 	@echo "check-proofs-bad: every proof failed on its bad input"

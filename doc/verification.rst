@@ -127,11 +127,10 @@ Surviving mutants
 Four mutants of the draw survived the bench in run signoff-01. In runs
 signoff-02 and signoff-03 the sign-off's own proof set the line buffer's
 phase mutant aside and redrew it, so three survive there. No bench run can
-catch any of the four, because none of them changes an output. Three are
-proved here to change no value at the point where the design reads it. The
-fetch mutant rests on an invariant that every run of ``make
-check-invariants`` checks but that no proof covers, so it stays listed as a
-survivor.
+catch any of the four, because none of them changes an output. All four
+are proved here to change no value at the point where the design reads it.
+The fetch mutant takes three proofs, split at the line buffer's jobs and at
+the inputs of the pass-2 aggregation.
 
 .. list-table::
    :header-rows: 1
@@ -162,16 +161,19 @@ survivor.
        results is kept.
      - proof ``wiener_staging``
    * - ``u_agg2.fetch_wanted`` ignores ``step_now``
-     - The mutant acts only in a window step taken while the second staging
-       column is still to be fetched. No step is taken before both staging
-       columns have landed: a sweep step waits for them, and a forced step
-       comes only after a job's last estimate. The job at x = 13 ends a
-       pass-2 line, and the jobs at x = 15, 17 and 19 carry no pass-2
-       patch, so the four sweeps of the line change have at least 96 cycles
-       without a pass-2 estimate. They need about 36. Within a line the
-       forced steps are at least 16 cycles apart, and both fetches land
-       about 8 cycles after a step.
-     - invariant checked on every bench run, still a survivor
+     - The mutant acts only in a window step taken before the second
+       staging column is fetched, outside a frame open. The step holds the
+       ring port, so the mutant can only skip a column outside the frame,
+       which clears that staging column, drops a fetch landing in the same
+       cycle and writes the staging address. Only a step reads these
+       registers, and the design writes them again before the next step: a
+       sweep step waits for both columns, forced steps are at least 15
+       cycles apart and both columns land within 10 cycles of a step, and
+       the sweeps of a line change or a frame open end before the next
+       pass-2 estimate is taken. A step within 3 cycles of a frame header
+       can come before the columns land, but the next one waits for the
+       frame open and for both columns.
+     - proofs ``pass2_jobs``, ``pass2_estimates`` and ``staging_reads``
 
 Invariant check
 ^^^^^^^^^^^^^^^
@@ -218,12 +220,18 @@ check on the RTL, where all 12 runs pass in 20 to 40 s. ``make
 check-invariants-bad`` runs it on each bad input and passes only when each
 fails with its own invariant.
 
+The first invariant does not hold for a step within 3 cycles of a frame
+header, which no bench run makes (subsection What the proofs leave open).
+
 Proofs
 ^^^^^^
 
 ``scripts/prove.sh NAME`` runs one proof with SymbiYosys and ABC's PDR
 engine, and ends with ``PROOF NAME PASS`` or ``PROOF NAME FAIL``. A proof
-that runs out of its 30 minutes fails. The equivalence checker of the flow
+that runs out of its 30 minutes fails. A PDR run on the whole block with the
+fetch invariant as its property gave no answer in 45 minutes, so the fetch
+mutant's proof is split in three, each proving the rules that the next one
+takes for its inputs. The equivalence checker of the flow
 (Tools, section Steps) was tried first, each time against a synthesized
 mutant. It gave no answer within 15 minutes on the whole block for the
 discard mutant, and within 9 and 12 minutes on the line buffer and the
@@ -234,8 +242,12 @@ flops (``scripts/clock_gates.py``), which holds with ``scan_en`` low. RAM
 reads are free values, undefined constants are read as 0, and every
 register starts free. The two-copy proofs take the mutant from a patch in
 ``tests/proofs`` and claim nothing before the first reset, because the
-copies start apart. Inputs are free unless the table says otherwise, which
-allows more than the block can see.
+copies start apart. ``staging_reads`` has one copy and a monitor of the
+mutant instead, and claims nothing before the first reset either. Inputs
+are free unless the table says otherwise, which allows more than the block
+can see. ``pass2_jobs`` and ``staging_reads`` prove their claim together
+with steps of the proof, which the harness lists, as one property, so that
+PDR can use them.
 
 .. list-table::
    :header-rows: 1
@@ -250,31 +262,72 @@ allows more than the block can see.
        bits and the tag of the line buffer equal those of its mutant
      - both line buffers on the same inputs, the phase from a counter like
        the schedule's
-     - 3 to 8 min
+     - 2.5 to 8 min
    * - ``estimate_discard``
      - in every cycle after a reset, the pass-1 aggregation and its mutant
        accept the same estimates (``est_accept``)
      - the schedule and the ``est1_valid`` register of ``dnr_core`` feed
        both aggregations
-     - 5 to 8 min
+     - 2.5 to 8 min
    * - ``wiener_staging``
      - the last two invariants of the table above, in every cycle after a
        reset
      - ``dnr_core`` with its checker
      - 5 s
+   * - ``pass2_jobs``
+     - after a reset: a slot whose pass-2 reader reads the ring comes at
+       least 16 cycles after the slot before, the frame width moves only
+       with a frame open, and a frame opens at least 4 cycles after a frame
+       header; a job that ends a pass-2 line has no patch B, the next
+       three boundaries take no pass-2 job, and none is taken from a frame
+       header to the third boundary after the open
+     - input, configuration and line buffer as in ``dnr.v``, the pass-1
+       pilot results free, the phase from a counter like the schedule's
+     - 1 to 1.5 min
+   * - ``pass2_estimates``
+     - after a reset, pass-2 estimates come only in phases 9, 10, 25 and
+       26, one that ends a line only in 9 and 10, any other after it only
+       from the third boundary on, and from a frame header to the third
+       boundary after the open only within 128 cycles of the header
+     - ``dnr_core``, its jobs and frame pulses kept to the job rules of
+       ``pass2_jobs``
+     - 2 to 2.5 min
+   * - ``staging_reads``
+     - in every cycle after a reset, no window step of the pass-2
+       aggregation reads a staging register in which its mutant would hold
+       another value
+     - the pass-2 aggregation, its inputs kept to the rules of the other
+       two, and a monitor that marks a staging register from where the
+       mutant would write it otherwise to where the design writes it again
+     - 25 s
 
-The only constrained input is the phase of ``job_decision``. In ``dnr.v``
-the line buffer takes ``phase`` from the schedule's ``phase_count``, which
-the same reset clears and which counts up by one every cycle, and the
-harness builds it the same way.
+The phase of ``job_decision`` and ``pass2_jobs`` is constrained. In
+``dnr.v`` the line buffer takes ``phase`` from the schedule's
+``phase_count``, which the same reset clears and which counts up by one
+every cycle, and the harnesses build it the same way. ``pass2_jobs`` leaves
+the block's input words free, so it also covers cut packets, aborted frames
+and the other requests that the interface reports. The rules that the other
+two proofs take for their inputs are written once, in
+``tests/proofs/job_contract.v`` and ``tests/proofs/pass2_contract.v``, as
+checkers in one proof and as constraints in the next: ``pass2_estimates``
+takes the job rules that ``pass2_jobs`` proves, and ``staging_reads`` takes
+the slot, width and frame pulse rules that ``pass2_jobs`` proves and the
+estimate rules that ``pass2_estimates`` proves. No proof takes a rule that
+no proof checks.
 
-``make check-proofs`` runs the three proofs, all of which pass.
+``make check-proofs`` runs the six proofs, all of which pass.
 ``make check-proofs-bad`` runs each proof on a bad input and passes only
 when it fails with a failed assertion: ``decide_phase_29.patch`` (a decision
 in phase 29) fails ``job_decision`` at step 32, ``discard_reset_128.patch``
 (estimates dropped for 128 cycles after a reset) fails ``estimate_discard``
-at step 76, and ``wiener_job.patch`` and ``file_write_any.patch`` fail
-``wiener_staging`` at steps 79 and 6.
+at step 76 or 77 (the solver's trace differs between runs),
+``wiener_job.patch`` and ``file_write_any.patch`` fail ``wiener_staging``
+at steps 79 and 6, ``pass2_rows_any.patch`` (pass-2 jobs from the first
+line of a frame) fails ``pass2_jobs`` at step 32, on a pass-2 job at the
+first boundary after the frame open, ``unreset_jobs.patch`` fails
+``pass2_estimates`` at step 26, on an estimate that ends a line outside
+phases 9 and 10, and ``early_sweep.patch`` fails ``staging_reads`` at step
+8, on a sweep step before the staging columns landed.
 
 What the proofs leave open
 ^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -290,13 +343,29 @@ the estimate register, and the gain sum only by the weight. The checker of
 the lanes models each lane as its five registers on ``lane_enable``, with
 the row sums taken from stage 1 and the result from stage 4, which is how
 ``dnr_lane`` is built, and it lists every register that keeps a lane result.
-The discard mutant changes nothing before the first reset. The other two
+The discard mutant changes nothing before the first reset. The other three
 can act before it, where no check judges an output.
 
-The fetch invariant has no proof. A PDR run on the whole block with the
-invariant as its property gave no answer in 45 minutes. A bounded proof from
-reset says nothing here, because the first pass-2 estimate needs a
-``FRAME`` packet and 15 lines of pixels.
+For the fetch mutant the monitor of ``staging_reads`` stands for the
+mutant. It follows the one line that the mutant changes to the registers
+that it reaches, which was done by reading the RTL: ``fetch_wanted`` feeds
+only the skip, the grant and the staging address, a step clears the fetch
+state and holds the ring port, and a step is the only reader of the
+staging registers, because ``cell_shift`` equals ``step_now`` after every
+reset. ``pass2_jobs`` takes the pilot results of pass 1 free, which allows
+more than the pass-1 aggregation gives.
+
+The proofs show the staging invariant of the invariant check for pass 2 only
+outside the first 3 cycles after a frame header. Reading the RTL, a frame
+header in the cycle of a pass-2 job's last estimate or the one after gives a
+forced step 2 or 3 cycles later, after the header has restarted the fetch,
+and the invariant then fails; ``staging_reads`` shows that the mutant still
+changes no value that is read there. A cover run of the ``staging_reads``
+harness (SymbiYosys, 40 steps), which is not one of the checks, reached such
+a step in step 14 after a reset in step 0: estimates in phases 9 and 10, the
+header in phase 10 and the step in phase 13. No bench run puts a header
+there, and no run of the whole block was made that does. For pass 1 the
+invariant is checked in simulation only.
 
 Own checks
 ----------

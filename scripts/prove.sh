@@ -1,8 +1,9 @@
 #!/usr/bin/env bash
 # Unbounded proofs behind the surviving mutants, with the open formal tools
-#   scripts/prove.sh PROOF           job_decision, estimate_discard or wiener_staging
+#   scripts/prove.sh PROOF           job_decision, estimate_discard, wiener_staging,
+#                                    pass2_jobs, pass2_estimates or staging_reads
 #   scripts/prove.sh PROOF PATCH     PATCH as the mutant of a two-copy proof, or on
-#                                    the RTL of wiener_staging
+#                                    the RTL of the other proofs
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
@@ -25,6 +26,21 @@ case $proof in
         sources=(dnr_lane.v dnr_coef_rf.v dnr_schedule.v dnr_noise_level.v dnr_gain.v dnr_core.v)
         fault=$patch
         harness=(tb/dnr_invariants.sv tests/proofs/wiener_staging.sv)
+        ;;
+    pass2_jobs)
+        sources=(dnr_input.v dnr_config.v dnr_sram.v dnr_line_buffer.v)
+        fault=$patch
+        harness=(tests/proofs/pass2_contract.v tests/proofs/job_contract.v tests/proofs/pass2_jobs.sv)
+        ;;
+    pass2_estimates)
+        sources=(dnr_lane.v dnr_coef_rf.v dnr_schedule.v dnr_noise_level.v dnr_gain.v dnr_core.v)
+        fault=$patch
+        harness=(tests/proofs/job_contract.v tests/proofs/pass2_contract.v tests/proofs/pass2_estimates.sv)
+        ;;
+    staging_reads)
+        sources=(dnr_sram.v dnr_divider.v dnr_aggregate.v)
+        fault=$patch
+        harness=(tests/proofs/pass2_contract.v tests/proofs/staging_reads.sv)
         ;;
     *)
         echo "PROOF FAIL: no proof named '$proof'"
