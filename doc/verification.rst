@@ -196,7 +196,8 @@ sign-off do not see the checkers.
      - Bad input
      - Result on it
    * - every window step of either aggregation finds both staging columns
-       landed (``staging_ready``)
+       landed (``staging_ready``), unless it comes within 3 cycles of a
+       frame header
      - ``early_sweep.patch``: a sweep step does not wait for the staging
        columns
      - fails in all 12 runs, in both passes
@@ -220,8 +221,10 @@ check on the RTL, where all 12 runs pass in 20 to 40 s. ``make
 check-invariants-bad`` runs it on each bad input and passes only when each
 fails with its own invariant.
 
-The first invariant does not hold for a step within 3 cycles of a frame
-header, which no bench run makes (subsection What the proofs leave open).
+The first invariant allows a step within 3 cycles of a frame header,
+because the design takes one there when a header meets the last estimate of
+a job (subsection What the proofs leave open). No bench run puts a header
+there, so the runs do not reach that exception.
 
 Proofs
 ^^^^^^
@@ -262,7 +265,7 @@ PDR can use them.
        bits and the tag of the line buffer equal those of its mutant
      - both line buffers on the same inputs, the phase from a counter like
        the schedule's
-     - 2.5 to 8 min
+     - 2 to 8 min
    * - ``estimate_discard``
      - in every cycle after a reset, the pass-1 aggregation and its mutant
        accept the same estimates (``est_accept``)
@@ -283,7 +286,7 @@ PDR can use them.
        header to the third boundary after the open
      - input, configuration and line buffer as in ``dnr.v``, the pass-1
        pilot results free, the phase from a counter like the schedule's
-     - 1 to 1.5 min
+     - 0.5 to 1.5 min
    * - ``pass2_estimates``
      - after a reset, pass-2 estimates come only in phases 9, 10, 25 and
        26, one that ends a line only in 9 and 10, any other after it only
@@ -291,7 +294,7 @@ PDR can use them.
        boundary after the open only within 128 cycles of the header
      - ``dnr_core``, its jobs and frame pulses kept to the job rules of
        ``pass2_jobs``
-     - 2 to 2.5 min
+     - 2 to 3 min
    * - ``staging_reads``
      - in every cycle after a reset, no window step of the pass-2
        aggregation reads a staging register in which its mutant would hold
@@ -299,7 +302,7 @@ PDR can use them.
      - the pass-2 aggregation, its inputs kept to the rules of the other
        two, and a monitor that marks a staging register from where the
        mutant would write it otherwise to where the design writes it again
-     - 25 s
+     - 20 to 30 s
 
 The phase of ``job_decision`` and ``pass2_jobs`` is constrained. In
 ``dnr.v`` the line buffer takes ``phase`` from the schedule's
@@ -325,7 +328,7 @@ at step 76 or 77 (the solver's trace differs between runs),
 at steps 79 and 6, ``pass2_rows_any.patch`` (pass-2 jobs from the first
 line of a frame) fails ``pass2_jobs`` at step 32, on a pass-2 job at the
 first boundary after the frame open, ``unreset_jobs.patch`` fails
-``pass2_estimates`` at step 26, on an estimate that ends a line outside
+``pass2_estimates`` at step 26 or 27, on an estimate that ends a line outside
 phases 9 and 10, and ``early_sweep.patch`` fails ``staging_reads`` at step
 8, on a sweep step before the staging columns landed.
 
@@ -355,17 +358,19 @@ staging registers, because ``cell_shift`` equals ``step_now`` after every
 reset. ``pass2_jobs`` takes the pilot results of pass 1 free, which allows
 more than the pass-1 aggregation gives.
 
-The proofs show the staging invariant of the invariant check for pass 2 only
-outside the first 3 cycles after a frame header. Reading the RTL, a frame
-header in the cycle of a pass-2 job's last estimate or the one after gives a
-forced step 2 or 3 cycles later, after the header has restarted the fetch,
-and the invariant then fails; ``staging_reads`` shows that the mutant still
-changes no value that is read there. A cover run of the ``staging_reads``
+The proofs show the staging invariant for pass 2 with the same exception as
+the invariant check, a step within 3 cycles of a frame header. Reading the
+RTL, a frame header in the cycle of a pass-2 job's last estimate or the one
+after gives a forced step 2 or 3 cycles later, after the header has
+restarted the fetch, so that step finds the columns not landed.
+``staging_reads`` shows that the mutant still changes no value that is read
+there. A cover run of the ``staging_reads``
 harness (SymbiYosys, 40 steps), which is not one of the checks, reached such
 a step in step 14 after a reset in step 0: estimates in phases 9 and 10, the
 header in phase 10 and the step in phase 13. No bench run puts a header
-there, and no run of the whole block was made that does. For pass 1 the
-invariant is checked in simulation only.
+there, and no run of the whole block was made that does, so it was not
+checked whether that step changes an output pixel of the aborted frame
+against the model. For pass 1 the invariant is checked in simulation only.
 
 Own checks
 ----------

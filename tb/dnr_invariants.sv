@@ -6,6 +6,7 @@ module dnr_aggregate_invariants #(
 ) (
   input wire clk,
   input wire rst,
+  input wire frame_header,
   input wire step_now,
   input wire staging_ready,
   input wire est_valid
@@ -13,6 +14,7 @@ module dnr_aggregate_invariants #(
 
   bit reset_seen = 1'b0;
   int since_reset = 0;
+  int since_header = 255;
 
   always @(posedge clk) begin
     if (rst) begin
@@ -21,11 +23,20 @@ module dnr_aggregate_invariants #(
     end else if (since_reset < 16) begin
       since_reset <= since_reset + 1;
     end
+    if (rst) begin
+      since_header <= 255;
+    end else if (frame_header) begin
+      since_header <= 1;
+    end else if (since_header < 255) begin
+      since_header <= since_header + 1;
+    end
   end
 
+  // A frame header restarts the staging fetch, and a forced step may still
+  // follow within 3 cycles, before the columns land again
   always @(posedge clk) begin
     if (reset_seen && !rst) begin
-      assert (!step_now || staging_ready)
+      assert (!step_now || staging_ready || since_header <= 3)
         else $error("INVARIANT pass %0d: window step before both staging columns landed", PASS);
       assert (!est_valid || since_reset >= 16)
         else $error("INVARIANT pass %0d: estimate %0d cycles after reset", PASS, since_reset);

@@ -3,6 +3,7 @@
 bind dnr_aggregate dnr_aggregate_invariants #(.PASS(PASS)) u_invariants (
   .clk           (clk),
   .rst           (rst),
+  .frame_header  (frame_header),
   .step_now      (step_now),
   .staging_ready (staging_ready),
   .est_valid     (est_valid)
