@@ -112,3 +112,14 @@ the stage that gives the figure.
      - 0
      - 0
      - 20,421
+   * - mutants-02
+     - ``54bfcc3``
+     - proofs of ``18755a4``: all four survivors proved, each proof fails on
+       its bad input
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
