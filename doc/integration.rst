@@ -271,3 +271,9 @@ These points are open or rest on estimates:
   flat timing at a top can read hold inside a block a few ps worse than the
   block alone, so the top should time the instances flat with the
   delivered netlist and parasitics.
+* A ``FRAME`` header that arrives in the cycle of a pass-2 estimate that
+  ends a job, or the cycle after, lets the pass-2 aggregation take a
+  window step before its staging columns have landed. No bench run sends a
+  header there, so whether the block's output then matches the model was
+  not checked (the verification document, section
+  Surviving mutants).
