@@ -50,7 +50,7 @@ check-own-bad: $(BUILD)/stitch/dnr.odb
 # mutants that no bench run can show. Each bad input must fail for its reason.
 .PHONY: check-mutants check-invariants check-invariants-bad check-proofs check-proofs-bad
 
-check-mutants: check-invariants check-invariants-bad check-proofs check-proofs-bad
+check-mutants: check-invariants check-invariants-bad check-abort-bad check-bench-bad check-proofs check-proofs-bad
 
 check-invariants:
 	scripts/invariants.sh
@@ -66,6 +66,36 @@ check-invariants-bad:
 	! scripts/invariants.sh tests/faults/file_write_any.patch > $(OWN_BAD)/file_write_any.log 2>&1
 	grep -q "INVARIANT gain: lane result of an issue without a job kept" $(OWN_BAD)/file_write_any.log
 	@echo "check-invariants-bad: every invariant failed on its bad input"
+
+# The abort run against the model, and its record of frame closes and of
+# steps under the staging invariant's exception, each on a bad input: the
+# abort run alone must fail
+.PHONY: check-abort-bad
+check-abort-bad:
+	@mkdir -p $(OWN_BAD)
+	! scripts/invariants.sh tests/faults/skid_frame_header.patch > $(OWN_BAD)/skid_frame_header.log 2>&1
+	grep -q "^+case=abort: the bench did not pass" $(OWN_BAD)/skid_frame_header.log
+	grep -q "^INVARIANTS FAIL: 1 of 12 runs" $(OWN_BAD)/skid_frame_header.log
+	! scripts/invariants.sh tests/faults/no_late_step.patch > $(OWN_BAD)/no_late_step.log 2>&1
+	grep -q "^+case=abort: no window step came under the exception" $(OWN_BAD)/no_late_step.log
+	grep -q "^INVARIANTS FAIL: 1 of 12 runs" $(OWN_BAD)/no_late_step.log
+	! scripts/invariants.sh tests/faults/cover_half_phases.patch > $(OWN_BAD)/cover_half_phases.log 2>&1
+	grep -q "^+case=abort: the frame closes do not reach every phase" $(OWN_BAD)/cover_half_phases.log
+	grep -q "^INVARIANTS FAIL: 1 of 12 runs" $(OWN_BAD)/cover_half_phases.log
+	@echo "check-abort-bad: the abort run failed on each bad input, and no other run did"
+
+# A run of two cases compares the second one too: one output word of the
+# tables case is changed in a copy of the case files
+.PHONY: check-bench-bad
+check-bench-bad:
+	rm -rf $(OWN_BAD)/cases && mkdir -p $(OWN_BAD)/cases
+	cp tests/cases/early.in tests/cases/early.out tests/cases/tables.in tests/cases/tables.out $(OWN_BAD)/cases/
+	awk '!done && $$2 == 1 && $$3 == 0 { $$4 = ($$4 + 1) % 1024; done = 1 } { print }' tests/cases/tables.out > $(OWN_BAD)/cases/tables.out
+	! INVARIANT_RUNS="+case=early,tables +case_dir=$(OWN_BAD)/cases" scripts/invariants.sh > $(OWN_BAD)/two_cases.log 2>&1
+	grep -q "^+case=early,tables .*: the bench did not pass" $(OWN_BAD)/two_cases.log
+	grep -q "^1 mismatches (1 in out_data alone)" $(OWN_BAD)/two_cases.log
+	grep -q "^MISMATCH case tables cycle 7908 (pixel 0, 0)" $(CHECK_WORK)/invariants/rtl-runs/case_early,tables_*.log
+	@echo "check-bench-bad: the changed word of the second case was found"
 
 check-proofs:
 	scripts/prove.sh job_decision

@@ -49,14 +49,14 @@
       "+case=wide",
       "+case=gaps",
       "+case=extremes",
-      "+case=early",
+      "+case=early,tables",
       "+case=short",
       "+case=flushframe",
-      "+case=tables",
       "+case=reset",
       "+case=narrow",
       "+case=quiet",
-      "+case=lastword"
+      "+case=lastword",
+      "+case=abort"
     ]
   },
   "spec": "doc/specification.rst",

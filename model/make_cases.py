@@ -190,6 +190,101 @@ def smooth_image(width, height, seed, sigma=1.5):
     return np.clip(np.round(noisy), 0, 1023).astype(np.int64)
 
 
+# Schedule phase of a header word. The core's phase counter leaves reset two
+# edges after rst_n is high (the two-flop synchronizer) and counts one a
+# cycle from 0 to 31; the input register and the decode put a FRAME header
+# on the aggregation units two edges after the word is driven. Every case
+# releases rst_n at cycle RESET_CYCLES - 3, so a header driven at cycle c
+# meets the aggregation units in this phase (specification, sections
+# Schedule, Stream side and Reset).
+SCHEDULE_PERIOD = 32
+HEADER_PHASE_ORIGIN = RESET_CYCLES - 3
+
+
+def header_phase(cycle):
+    return (cycle - HEADER_PHASE_ORIGIN) % SCHEDULE_PERIOD
+
+
+def first_cycle_at_phase(cycle, phase):
+    return cycle + (phase - header_phase(cycle)) % SCHEDULE_PERIOD
+
+
+def closed_frame(b, width, height, lam, noise, gain, seed, phase, line, column, skid=False):
+    """A frame whose FRAME packet closes it in a pixel line or a flush line.
+
+    The next FRAME header comes at the first cycle of the given phase after
+    the slot of (column, line), a flush slot when line >= height. With
+    skid, the last pixel before the header comes 6 cycles after the one
+    before it and waits in the skid register when the header arrives.
+    Returns the header's cycle."""
+    b.words(frame_packet(width, height, lam))
+    b.words(noise_packet(noise))
+    b.words(gain_packet(gain))
+    flat = image(width, height, seed).flatten()
+    start = b.cycle
+    slot = lambda index: start + index * model.PIXEL_INTERVAL
+    earliest = slot(line * width + column)
+    header_cycle = first_cycle_at_phase(earliest, phase)
+    if skid:
+        # a regular pixel 8 cycles before the header, an early one 2 before
+        shift = (header_cycle - 8 - start) % model.PIXEL_INTERVAL
+        start += shift
+        b.cycle = start
+    last = header_cycle - 8 if skid else header_cycle - 1
+    driven = 0
+    for value in flat:
+        if slot(driven) > last:
+            break
+        b.word(0, int(value), model.PIXEL_INTERVAL)
+        driven += 1
+    if skid:
+        assert slot(driven - 1) == header_cycle - 8
+        b.at(header_cycle - 2, 0, int(flat[driven]))
+    b.cycle = header_cycle
+    return header_cycle
+
+
+def abort_case():
+    """Frames closed by a FRAME header at every phase of the schedule.
+
+    Pass 1 has jobs with a valid patch in lines 7 to H - 1 and pass 2 in
+    lines 14 to H + 6 (from column 21 in line 14), so in lines 15 to H - 1
+    both passes have estimates in flight. The closed frames are 34 wide and
+    declared 20 high, and each is closed in line 15 at one of the 32
+    phases. Among them are the phase of a job's last estimate and the phase
+    after it: 26 and 27 for a pass-2 job of patches A and B, 10 and 11 for
+    the pass-2 job of pair 13, which has patch A alone, and 12 and 13 for a
+    pass-1 job. At phase 5 the last pixel waits in the skid register when
+    the header comes. Four frames of 16 lines are closed in flush lines 1 to
+    4, at phases 26, 27, 10 and 3. Each closed frame is followed by a whole
+    frame of 16 lines with another width, other tables and another lambda,
+    whose outputs, flush included, are all compared."""
+    noise_a = noise_table(20, 2)
+    noise_b = noise_table(60, 4)
+    noise_c = noise_table(35, 3)
+    gain_a = wiener_table()
+    gain_b = wiener_table(-4)
+    gain_c = wiener_table(3)
+    b = Builder()
+    named = [(26, 2), (27, 2), (10, 16), (11, 16), (12, 2), (13, 2)]
+    others = [p for p in range(SCHEDULE_PERIOD) if p not in [n for n, _ in named]]
+    closes = [(phase, 15, column, False) for phase, column in named]
+    closes += [(phase, 15, (2, 16, 26)[index % 3], phase == 5) for index, phase in enumerate(others)]
+    closes += [(26, 17, 2, False), (27, 18, 2, False), (10, 19, 2, False), (3, 20, 2, False)]
+    headers = []
+    for index, (phase, line, column, skid) in enumerate(closes):
+        height = 20 if line < 16 else 16
+        seed = 100 + 2 * index
+        headers.append(closed_frame(b, 34, height, 22 + index % 5, noise_a, gain_a, seed,
+                                    phase, line, column, skid))
+        width = (32, 36, 40)[index % 3]
+        noise, gain = ((noise_b, gain_b), (noise_c, gain_c))[index % 2]
+        frame(b, width, 16, 30 + index % 7, noise, gain, seed + 1)
+        b.flush_gap(width)
+    assert sorted({header_phase(c) for c in headers}) == list(range(SCHEDULE_PERIOD))
+    return b
+
+
 def main():
     os.makedirs(CASES, exist_ok=True)
     noise_a = noise_table(20, 2)
@@ -361,6 +456,12 @@ def main():
         b.at(last + model.LATENCY_LINES * 32 * model.PIXEL_INTERVAL, *word)
         b.flush_gap(32)
     write_case("lastword", *b.finish(), "W=32, H=16 twice, a packet word in the last flush slot")
+
+    b = abort_case()
+    write_case("abort", *b.finish(),
+               "W=34 frames closed by FRAME at each of the 32 schedule phases in line 15, "
+               "at four phases in flush lines, once with a pixel in the skid register; each followed "
+               "by a whole frame")
 
 
 if __name__ == "__main__":

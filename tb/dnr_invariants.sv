@@ -15,6 +15,7 @@ module dnr_aggregate_invariants #(
   bit reset_seen = 1'b0;
   int since_reset = 0;
   int since_header = 255;
+  int exception_steps = 0;
 
   always @(posedge clk) begin
     if (rst) begin
@@ -40,8 +41,13 @@ module dnr_aggregate_invariants #(
         else $error("INVARIANT pass %0d: window step before both staging columns landed", PASS);
       assert (!est_valid || since_reset >= 16)
         else $error("INVARIANT pass %0d: estimate %0d cycles after reset", PASS, since_reset);
+      if (step_now && !staging_ready && since_header <= 3) exception_steps <= exception_steps + 1;
     end
   end
+
+  // How often a run reached the exception, for the check's record
+  final $display("EXCEPTION pass %0d: %0d window steps within 3 cycles of a frame header before both staging columns landed",
+                 PASS, exception_steps);
 
 endmodule
 
@@ -113,6 +119,35 @@ module dnr_gain_invariants (
       assert (!sums_taken || !lane_taint[1])
         else $error("INVARIANT gain: row sums of an issue without a job kept");
     end
+  end
+
+endmodule
+
+// Frames closed by a FRAME header, by the schedule phase in the cycle in
+// which the header reaches the aggregation units
+module dnr_abort_cover (
+  input wire       clk,
+  input wire       rst,
+  input wire       frame_abort,
+  input wire [4:0] phase
+);
+
+  bit [31:0] phases_hit = '0;
+  int        closes = 0;
+  bit        abort_q = 1'b0;
+
+  always @(posedge clk) begin
+    abort_q <= frame_abort && !rst;
+    if (abort_q && !rst) begin
+      phases_hit[phase] <= 1'b1;
+      closes <= closes + 1;
+    end
+  end
+
+  final begin
+    string list = "";
+    for (int p = 0; p < 32; p++) if (phases_hit[p]) list = {list, $sformatf(" %0d", p)};
+    $display("COVER frames closed: %0d, at %0d of 32 phases:%s", closes, $countones(phases_hit), list);
   end
 
 endmodule

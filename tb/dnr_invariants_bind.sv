@@ -31,3 +31,10 @@ bind dnr_core dnr_gain_invariants u_invariants (
   .product_patch    (u_gain.product_patch),
   .product_pick     (u_gain.product_pick)
 );
+
+bind dnr dnr_abort_cover u_abort_cover (
+  .clk         (core_clk),
+  .rst         (rst),
+  .frame_abort (u_in.frame_abort),
+  .phase       (u_core.u_sched.phase)
+);

@@ -37,12 +37,17 @@ module dnr_tb;
   );
 
   // Run settings
+  // +case takes one case or several joined by commas, which run back to
+  // back in one run; each case starts with its own reset.
   string case_name;
+  string case_dir = "tests/cases";
+  string case_list[$];
+  int    case_start[$];
   real   period_ns = 0.889;
   int    period_ps;
   int    low_ps;
   int    high_ps;
-  int    end_cycle;
+  int    end_cycle = 0;
   bit    loaded = 1'b0;
 
   // Stimulus rows, in file order
@@ -79,10 +84,13 @@ module dnr_tb;
     setup_errors++;
   endtask
 
-  task automatic read_stimulus(string path);
+  // The closing row of each case but the last gives way to the reset row
+  // of the next case, at the same cycle.
+  task automatic read_stimulus(string path, int offset, bit last_case);
     int    file;
     int    fields;
     int    cycle, level, valid, ctrl, data;
+    int    first_row;
     string line;
 
     file = $fopen(path, "r");
@@ -91,6 +99,7 @@ module dnr_tb;
       return;
     end
 
+    first_row = stimulus_cycle.size();
     while ($fgets(line, file) > 0) begin
       if (line[0] == "#" || is_blank(line)) continue;
       fields = $sscanf(line, "%d %d %d %d %d", cycle, level, valid, ctrl, data);
@@ -98,6 +107,10 @@ module dnr_tb;
         setup_error($sformatf("%s: cannot read line '%s'", path, line));
         continue;
       end
+      if (stimulus_cycle.size() == first_row && (cycle != 0 || level != 0)) begin
+        setup_error($sformatf("%s: the case does not start with a reset at cycle 0", path));
+      end
+      cycle += offset;
       if (stimulus_cycle.size() > 0 && cycle <= stimulus_cycle[$]) begin
         setup_error($sformatf("%s: cycle %0d out of order", path, cycle));
       end
@@ -109,10 +122,21 @@ module dnr_tb;
     end
     $fclose(file);
 
-    if (stimulus_cycle.size() < 2) setup_error($sformatf("%s: no stimulus", path));
+    if (stimulus_cycle.size() < first_row + 2) setup_error($sformatf("%s: no stimulus", path));
+    if (setup_errors == 0) begin
+      case_start.push_back(offset);
+      end_cycle = stimulus_cycle[$];
+      if (!last_case) begin
+        void'(stimulus_cycle.pop_back());
+        void'(stimulus_rst_n.pop_back());
+        void'(stimulus_valid.pop_back());
+        void'(stimulus_ctrl.pop_back());
+        void'(stimulus_data.pop_back());
+      end
+    end
   endtask
 
-  task automatic read_expected(string path);
+  task automatic read_expected(string path, int offset, int case_end);
     int    file;
     int    fields;
     int    cycle, valid, ctrl, data, err, x, y;
@@ -131,6 +155,11 @@ module dnr_tb;
         setup_error($sformatf("%s: cannot read line '%s'", path, line));
         continue;
       end
+      if (cycle < 0 || cycle + offset >= case_end) begin
+        setup_error($sformatf("%s: expected output at cycle %0d lies outside the case", path, cycle));
+        continue;
+      end
+      cycle += offset;
       if (expect_valid.exists(cycle)) begin
         setup_error($sformatf("%s: cycle %0d listed twice", path, cycle));
       end
@@ -151,24 +180,49 @@ module dnr_tb;
     $finish;
   endtask
 
+  task automatic split_cases(string names);
+    int from = 0;
+    for (int i = 0; i <= names.len(); i++) begin
+      if (i == names.len() || names[i] == ",") begin
+        if (i == from) setup_error($sformatf("empty case name in '%s'", names));
+        else case_list.push_back(names.substr(from, i - 1));
+        from = i + 1;
+      end
+    end
+  endtask
+
+  // Case and cycle within it, for reports
+  function automatic string case_at(int cycle);
+    int index = 0;
+    for (int i = 0; i < case_start.size(); i++) begin
+      if (cycle >= case_start[i]) index = i;
+    end
+    if (case_list.size() < 2) return $sformatf("cycle %0d", cycle);
+    return $sformatf("case %s cycle %0d", case_list[index], cycle - case_start[index]);
+  endfunction
+
   // Settings and case files
   initial begin
     if (!$value$plusargs("case=%s", case_name)) begin
       setup_error("no +case=NAME given");
     end
     void'($value$plusargs("period_ns=%f", period_ns));
+    void'($value$plusargs("case_dir=%s", case_dir));
     period_ps = $rtoi(period_ns * 1000.0 + 0.5);
     if (period_ps < 2) setup_error($sformatf("unusable period %f ns", period_ns));
     low_ps = period_ps / 2;
     high_ps = period_ps - low_ps;
 
     if (setup_errors == 0) begin
-      read_stimulus({"tests/cases/", case_name, ".in"});
-      read_expected({"tests/cases/", case_name, ".out"});
+      split_cases(case_name);
+      foreach (case_list[index]) begin
+        if (setup_errors != 0) break;
+        read_stimulus({case_dir, "/", case_list[index], ".in"}, end_cycle, index == case_list.size() - 1);
+        if (setup_errors == 0) read_expected({case_dir, "/", case_list[index], ".out"}, case_start[index], end_cycle);
+      end
     end
 
     if (setup_errors == 0) begin
-      end_cycle = stimulus_cycle[$];
       foreach (expect_valid[cycle]) begin
         if (cycle < 0 || cycle >= end_cycle) begin
           setup_error($sformatf("expected output at cycle %0d lies outside the run", cycle));
@@ -279,7 +333,7 @@ module dnr_tb;
 
   task automatic assertion_failed(int cycle, string message);
     assertion_failures++;
-    if (assertion_failures <= REPORT_LIMIT) $display("ASSERTION cycle %0d: %s", cycle, message);
+    if (assertion_failures <= REPORT_LIMIT) $display("ASSERTION %s: %s", case_at(cycle), message);
   endtask
 
   // Rules of the interface that hold without the model
@@ -341,8 +395,8 @@ module dnr_tb;
     mismatches++;
     if (out_valid === valid && out_err === err && out_ctrl === ctrl) data_mismatches++;
     if (mismatches <= REPORT_LIMIT) begin
-      $display("MISMATCH cycle %0d%s: expected valid %0d ctrl %0d data %0d err %0d, got valid %b ctrl %b data %0d err %b",
-               cycle, place_text(cycle), valid, ctrl, data, err, out_valid, out_ctrl, out_data, out_err);
+      $display("MISMATCH %s%s: expected valid %0d ctrl %0d data %0d err %0d, got valid %b ctrl %b data %0d err %b",
+               case_at(cycle), place_text(cycle), valid, ctrl, data, err, out_valid, out_ctrl, out_data, out_err);
     end
   endtask
 
