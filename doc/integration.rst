@@ -245,6 +245,13 @@ the top must respect are in these of its sections:
   pixel, plus 15 cycles, and the top must leave at least 15 W x 16 + 1
   cycles after a frame's last pixel before the next ``FRAME`` header.
 * Errors: ``out_err`` pulses 15 cycles after the word that caused it.
+* Requests that meet: a ``FRAME`` header may close a frame in any cycle;
+  every slot taken before it emits its pixel and the next frame starts
+  clean. The bench's abort run closes frames at each of the 32 phases of
+  the block's schedule, in pixel lines with jobs of both passes in flight,
+  in flush lines and with a pixel in the skid register, and every output
+  word matched the model on the RTL and on both netlists of release 1.0's
+  layout (run record abort-01).
 
 There is no back-pressure, so the stage after the block must take every
 output word in its cycle.
@@ -271,9 +278,3 @@ These points are open or rest on estimates:
   flat timing at a top can read hold inside a block a few ps worse than the
   block alone, so the top should time the instances flat with the
   delivered netlist and parasitics.
-* A ``FRAME`` header that arrives in the cycle of a pass-2 estimate that
-  ends a job, or the cycle after, lets the pass-2 aggregation take a
-  window step before its staging columns have landed. No bench run sends a
-  header there, so whether the block's output then matches the model was
-  not checked (the verification document, section
-  Surviving mutants).

@@ -21,10 +21,14 @@ the generator and the files are written again with
 Bench runs
 ----------
 
-Each run takes one case with ``+case=NAME``. The sign-off command runs the
-list in ``design.json`` in the simulator. Unless a row says otherwise, a
-frame is 32 pixels wide and 16 lines high, and pixels come at the rated
-interval of 16 cycles.
+Each run takes one case with ``+case=NAME``, or several joined by commas,
+which run back to back in one run, each from its own reset at its cycle 0.
+The sign-off's bench takes twelve runs at most, so the early and tables
+cases share one run (``+case=early,tables``). A mismatch or an assertion in
+such a run names the case and the cycle within it. The sign-off command
+runs the list in ``design.json`` in the simulator. Unless a row says
+otherwise, a frame is 32 pixels wide and 16 lines high, and pixels come at
+the rated interval of 16 cycles.
 
 .. list-table::
    :header-rows: 1
@@ -48,7 +52,7 @@ interval of 16 cycles.
    * - extremes
      - 24 lines, saturated field with a dark edge
      - clipping of estimates before weighting
-   * - early
+   * - early (run ``early,tables``)
      - an early pixel; two early pixels, the second dropped; a pixel
        arriving in the cycle in which the skid register is due; one pixel
        too many, which lands in the flush
@@ -60,7 +64,7 @@ interval of 16 cycles.
      - ``FRAME`` in the fifth flush line, words dropped in the flush,
        payload of a refused packet before, during and after a flush
      - flush and its dropped words
-   * - tables
+   * - tables (run ``early,tables``)
      - table packets outside the configuration window, payload without a
        header, a refused width, packet words in the cycle of a skid slot
      - refused packets, and a skid slot that meets a packet word
@@ -79,6 +83,15 @@ interval of 16 cycles.
      - two frames, each with a packet word (a payload word, then a
        ``GAIN`` header) in the cycle of its last flush slot
      - the slot emits its pixel and the word is dropped and reported
+   * - abort
+     - 36 frames of width 34 closed by the next ``FRAME`` header: 32 in
+       line 15, one at each phase of the 32-cycle schedule period, one of
+       them with a pixel in the skid register, and 4 in flush lines 1 to 4.
+       Each is followed by a whole frame of width 32, 36 or 40 with other
+       tables and lambda
+     - a frame closed at every phase, with both passes' estimates in
+       flight; the state that the close leaves behind (subsection Frame
+       closes at every phase)
 
 The workload run prints ``FIGURE pixel_interval_cycles`` and
 ``FIGURE latency_lines``, which the sign-off holds to 16 and 15.
@@ -92,6 +105,92 @@ wait 6 cycles in the skid register each, until pixel 490 comes 22 cycles
 after its predecessor. Pixel 495 repeats the case with a ``NOISE`` header
 and one payload word in two consecutive cycles.
 
+Frame closes at every phase
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The interface allows a ``FRAME`` header in any cycle (sections Errors and
+Requests that meet): every slot taken before it emits its pixel, and the
+next frame starts clean. The abort run closes frames at each phase of the
+schedule. The phase of a header is the core's phase in the cycle in which
+the header reaches the aggregation units, two cycles after the word is
+driven; every case releases ``rst_n`` in its cycle 3, so a header driven in
+case cycle c has phase (c - 3) mod 32. The generator asserts that the
+closes cover all 32 phases, and the invariant check counts them again
+inside the design (subsection Invariant check).
+
+Pass-1 jobs have a valid patch in lines 7 to H - 1 and pass-2 jobs in lines
+14 to H + 6, from column 21 in line 14. The closed frames are declared 20
+lines high and closed in line 15, where estimates of both passes are in
+flight, after column 2, 16 or 26. These phases are named in the
+generator's comment:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Phase
+     - Header in the cycle of
+   * - 26, 27
+     - the last estimate of a pass-2 job of patches A and B (patch B, half
+       1, in phase 26), and the cycle after it
+   * - 10, 11
+     - the last estimate of the pass-2 job of pair 13, which has patch A
+       alone (half 1 in phase 10), and the cycle after it
+   * - 12, 13
+     - the last estimate of a pass-1 job, and the cycle after it
+   * - 5
+     - the last pixel came 6 cycles after the one before it and waits in
+       the skid register
+   * - 26, 27, 10, 3
+     - flush lines 1, 2, 3 and 4 of a frame of 16 lines, with pass-2 jobs
+       in flight
+
+Each closed frame is followed by a whole frame of 16 lines, flush
+included, whose width, tables and lambda differ from the closed one, so
+that any state left behind by the close shows in a compared output. Every
+output word and every ``out_err`` pulse of both frames is compared with the
+model, the pixels of slots taken before the header included. The run is
+964,940 cycles long, with 21,668 output pixels and 37 error pulses (one for
+each close and one for the early pixel).
+
+In the abort run 8 window steps come within 3 cycles of a header before
+both staging columns have landed, the exception of the staging invariant:
+6 in pass 2, after the closes at phases 26, 27, 10 and 11 in line 15 and at
+26 and 27 in the flush, and 2 in pass 1, after phases 12 and 13. Every
+output word matched the model, on the RTL and on both netlists of the
+sign-off's gate-level simulation (run record abort-01). So a close at any
+phase, and the early step that it can cause, leaves no state behind that
+shows at the ports.
+
+The run is shown to fail on bad inputs (``make check-abort-bad`` and
+``make check-bench-bad``), each through the invariant check's runs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Bad input
+     - Result
+   * - ``skid_frame_header.patch``: the skid register keeps a waiting pixel
+       across a ``FRAME`` header and a frame open
+     - the abort run fails with 618 mismatches; the other 11 runs pass
+   * - ``no_late_step.patch``: estimates in flight are dropped at a frame
+       header, so no window step follows it
+     - the abort run passes the bench but fails the check, with no step
+       under the exception; the other 11 runs pass
+   * - ``cover_half_phases.patch``: the cover sees the phase without its top
+       bit
+     - the abort run fails the check at 16 of 32 phases
+   * - one output word of the tables case changed in a copy of its files,
+       run as ``early,tables``
+     - one mismatch, named as case tables, cycle 7908
+
+A patch that lets the forced window step ignore a frame header altogether
+(the step register not cleared by the header) was also tried on the abort,
+short and flushframe runs. All three passed. By reading the RTL, the
+extra steps end at the frame open, whose sweeps load the window again. It
+is not a bad input of any check.
+
 Results
 -------
 
@@ -101,8 +200,11 @@ Results
    * - Check
      - Result
    * - bench, 12 runs
-     - pass, 4.5 s of simulation in all; pixel interval 16 cycles, latency
-       15 lines
+     - pass, 7.8 s of simulation in all (run abort-01); pixel interval 16
+       cycles, latency 15 lines
+   * - gate-level simulation, 12 runs on the synthesized and the final
+       netlist, four start states each
+     - pass (run abort-01)
    * - line coverage
      - 100% (1,033 of 1,033)
    * - branch coverage
@@ -217,14 +319,19 @@ sign-off do not see the checkers.
      - fails in all 12 runs
 
 The bad inputs are in ``tests/faults``. ``make check-invariants`` runs the
-check on the RTL, where all 12 runs pass in 20 to 40 s. ``make
+check on the RTL, where all 12 runs pass in about 40 s. ``make
 check-invariants-bad`` runs it on each bad input and passes only when each
 fails with its own invariant.
 
 The first invariant allows a step within 3 cycles of a frame header,
 because the design takes one there when a header meets the last estimate of
-a job (subsection What the proofs leave open). No bench run puts a header
-there, so the runs do not reach that exception.
+a job (subsection What the proofs leave open). Each run also prints a
+record: the frames closed by a header, with the phases at which they were
+closed (read from the schedule inside the design), and the window steps of
+each pass that came under the exception. The abort run must close frames at
+all 32 phases and take at least one step under the exception, or the check
+fails; it closes 36 frames at 32 phases and takes 2 such steps in pass 1
+and 6 in pass 2. The other runs take none.
 
 Proofs
 ^^^^^^
@@ -367,10 +474,12 @@ restarted the fetch, so that step finds the columns not landed.
 there. A cover run of the ``staging_reads``
 harness (SymbiYosys, 40 steps), which is not one of the checks, reached such
 a step in step 14 after a reset in step 0: estimates in phases 9 and 10, the
-header in phase 10 and the step in phase 13. No bench run puts a header
-there, and no run of the whole block was made that does, so it was not
-checked whether that step changes an output pixel of the aborted frame
-against the model. For pass 1 the invariant is checked in simulation only.
+header in phase 10 and the step in phase 13. The abort run of the bench
+(subsection Frame closes at every phase) takes such steps in the whole
+block, 6 in pass 2 and 2 in pass 1, and every output word of the closed
+frames and of the frames after them matched the model, on the RTL and on
+both netlists (run record abort-01). For pass 1 the invariant is checked in
+simulation only.
 
 Own checks
 ----------

@@ -123,3 +123,14 @@ the stage that gives the figure.
      - --
      - --
      - --
+   * - abort-01
+     - ``54bfcc3``
+     - ``d484b3a`` on release 1.0's layout: the function group with the
+       abort run, every run item passing, SIGNOFF PARTIAL
+     - 134,190
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 20,421
