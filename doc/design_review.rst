@@ -70,7 +70,9 @@ have, and open that none has.
      - A ``FRAME`` header always closes the open or flushing frame; an early
        pixel waits in a skid register; words in the flush are dropped; the
        minimum gap is 15 W I + 1 cycles.
-     - the early, short, flushframe and tables runs, and the workload and
+     - the early and tables cases (run ``early,tables``), the short,
+       flushframe and abort runs (the abort run closes frames at every
+       phase of the schedule, run record abort-01), and the workload and
        narrow runs at the minimum gap
      - covered
    * - R6
@@ -125,7 +127,8 @@ have, and open that none has.
      - The 32-cycle table runs without pause from reset; a job starts only
        at a period boundary, with valid bits; its pixel windows are staged
        and held for the whole period.
-     - the gaps run (random gaps of up to 20 cycles) and the early run
+     - the gaps run (random gaps of up to 20 cycles) and the early case
+       (run ``early,tables``)
      - covered
    * - S2
      - An asynchronous clear on the synchronizer lets ``rst_n`` falling
@@ -148,7 +151,8 @@ have, and open that none has.
        previous slot plus 16 in which no packet word arrives, so the slot
        moves to cycle 17. Later pixels at 27, 43 and on keep the interval
        and wait in the skid register until a longer gap.
-     - the tables run (a GAIN header in the slot's cycle, and a NOISE header
-       with a payload word in that cycle and the next); the early run (a
-       pixel arriving in the cycle in which the skid register is due)
+     - the tables case (a GAIN header in the slot's cycle, and a NOISE header
+       with a payload word in that cycle and the next) and the early case
+       (a pixel arriving in the cycle in which the skid register is due),
+       both in run ``early,tables``
      - covered

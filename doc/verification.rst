@@ -97,7 +97,7 @@ The workload run prints ``FIGURE pixel_interval_cycles`` and
 ``FIGURE latency_lines``, which the sign-off holds to 16 and 15.
 
 A skid slot that meets a packet word is the case S3 of the design review.
-In the tables run pixel 483 comes 11 cycles after pixel 482 and waits in
+In the tables case pixel 483 comes 11 cycles after pixel 482 and waits in
 the skid register for its slot 16 cycles after pixel 482. A refused
 ``GAIN`` header arrives in exactly that cycle, so the slot moves one cycle
 later and the header leaves alone. Later pixels keep the interval and

@@ -103,8 +103,9 @@ simulator, against about 8 s on the RTL.
 Invariant check
 ---------------
 
-``make check-invariants`` on the same commit (the invariant checkers bound
-into the RTL, every bench run of ``design.json``) passed on all 12 runs.
+``make check-invariants`` in the CI run of the same commit, from a fresh
+clone (the invariant checkers bound into the RTL, every bench run of
+``design.json``), passed on all 12 runs.
 Its record of the abort run::
 
    +case=abort: pass (frames closed: 36, at 32 of 32 phases; window steps under the exception: pass 1 2, pass 2 6)
@@ -114,8 +115,8 @@ flushframe runs each close one frame. The steps in pass 2 follow the closes
 at phases 26, 27, 10 and 11 in line 15 and at 26 and 27 in the flush, and
 those in pass 1 follow phases 12 and 13.
 
-The bad inputs (``make check-abort-bad``, ``make check-bench-bad``) failed
-as required: the skid register kept across a ``FRAME`` header failed the
+In the same CI run the bad inputs (``make check-abort-bad``, ``make
+check-bench-bad``) failed as required: the skid register kept across a ``FRAME`` header failed the
 abort run alone with 618 mismatches; estimates dropped at the header left
 the abort run without a step under the exception (the check failed, the
 bench passed); a cover that sees half the phases failed at 16 of 32; and a
