@@ -123,6 +123,14 @@ bench passed); a cover that sees half the phases failed at 16 of 32; and a
 changed output word of the tables case, run as ``early,tables``, gave one
 mismatch named in case tables.
 
+CI
+--
+
+``.ci/run`` on commit ``d484b3a``, from a fresh clone with an empty HOME
+and ``THREADS=4``, passed in 34 minutes 17 seconds (``make ci``; its
+mutants check took 435 s). It shared the machine with the function run
+above for its first 15 minutes. Earlier CI runs took 22 to 31 minutes.
+
 Conclusion
 ----------
 
