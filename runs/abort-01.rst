@@ -130,6 +130,13 @@ CI
 and ``THREADS=4``, passed in 34 minutes 17 seconds (``make ci``; its
 mutants check took 435 s). It shared the machine with the function run
 above for its first 15 minutes. Earlier CI runs took 22 to 31 minutes.
+``.ci/run`` on commit ``c170811``, alone on the machine, passed in 37
+minutes 26 seconds. In it the bench took 62 s, the mutants 509 s and the
+early sign-off of the placement 453 s, against 44 s, 373 s and 285 s in
+the CI run of ``6467622``, 22 minutes long. The early sign-off does not
+run the bench, so the machine ran about 1.5 times slower on this day. From
+the added simulation, an estimate gives the abort run and its bad inputs
+about five minutes of the difference.
 
 Conclusion
 ----------
