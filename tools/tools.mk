@@ -8,6 +8,10 @@ SYNTH_VT ?= R L
 synth_run = SYNTH_THREADS=$(THREADS) SYNTH_VT='$(SYNTH_VT)' SYNTH_RTL='$(RTL)' SYNTH_SDC=$(SDC_FUNC) \
 	gatesyn tools/synth.tcl $(1) > $(1)/synth.log 2>&1 || { tail -40 $(1)/synth.log; exit 1; }
 
+# The same synthesis with every module kept, for the breakdown by unit
+synth_units_run = SYNTH_THREADS=$(THREADS) SYNTH_VT='$(SYNTH_VT)' SYNTH_RTL='$(RTL)' SYNTH_SDC=$(SDC_FUNC) \
+	gatesyn tools/synth_units.tcl $(1) > $(1)/synth.log 2>&1 || { tail -40 $(1)/synth.log; exit 1; }
+
 # Floorplan, placement, later layout steps and layout checks: laypnr, one
 # stage a session
 # $(call layout_run,input,output folder,script)
@@ -27,4 +31,5 @@ equiv_run = THREADS=$(THREADS) RTL='$(RTL)' tools/equiv.sh $(1) $(2) $(3)
 # Files whose change redoes the steps above
 TOOL_FILES := tools/tools.mk tools/layout_hooks.tcl
 SYNTH_SCRIPT := tools/synth.tcl
+SYNTH_UNITS_SCRIPT := tools/synth_units.tcl
 EQUIV_FILES := tools/equiv.sh tools/equiv.yaml.in tools/drop_ports.py
