@@ -30,13 +30,32 @@ $(BUILD)/$(1)/inputs.sha: $(2) FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-.PHONY: FORCE synth floorplan scan gplace stitch place cts route eco final handoff check-handoff check-handoff-bad signoff check check-bad check-layout equiv check-floorplan early picture picture-final report-paths ci-flow ci clean-layout
+.PHONY: FORCE synth synth-units unit-breakdown power-breakdown ram-use floorplan scan gplace stitch place cts route eco final handoff check-handoff check-handoff-bad signoff check check-bad check-layout equiv check-floorplan early picture picture-final report-paths ci-flow ci clean-layout
 
 # Synthesis
 synth: $(BUILD)/synth/dnr.v
 $(eval $(call stamp,synth,$(RTL) $(RTL_INCLUDES) $(SDC_FUNC) $(SYNTH_SCRIPT) $(TOOL_FILES),$(SYNTH_VT)))
 $(BUILD)/synth/dnr.v: $(BUILD)/synth/inputs.sha
 	$(call synth_run,$(@D))
+
+# The same synthesis with every module kept, and the table of cells, area,
+# registers and their causes by unit
+UNIT_LIBERTY = $(foreach vt,$(SYNTH_VT),$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)VT_SS_nldm_*.lib*))
+synth-units: $(BUILD)/synth_units/dnr.v
+$(eval $(call stamp,synth_units,$(RTL) $(RTL_INCLUDES) $(SDC_FUNC) $(SYNTH_UNITS_SCRIPT) $(TOOL_FILES),$(SYNTH_VT)))
+$(BUILD)/synth_units/dnr.v: $(BUILD)/synth_units/inputs.sha
+	$(call synth_units_run,$(@D))
+unit-breakdown: $(BUILD)/synth_units/dnr.v
+	python3 scripts/unit_breakdown.py $< $(UNIT_LIBERTY) | tee $(BUILD)/synth_units/breakdown.txt
+
+# Power of a sign-off run by part and unit, from its instance table
+power-breakdown:
+	python3 scripts/power_breakdown.py $(SIGNOFF_RUN)/power/instances.tsv --netlist $(FINAL)/dnr.v \
+		--limits signoff/dnr.limits.toml
+
+# RAM accesses against capture loads in the workload run
+ram-use:
+	scripts/ram_use.sh +case=workload
 
 # Floorplan: outline, SRAMs, taps, power grid, pins
 floorplan: $(BUILD)/floorplan/dnr.odb

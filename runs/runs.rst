@@ -134,3 +134,14 @@ the stage that gives the figure.
      - --
      - --
      - 20,421
+   * - recovery-01
+     - ``54bfcc3``
+     - breakdown of release 1.0 by unit and cause: hierarchical synthesis,
+       the release's power report, RAM use in the workload run
+     - 123,145
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 20,421
