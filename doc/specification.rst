@@ -389,6 +389,42 @@ Five lanes would add about 10,000 cells and need a 64-cycle schedule that
 this specification does not have, so LANES stays at 4, which gives the
 16-cycle interval.
 
+Release 1.1 takes area and power out of the block without changing its
+function, outline, pins, clock or timing targets. Its goals follow from the
+breakdown of release 1.0 in run recovery-01 and stand in the sign-off
+configuration as goals on three figures of the sign-off run:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 36
+
+   * - Figure
+     - Release 1.0
+     - Goal
+     - Derivation
+   * - synthesized cells
+     - 123,145
+     - 104,600
+     - 15% below. Shared window adders (about 9,700 cells) and clock gates
+       in place of the 6,091 hold multiplexers give about 15,800. The rest
+       must come from the lanes, so no lower goal is set.
+   * - cell area (um2)
+     - 20,421
+     - 18,380
+     - 10% below. Those changes take about 1,840 um2 of synthesized area,
+       and the placed area was 16% above the synthesized area, so the goal
+       includes the spare cells (about 1%) and leaves no further margin.
+   * - power at the workload (mW)
+     - 70.49
+     - 58.0
+     - 18% below, more than the 10% asked. Each RAM is enabled in 4.8% to
+       15.3% of the workload's cycles, while its view charges clock-pin
+       energy at every edge, so a clock gate opened by ``ce`` takes about
+       16.6 mW at the view's figures. The goal keeps about 4 mW of that as
+       margin for the gates and the estimate.
+
+The RAM figures rest on the RAMs' typical-only view and are estimates.
+
 Timing
 ~~~~~~
 

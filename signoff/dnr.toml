@@ -34,3 +34,16 @@ scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
 reason = "outside reset pin, taken through the two-flop synchronizer u_rst"
+
+# Release 1.1 recovery goals, derived in the specification's Size section
+[[goal]]
+figure = "synth_cells"
+max = 104600
+
+[[goal]]
+figure = "cell_area_um2"
+max = 18380
+
+[[goal]]
+figure = "power_mw"
+max = 58.0
