@@ -11,11 +11,19 @@ set block [ord::get_db_block]
 # build, and each RAM then gets a buffer of its own beside the nearest leaf
 # buffer of the register tree, driven from the same net, so that it sees the
 # clock at the level of the registers.
+# A RAM behind a clock gate of its own leaves its pin on the gate, and the
+# gate's clock pin moves in its place.
 set ram_pins {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set pin [$inst findITerm clk]
-    lappend ram_pins [list $pin [$pin getNet]]
+    set gated 0
+    set driver [[$pin getNet] getFirstOutput]
+    if {$driver ne "NULL" && [string match {ICG*} [[[$driver getInst] getMaster] getName]]} {
+        set pin [[$driver getInst] findITerm CLK]
+        set gated 1
+    }
+    lappend ram_pins [list $pin [$pin getNet] $gated]
     $pin disconnect
 }
 
@@ -66,7 +74,7 @@ proc nearest_leaf {pin source} {
 }
 
 foreach entry $ram_pins {
-    lassign $entry pin source
+    lassign $entry pin source gated
     set leaf [nearest_leaf $pin $source]
     if {$leaf eq ""} { error "no clock leaf found for [[$pin getInst] getName]" }
     set leaf_buffer [[$leaf getFirstOutput] getInst]
@@ -75,6 +83,14 @@ foreach entry $ram_pins {
         if {[$iterm isInputSignal]} { set parent [$iterm getNet] }
     }
     set name [[$pin getInst] getName]
+
+    # A RAM's own clock gate stands in for the leaf buffer
+    if {$gated} {
+        $pin connect $parent
+        puts "$name clocks its RAM from [$parent getName] beside [$leaf_buffer getName]"
+        continue
+    }
+
     regsub -all {[^A-Za-z0-9_]} $name _ suffix
     set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] "clkbuf_ram_$suffix"]
     set net [odb::dbNet_create $block "clknet_ram_$suffix"]
