@@ -162,6 +162,11 @@ module dnr_line_buffer #(
   wire         write_ram1 = rmw_pilot ? rmw_slot[2] : rmw_slot[3];
   wire         pilot_in_ram1 = pilot_slot[2];
 
+  // A slot read needs the other RAM for its pass-1 column, except at slots
+  // 7 and 15, whose column lies in the RAM that is written
+  wire         slot_in_ram0_only = (request_slot == 4'd7);
+  wire         slot_in_ram1_only = (request_slot == 4'd15);
+
   always @(posedge clk) begin
     if (rst) begin
       ram0_ce <= 1'b0;
@@ -185,10 +190,10 @@ module dnr_line_buffer #(
       ram1_we <= write_ram1;
       ram1_addr <= rmw_x;
     end else if (issue_slot) begin
-      ram0_ce <= 1'b1;
+      ram0_ce <= ~slot_in_ram1_only;
       ram0_we <= 1'b0;
       ram0_addr <= request_x;
-      ram1_ce <= 1'b1;
+      ram1_ce <= ~slot_in_ram0_only;
       ram1_we <= 1'b0;
       ram1_addr <= request_x;
     end else if (issue_pilot) begin
