@@ -93,6 +93,7 @@ module dnr (
   dnr_config u_cfg (
     .clk              (core_clk),
     .rst              (rst),
+    .scan_en          (scan_en),
     .frame_load       (frame_load),
     .frame_width_new  (frame_width_new),
     .frame_height_new (frame_height_new),

@@ -74,6 +74,7 @@ module pass2_jobs (
   dnr_config u_cfg (
     .clk              (clk),
     .rst              (rst),
+    .scan_en          (1'b0),
     .frame_load       (frame_load),
     .frame_width_new  (frame_width_new),
     .frame_height_new (frame_height_new),
