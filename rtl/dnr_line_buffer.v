@@ -211,11 +211,32 @@ module dnr_line_buffer #(
     end
   end
 
-  always @(posedge clk) begin
-    if (rmw_write) begin
-      ram0_wdata <= write_source;
-      ram1_wdata <= write_source;
-    end
+  // Write data, loaded only for the RAM that is written
+  wire ram0_write_load = rmw_write & ~write_ram1;
+  wire ram1_write_load = rmw_write & write_ram1;
+  wire ram0_write_clock;
+  wire ram1_write_clock;
+
+  dnr_clock_gate u_ram0_write_gate (
+    .clk         (clk),
+    .enable      (ram0_write_load),
+    .test_enable (scan_en),
+    .gated_clk   (ram0_write_clock)
+  );
+
+  dnr_clock_gate u_ram1_write_gate (
+    .clk         (clk),
+    .enable      (ram1_write_load),
+    .test_enable (scan_en),
+    .gated_clk   (ram1_write_clock)
+  );
+
+  always @(posedge ram0_write_clock) begin
+    ram0_wdata <= write_source;
+  end
+
+  always @(posedge ram1_write_clock) begin
+    ram1_wdata <= write_source;
   end
 
   always @(posedge clk) begin
@@ -227,11 +248,18 @@ module dnr_line_buffer #(
   end
 
   // Capture registers beside the RAMs
-  always @(posedge clk) begin
-    if (read_pending) begin
-      capture0 <= ram0_rdata;
-      capture1 <= ram1_rdata;
-    end
+  wire capture_clock;
+
+  dnr_clock_gate u_capture_gate (
+    .clk         (clk),
+    .enable      (read_pending),
+    .test_enable (scan_en),
+    .gated_clk   (capture_clock)
+  );
+
+  always @(posedge capture_clock) begin
+    capture0 <= ram0_rdata;
+    capture1 <= ram1_rdata;
   end
 
   dnr_sram u_ram0 (
@@ -311,16 +339,31 @@ module dnr_line_buffer #(
   reg  [79:0]  staging_pilot_first;
   reg  [79:0]  staging_noisy_second;
   reg  [79:0]  staging_pilot_second;
+  wire         staging_first_clock;
+  wire         staging_second_clock;
 
-  always @(posedge clk) begin
-    if (p2_first_ready) begin
-      staging_noisy_first <= p2_noisy_column;
-      staging_pilot_first <= p2_pilot_column;
-    end
-    if (p2_second_ready) begin
-      staging_noisy_second <= p2_noisy_column;
-      staging_pilot_second <= p2_pilot_column;
-    end
+  dnr_clock_gate u_staging_first_gate (
+    .clk         (clk),
+    .enable      (p2_first_ready),
+    .test_enable (scan_en),
+    .gated_clk   (staging_first_clock)
+  );
+
+  dnr_clock_gate u_staging_second_gate (
+    .clk         (clk),
+    .enable      (p2_second_ready),
+    .test_enable (scan_en),
+    .gated_clk   (staging_second_clock)
+  );
+
+  always @(posedge staging_first_clock) begin
+    staging_noisy_first <= p2_noisy_column;
+    staging_pilot_first <= p2_pilot_column;
+  end
+
+  always @(posedge staging_second_clock) begin
+    staging_noisy_second <= p2_noisy_column;
+    staging_pilot_second <= p2_pilot_column;
   end
 
   // Column queue
@@ -335,11 +378,25 @@ module dnr_line_buffer #(
   reg         take;
   wire        queue_pop = boundary & take;
 
-  always @(posedge clk) begin
-    if (queue_push) begin
-      queue[queue_write] <= queue_entry;
+  // A clock gate for each queue word
+  genvar word;
+  generate
+    for (word = 0; word < 4; word = word + 1) begin : gen_queue
+      wire word_push = queue_push & (queue_write == word);
+      wire word_clock;
+
+      dnr_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (word_push),
+        .test_enable (scan_en),
+        .gated_clk   (word_clock)
+      );
+
+      always @(posedge word_clock) begin
+        queue[word] <= queue_entry;
+      end
     end
-  end
+  endgenerate
 
   always @(posedge clk) begin
     if (rst | frame_header | frame_open) begin
