@@ -60,6 +60,7 @@ module dnr (
   dnr_input u_in (
     .clk              (core_clk),
     .rst              (rst),
+    .scan_en          (scan_en),
     .in_valid         (in_valid),
     .in_ctrl          (in_ctrl),
     .in_data          (in_data),

@@ -8,6 +8,7 @@
 module dnr_input (
   input  wire        clk,
   input  wire        rst,
+  input  wire        scan_en,
 
   input  wire        in_valid,
   input  wire        in_ctrl,
@@ -299,17 +300,25 @@ module dnr_input (
   end
 
   // Position of the next slot
-  always @(posedge clk) begin
+  wire position_update = rst | frame_legal | slot_take;
+  wire position_clock;
+
+  dnr_clock_gate u_position_gate (
+    .clk         (clk),
+    .enable      (position_update),
+    .test_enable (scan_en),
+    .gated_clk   (position_clock)
+  );
+
+  always @(posedge position_clock) begin
     if (rst | frame_legal) begin
       position_x <= 8'd0;
       position_y <= 13'd0;
-    end else if (slot_take) begin
-      if (at_line_end) begin
-        position_x <= 8'd0;
-        position_y <= position_y + 13'd1;
-      end else begin
-        position_x <= position_x + 8'd1;
-      end
+    end else if (at_line_end) begin
+      position_x <= 8'd0;
+      position_y <= position_y + 13'd1;
+    end else begin
+      position_x <= position_x + 8'd1;
     end
   end
 
@@ -318,25 +327,39 @@ module dnr_input (
     if (rst) begin
       slot_valid <= 1'b0;
       slot_flush <= 1'b0;
+    end else begin
+      slot_valid <= slot_take;
+      slot_flush <= flush_slot;
+    end
+  end
+
+  wire slot_update = rst | slot_take;
+  wire slot_clock;
+
+  dnr_clock_gate u_slot_gate (
+    .clk         (clk),
+    .enable      (slot_update),
+    .test_enable (scan_en),
+    .gated_clk   (slot_clock)
+  );
+
+  always @(posedge slot_clock) begin
+    if (rst) begin
       slot_x <= 8'd0;
       slot_line <= 4'd0;
       slot_pixel <= 10'd0;
       next_x <= 8'd0;
       next_y <= 13'd0;
     end else begin
-      slot_valid <= slot_take;
-      slot_flush <= flush_slot;
-      if (slot_take) begin
-        slot_x <= position_x;
-        slot_line <= position_y[3:0];
-        slot_pixel <= slot_value;
-        if (at_line_end) begin
-          next_x <= 8'd0;
-          next_y <= position_y + 13'd1;
-        end else begin
-          next_x <= position_x + 8'd1;
-          next_y <= position_y;
-        end
+      slot_x <= position_x;
+      slot_line <= position_y[3:0];
+      slot_pixel <= slot_value;
+      if (at_line_end) begin
+        next_x <= 8'd0;
+        next_y <= position_y + 13'd1;
+      end else begin
+        next_x <= position_x + 8'd1;
+        next_y <= position_y;
       end
     end
   end

@@ -41,6 +41,7 @@ module pass2_jobs (
   dnr_input u_in (
     .clk              (clk),
     .rst              (rst),
+    .scan_en          (1'b0),
     .in_valid         (in_valid),
     .in_ctrl          (in_ctrl),
     .in_data          (in_data),
