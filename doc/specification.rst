@@ -1012,7 +1012,18 @@ column (pass 2 moves patch B one column to the right there), and the same
 edge registers an add enable for every window cell. The window's adders
 therefore start from registers alone. For the same reason the estimate
 register keeps the weight once for each pixel, and the step select is kept
-once for each window cell (64 flops in pass 1, 72 in pass 2). The window follows the estimates, and the tag tells it how many
+once for each adder (32 flops in pass 1, 36 in pass 2).
+
+A half of an estimate adds into rows 0 to 3 or rows 4 to 7, never both, so
+rows r and r + 4 of a column share one adder. A register copy of the half
+picks the adder's operand from the two cells, or from the two cells that
+enter in their place when the add falls on a step, and the add enables
+choose between the sum and the kept or shifted cell. Each half of a window
+column has its own clock gate, enabled when that half adds or the window
+steps, so a cell that does neither keeps its value with no hold
+multiplexer.
+
+The window follows the estimates, and the tag tells it how many
 halves a job brings (two for pass 1, two for each valid pass-2 patch). In
 the cycle after a job's last half is added the window steps: it shifts left
 by two columns, the two staging columns enter on the right, and the two
@@ -1155,8 +1166,9 @@ Clock gating
 
 Each window has its own ``dnr_clock_gate`` with its test enable on
 ``scan_en``. The pass-1 and pass-2 pixel windows are enabled at the
-boundary that takes a job, and each window of sums in the cycles in which
-it adds or steps. In each aggregation unit the estimate register and the
+boundary that takes a job. A window of sums has one gate for each half of
+each column (16 in pass 1, 18 in pass 2), enabled in the cycles in which
+that half adds or the window steps. In each aggregation unit the estimate register and the
 product register have a gate too, enabled by the accepted estimate and by
 its valid one cycle later. A load enable there would put one signal in
 front of about a thousand multiplexers. Flops behind these gates have no

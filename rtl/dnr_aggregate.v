@@ -148,7 +148,8 @@ module dnr_aggregate #(
   reg                         mac_last;
   reg                         mac_line_end;
   reg  [CELLS-1:0]            mac_hit;
-  reg  [8*WEIGHT_BITS-1:0]    mac_weight;
+  reg  [4*COLUMNS-1:0]        mac_half;
+  reg  [4*WEIGHT_BITS-1:0]    mac_weight;
   reg  [4*COLUMNS*16-1:0]     mac_product;
   wire [511:0]                products;
 
@@ -165,7 +166,8 @@ module dnr_aggregate #(
   end
 
   always @(posedge product_clock) begin
-    mac_weight <= est_q_weight[8*WEIGHT_BITS-1:0];
+    mac_weight <= est_q_weight[4*WEIGHT_BITS-1:0];
+    mac_half <= {(4*COLUMNS){est_q_half}};
   end
 
   genvar pixel;
@@ -226,11 +228,11 @@ module dnr_aggregate #(
 
   // Steps
   // A sweep step is decided a cycle ahead, so that the step signal, which
-  // selects every window flop, comes straight from registers. Each window
-  // cell has its own copy of the select to keep that fan-out low.
+  // selects every window flop, comes straight from registers. Each adder of
+  // the window has its own copy of the select to keep that fan-out low.
   reg              step_forced;
   reg              sweep_go;
-  reg  [CELLS-1:0] cell_shift;
+  reg  [4*COLUMNS-1:0] pair_shift;
   reg  [2:0]       steps_left;
   reg              retire_pending;
   wire             staging_ready;
@@ -243,17 +245,17 @@ module dnr_aggregate #(
     if (rst | frame_header) begin
       step_forced <= 1'b0;
       sweep_go <= 1'b0;
-      cell_shift <= {CELLS{1'b0}};
+      pair_shift <= {(4*COLUMNS){1'b0}};
       steps_left <= 3'd0;
     end else if (frame_open) begin
       step_forced <= 1'b0;
       sweep_go <= 1'b0;
-      cell_shift <= {CELLS{1'b0}};
+      pair_shift <= {(4*COLUMNS){1'b0}};
       steps_left <= OPEN_STEPS;
     end else begin
       step_forced <= mac_valid & mac_last;
       sweep_go <= sweep_ready;
-      cell_shift <= {CELLS{(mac_valid & mac_last) | sweep_ready}};
+      pair_shift <= {(4*COLUMNS){(mac_valid & mac_last) | sweep_ready}};
       if (mac_valid & mac_line_end) begin
         steps_left <= LINE_STEPS;
       end else if (sweep_ready) begin
@@ -272,45 +274,78 @@ module dnr_aggregate #(
 
   // Window of sums and the two staging columns
   // A cell is {weight sum, sum}; window rows are lines y0 to y0 + 7.
-  reg  [32*CELLS-1:0] window;
-  reg  [255:0]        staging [0:1];
-  wire [32*CELLS-1:0] window_next;
+  // Rows r and r + 4 of a column share one adder, because an estimate half
+  // adds into rows 0 to 3 or rows 4 to 7 only. The adder takes the cell of
+  // the half, shifted when the add falls on a step, and each half of a
+  // column has its own clock gate, so that a cell that neither adds nor
+  // steps keeps its value without a hold multiplexer.
+  wire [32*CELLS-1:0]     window;
+  reg  [255:0]            staging [0:1];
+  wire [32*CELLS-1:0]     window_next;
+  wire [32*4*COLUMNS-1:0] kept_half;
 
   generate
-    for (row = 0; row < 8; row = row + 1) begin : gen_row
+    for (row = 0; row < 4; row = row + 1) begin : gen_row
       for (column = 0; column < COLUMNS; column = column + 1) begin : gen_column
-        localparam CELL = row*COLUMNS + column;
-        wire [31:0] kept = window[CELL*32 +: 32];
-        wire [31:0] shifted;
-        wire [15:0] weighted = mac_product[((row%4)*COLUMNS+column)*16 +: 16];
+        localparam PAIR = row*COLUMNS + column;
+        localparam LOWER = row*COLUMNS + column;
+        localparam UPPER = (row+4)*COLUMNS + column;
+        wire [31:0] kept_lower = window[LOWER*32 +: 32];
+        wire [31:0] kept_upper = window[UPPER*32 +: 32];
+        wire [31:0] shifted_lower;
+        wire [31:0] shifted_upper;
+        wire [31:0] shifted_half;
+        wire [31:0] operand;
+        wire [31:0] sum;
+        wire [15:0] weighted = mac_product[PAIR*16 +: 16];
         wire [WEIGHT_BITS-1:0] weight = mac_weight[row*WEIGHT_BITS +: WEIGHT_BITS];
-        wire [31:0] base;
+
+        assign kept_half[PAIR*32 +: 32] = mac_half[PAIR] ? kept_upper : kept_lower;
 
         if (column + 2 < COLUMNS) begin : gen_inner
-          assign shifted = window[(CELL+2)*32 +: 32];
+          assign shifted_lower = window[(LOWER+2)*32 +: 32];
+          assign shifted_upper = window[(UPPER+2)*32 +: 32];
+          assign shifted_half = kept_half[(PAIR+2)*32 +: 32];
         end else begin : gen_edge
-          assign shifted = staging[column+2-COLUMNS][row*32 +: 32];
+          assign shifted_lower = staging[column+2-COLUMNS][row*32 +: 32];
+          assign shifted_upper = staging[column+2-COLUMNS][(row+4)*32 +: 32];
+          assign shifted_half = mac_half[PAIR] ? shifted_upper : shifted_lower;
         end
 
-        assign base = cell_shift[CELL] ? shifted : kept;
-        assign window_next[CELL*32 +: 21] = base[20:0] + (mac_hit[CELL] ? {5'd0, weighted} : 21'd0);
-        assign window_next[CELL*32+21 +: 11] = base[31:21] + (mac_hit[CELL] ? {{(11-WEIGHT_BITS){1'b0}}, weight} : 11'd0);
+        assign operand = pair_shift[PAIR] ? shifted_half : kept_half[PAIR*32 +: 32];
+        assign sum[20:0] = operand[20:0] + {5'd0, weighted};
+        assign sum[31:21] = operand[31:21] + {{(11-WEIGHT_BITS){1'b0}}, weight};
+        assign window_next[LOWER*32 +: 32] = mac_hit[LOWER] ? sum : shifted_lower;
+        assign window_next[UPPER*32 +: 32] = mac_hit[UPPER] ? sum : shifted_upper;
       end
     end
   endgenerate
 
-  wire window_clock;
+  genvar half;
+  generate
+    for (half = 0; half < 2; half = half + 1) begin : gen_window
+      for (column = 0; column < COLUMNS; column = column + 1) begin : gen_column
+        wire window_clock;
 
-  dnr_clock_gate u_window_gate (
-    .clk         (clk),
-    .enable      (mac_valid | step_now),
-    .test_enable (scan_en),
-    .gated_clk   (window_clock)
-  );
+        dnr_clock_gate u_window_gate (
+          .clk         (clk),
+          .enable      (mac_hit[4*half*COLUMNS+column] | step_now),
+          .test_enable (scan_en),
+          .gated_clk   (window_clock)
+        );
 
-  always @(posedge window_clock) begin
-    window <= window_next;
-  end
+        for (row = 4*half; row < 4*half + 4; row = row + 1) begin : gen_row
+          reg [31:0] value;
+
+          always @(posedge window_clock) begin
+            value <= window_next[(row*COLUMNS+column)*32 +: 32];
+          end
+
+          assign window[(row*COLUMNS+column)*32 +: 32] = value;
+        end
+      end
+    end
+  endgenerate
 
   // Column tags: valid, address and line mod 8 of each window column
   reg  [COLUMNS-1:0] tag_valid;
