@@ -1171,5 +1171,30 @@ each column (16 in pass 1, 18 in pass 2), enabled in the cycles in which
 that half adds or the window steps. In each aggregation unit the estimate register and the
 product register have a gate too, enabled by the accepted estimate and by
 its valid one cycle later. A load enable there would put one signal in
-front of about a thousand multiplexers. Flops behind these gates have no
-reset.
+front of about a thousand multiplexers. The other registers of the unit
+that load as a group have gates of their own for the same reason, in
+place of a load enable and its hold multiplexers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Gate enabled by
+   * - each staging column
+     - a skip of its fetch, or its fetch landing
+   * - column tags and the retire register
+     - ``step_now``
+   * - RAM write data
+     - a write-back in this cycle or the last (``~port_free``)
+   * - capture registers
+     - ``capture_read``
+   * - staging address and line
+     - a wanted fetch of the first column
+   * - reader column and line, and their copies for the divide and drain
+     - ``slot_valid``, ``reader_grant``, ``reader_start``, ``reader_done``
+   * - pilot lane column and line
+     - the lane's divider start
+   * - divider remainder and shifter, divisor
+     - start or count not zero, start
+
+Flops behind these gates have no reset.

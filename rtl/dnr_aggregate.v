@@ -357,6 +357,17 @@ module dnr_aggregate #(
 
   integer position;
 
+  // The tags, the retire register and the write data load as a group, each
+  // behind its own clock gate rather than a load enable
+  wire step_clock;
+
+  dnr_clock_gate u_step_gate (
+    .clk         (clk),
+    .enable      (step_now),
+    .test_enable (scan_en),
+    .gated_clk   (step_clock)
+  );
+
   always @(posedge clk) begin
     if (rst | frame_open) begin
       tag_valid <= {COLUMNS{1'b0}};
@@ -365,17 +376,15 @@ module dnr_aggregate #(
     end
   end
 
-  always @(posedge clk) begin
-    if (step_now) begin
-      for (position = 0; position < COLUMNS - 2; position = position + 1) begin
-        tag_column[position] <= tag_column[position+2];
-        tag_line[position] <= tag_line[position+2];
-      end
-      tag_column[COLUMNS-2] <= staging_column[0];
-      tag_column[COLUMNS-1] <= staging_column[1];
-      tag_line[COLUMNS-2] <= staging_line;
-      tag_line[COLUMNS-1] <= staging_line;
+  always @(posedge step_clock) begin
+    for (position = 0; position < COLUMNS - 2; position = position + 1) begin
+      tag_column[position] <= tag_column[position+2];
+      tag_line[position] <= tag_line[position+2];
     end
+    tag_column[COLUMNS-2] <= staging_column[0];
+    tag_column[COLUMNS-1] <= staging_column[1];
+    tag_line[COLUMNS-2] <= staging_line;
+    tag_line[COLUMNS-1] <= staging_line;
   end
 
   // Retire register for the second leaving column
@@ -402,12 +411,10 @@ module dnr_aggregate #(
     end
   end
 
-  always @(posedge clk) begin
-    if (step_now) begin
-      retire_data <= leaving_second;
-      retire_column <= tag_column[1];
-      retire_line <= tag_line[1];
-    end
+  always @(posedge step_clock) begin
+    retire_data <= leaving_second;
+    retire_column <= tag_column[1];
+    retire_line <= tag_line[1];
   end
 
   // Columns to enter: pass 1 takes pairs from column 0, pass 2 from column -1
@@ -491,11 +498,18 @@ module dnr_aggregate #(
     end
   end
 
-  always @(posedge clk) begin
-    if (slot_valid) begin
-      reader_column <= next_x;
-      reader_line <= next_y[2:0] + 3'd1;
-    end
+  wire slot_clock;
+
+  dnr_clock_gate u_slot_gate (
+    .clk         (clk),
+    .enable      (slot_valid),
+    .test_enable (scan_en),
+    .gated_clk   (slot_clock)
+  );
+
+  always @(posedge slot_clock) begin
+    reader_column <= next_x;
+    reader_line <= next_y[2:0] + 3'd1;
   end
 
   // Ring port
@@ -570,11 +584,18 @@ module dnr_aggregate #(
     end
   end
 
-  always @(posedge clk) begin
-    if (~port_free) begin
-      ram0_wdata <= write_ring[127:0];
-      ram1_wdata <= write_ring[255:128];
-    end
+  wire write_clock;
+
+  dnr_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (~port_free),
+    .test_enable (scan_en),
+    .gated_clk   (write_clock)
+  );
+
+  always @(posedge write_clock) begin
+    ram0_wdata <= write_ring[127:0];
+    ram1_wdata <= write_ring[255:128];
   end
 
   dnr_sram u_ram0 (
@@ -644,24 +665,39 @@ module dnr_aggregate #(
     land_slot <= capture_slot;
   end
 
-  always @(posedge clk) begin
-    if (capture_read) begin
-      capture0 <= ram0_rdata;
-      capture1 <= ram1_rdata;
-    end
+  wire capture_clock;
+  wire request_clock;
+
+  dnr_clock_gate u_capture_gate (
+    .clk         (clk),
+    .enable      (capture_read),
+    .test_enable (scan_en),
+    .gated_clk   (capture_clock)
+  );
+
+  always @(posedge capture_clock) begin
+    capture0 <= ram0_rdata;
+    capture1 <= ram1_rdata;
   end
 
-  always @(posedge clk) begin
-    if (reader_grant) begin
-      capture_line <= reader_line;
-      capture_column <= reader_column;
-    end
+  dnr_clock_gate u_request_gate (
+    .clk         (clk),
+    .enable      (reader_grant),
+    .test_enable (scan_en),
+    .gated_clk   (request_clock)
+  );
+
+  always @(posedge request_clock) begin
+    capture_line <= reader_line;
+    capture_column <= reader_column;
   end
 
   assign fetch_land = land_fetch;
   assign fetch_land_slot = land_slot;
 
   // Staging: ring order to line order, new lines taken as zero
+  // A skip takes the place of a fetch landing in the same cycle, so that
+  // fetch is lost.
   wire [255:0] read_ring = {capture1, capture0};
   wire [511:0] read_twice = {read_ring, read_ring};
   wire [255:0] read_column = read_twice[entering_line*32 +: 256];
@@ -670,18 +706,28 @@ module dnr_aggregate #(
   always @(*) begin
     read_cleared = read_column;
     read_cleared[255:224] = 32'd0;
-    if (entering_first_line) begin
+    if (entering_first_line | fetch_skip) begin
       read_cleared = 256'd0;
     end
   end
 
-  always @(posedge clk) begin
-    if (fetch_skip) begin
-      staging[fetch_slot] <= 256'd0;
-    end else if (fetch_land) begin
-      staging[fetch_land_slot] <= read_cleared;
+  genvar slot;
+  generate
+    for (slot = 0; slot < 2; slot = slot + 1) begin : gen_staging
+      wire staging_clock;
+
+      dnr_clock_gate u_staging_gate (
+        .clk         (clk),
+        .enable      (fetch_skip ? (fetch_slot == slot) : (fetch_land & (fetch_land_slot == slot))),
+        .test_enable (scan_en),
+        .gated_clk   (staging_clock)
+      );
+
+      always @(posedge staging_clock) begin
+        staging[slot] <= read_cleared;
+      end
     end
-  end
+  endgenerate
 
   always @(posedge clk) begin
     if (rst | frame_open) begin
@@ -693,12 +739,19 @@ module dnr_aggregate #(
     end
   end
 
-  always @(posedge clk) begin
-    if (fetch_wanted & ~fetch_slot) begin
-      staging_column[0] <= fetch_address[7:0];
-      staging_column[1] <= fetch_address[7:0] + 8'd1;
-      staging_line <= entering_line;
-    end
+  wire address_clock;
+
+  dnr_clock_gate u_address_gate (
+    .clk         (clk),
+    .enable      (fetch_wanted & ~fetch_slot),
+    .test_enable (scan_en),
+    .gated_clk   (address_clock)
+  );
+
+  always @(posedge address_clock) begin
+    staging_column[0] <= fetch_address[7:0];
+    staging_column[1] <= fetch_address[7:0] + 8'd1;
+    staging_line <= entering_line;
   end
 
   // Reader divide
@@ -710,6 +763,7 @@ module dnr_aggregate #(
   dnr_divider u_reader_divider (
     .clk      (clk),
     .rst      (rst),
+    .scan_en  (scan_en),
     .start    (reader_start),
     .sum      (reader_cell[20:0]),
     .weights  (reader_cell[31:21]),
@@ -747,11 +801,19 @@ module dnr_aggregate #(
       reg  [7:0] divide_column;
       reg  [2:0] divide_line;
 
-      always @(posedge clk) begin
-        if (reader_start) begin
-          divide_column <= capture_column;
-          divide_line <= capture_line;
-        end
+      wire divide_clock;
+      wire drain_clock;
+
+      dnr_clock_gate u_divide_gate (
+        .clk         (clk),
+        .enable      (reader_start),
+        .test_enable (scan_en),
+        .gated_clk   (divide_clock)
+      );
+
+      always @(posedge divide_clock) begin
+        divide_column <= capture_column;
+        divide_line <= capture_line;
       end
 
       assign lane_cell[0] = leaving_first[31:0];
@@ -764,6 +826,7 @@ module dnr_aggregate #(
         dnr_divider u_divider (
           .clk      (clk),
           .rst      (rst),
+          .scan_en  (scan_en),
           .start    (start),
           .sum      (lane_cell[lane][20:0]),
           .weights  (lane_cell[lane][31:21]),
@@ -780,11 +843,18 @@ module dnr_aggregate #(
           end
         end
 
-        always @(posedge clk) begin
-          if (start) begin
-            lane_column[lane] <= tag_column[lane];
-            lane_line[lane] <= tag_line[lane];
-          end
+        wire lane_clock;
+
+        dnr_clock_gate u_lane_gate (
+          .clk         (clk),
+          .enable      (start),
+          .test_enable (scan_en),
+          .gated_clk   (lane_clock)
+        );
+
+        always @(posedge lane_clock) begin
+          lane_column[lane] <= tag_column[lane];
+          lane_line[lane] <= tag_line[lane];
         end
       end
 
@@ -820,12 +890,17 @@ module dnr_aggregate #(
         end
       end
 
-      always @(posedge clk) begin
-        if (reader_done) begin
-          drain_column <= divide_column;
-          drain_line <= divide_line;
-          drain_data <= reader_quotient;
-        end
+      dnr_clock_gate u_drain_gate (
+        .clk         (clk),
+        .enable      (reader_done),
+        .test_enable (scan_en),
+        .gated_clk   (drain_clock)
+      );
+
+      always @(posedge drain_clock) begin
+        drain_column <= divide_column;
+        drain_line <= divide_line;
+        drain_data <= reader_quotient;
       end
 
       assign lanes_free = ~lane_busy[0] & ~lane_busy[1] & ~lane_started[0] & ~lane_started[1]

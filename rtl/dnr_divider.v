@@ -6,6 +6,7 @@
 module dnr_divider (
   input  wire        clk,
   input  wire        rst,
+  input  wire        scan_en,
   input  wire        start,
   input  wire [20:0] sum,
   input  wire [10:0] weights,
@@ -40,16 +41,36 @@ module dnr_divider (
     end
   end
 
-  // Datapath
-  always @(posedge clk) begin
+  // Datapath, behind clock gates in place of load enables
+  wire step_clock;
+  wire load_clock;
+
+  dnr_clock_gate u_step_gate (
+    .clk         (clk),
+    .enable      (start | (count != 4'd0)),
+    .test_enable (scan_en),
+    .gated_clk   (step_clock)
+  );
+
+  dnr_clock_gate u_load_gate (
+    .clk         (clk),
+    .enable      (start),
+    .test_enable (scan_en),
+    .gated_clk   (load_clock)
+  );
+
+  always @(posedge step_clock) begin
     if (start) begin
       remainder <= dividend[21:10];
       shifter <= dividend[9:0];
-      divisor <= {weights, 1'b0};
-    end else if (count != 4'd0) begin
+    end else begin
       remainder <= fits ? difference[11:0] : trial[11:0];
       shifter <= {shifter[8:0], fits};
     end
+  end
+
+  always @(posedge load_clock) begin
+    divisor <= {weights, 1'b0};
   end
 
   assign busy = (count != 4'd0);
