@@ -92,22 +92,49 @@ module dnr_lane (
   // unit's side path takes as it is.
   assign row_sum = even_a;
 
-  // Stage 2: constant products, odd sums in two halves
+  // Stage 2: constant products
   wire signed [27:0] product_p = even_a * 28'sd1448;
   wire signed [27:0] product_q = even_b * 28'sd1448;
   wire signed [27:0] product_r = even_c * 28'sd1892 + even_d * 28'sd784;
   wire signed [27:0] product_t = even_c * 28'sd784 - even_d * 28'sd1892;
 
-  // Each odd sum splits as {1703, 400} and {2009, 1138}, about eight partial
-  // products a half
-  wire signed [27:0] odd_head0 = odd1 * 28'sd1703 + odd3 * 28'sd400;
-  wire signed [27:0] odd_head1 = odd0 * 28'sd1703 - odd1 * 28'sd400;
-  wire signed [27:0] odd_head2 = odd3 * 28'sd1703 + odd2 * 28'sd400;
-  wire signed [27:0] odd_head3 = odd2 * 28'sd1703 + odd0 * 28'sd400;
-  wire signed [27:0] odd_tail0 = odd0 * 28'sd2009 + odd2 * 28'sd1138;
-  wire signed [27:0] odd_tail1 = -(odd2 * 28'sd2009) - odd3 * 28'sd1138;
-  wire signed [27:0] odd_tail2 = odd0 * 28'sd1138 - odd1 * 28'sd2009;
-  wire signed [27:0] odd_tail3 = -(odd1 * 28'sd1138) - odd3 * 28'sd2009;
+  // Odd products from shared multiples
+  // Every odd input meets all four odd constants, so its multiples 9x, 25x
+  // and 27x are built once and each product adds two or three shifted terms
+  // of them: 400 = 25 * 16, 1138 = 1024 + 64 + 50, 1703 = 27 * 64 - 25 and
+  // 2009 = 25 * 80 + 9.
+  wire [59:0]        odd_inputs = {odd3, odd2, odd1, odd0};
+  wire signed [27:0] times400 [0:3];
+  wire signed [27:0] times1138 [0:3];
+  wire signed [27:0] times1703 [0:3];
+  wire signed [27:0] times2009 [0:3];
+
+  // The terms are sign-extended to the width of each sum.
+  /* verilator lint_off WIDTHEXPAND */
+  genvar index;
+  generate
+    for (index = 0; index < 4; index = index + 1) begin : gen_multiples
+      wire signed [14:0] value = odd_inputs[index*15 +: 15];
+      wire signed [18:0] times9 = value + (value <<< 3);
+      wire signed [19:0] times25 = value + (value <<< 3) + (value <<< 4);
+      wire signed [19:0] times27 = value + (value <<< 1) + (value <<< 3) + (value <<< 4);
+      assign times400[index] = times25 <<< 4;
+      assign times1138[index] = (value <<< 10) + (value <<< 6) + (times25 <<< 1);
+      assign times1703[index] = (times27 <<< 6) - times25;
+      assign times2009[index] = (times25 <<< 6) + (times25 <<< 4) + times9;
+    end
+  endgenerate
+  /* verilator lint_on WIDTHEXPAND */
+
+  // Odd sums in two halves, {1703, 400} and {2009, 1138}
+  wire signed [27:0] odd_head0 = times1703[1] + times400[3];
+  wire signed [27:0] odd_head1 = times1703[0] - times400[1];
+  wire signed [27:0] odd_head2 = times1703[3] + times400[2];
+  wire signed [27:0] odd_head3 = times1703[2] + times400[0];
+  wire signed [27:0] odd_tail0 = times2009[0] + times1138[2];
+  wire signed [27:0] odd_tail1 = -times2009[2] - times1138[3];
+  wire signed [27:0] odd_tail2 = times1138[0] - times2009[1];
+  wire signed [27:0] odd_tail3 = -times1138[1] - times2009[3];
 
   reg signed [27:0] term_p;
   reg signed [27:0] term_q;
@@ -137,7 +164,6 @@ module dnr_lane (
   reg [111:0] odd_terms;
   reg [7:0]   inverse3;
 
-  genvar index;
   generate
     for (index = 0; index < 4; index = index + 1) begin : gen_odd
       wire signed [27:0] head = odd_halves[index*28 +: 28];
