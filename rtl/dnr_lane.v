@@ -93,10 +93,13 @@ module dnr_lane (
   assign row_sum = even_a;
 
   // Stage 2: constant products
-  wire signed [27:0] product_p = even_a * 28'sd1448;
-  wire signed [27:0] product_q = even_b * 28'sd1448;
-  wire signed [27:0] product_r = even_c * 28'sd1892 + even_d * 28'sd784;
-  wire signed [27:0] product_t = even_c * 28'sd784 - even_d * 28'sd1892;
+  // The even constants are 1448 = 181 * 8, 1892 = 473 * 4 and 784 = 196 * 4,
+  // so the even products are kept without their low zero bits: term_p and
+  // term_q in units of 8, term_r and term_t in units of 4.
+  wire signed [24:0] product_p = even_a * 25'sd181;
+  wire signed [24:0] product_q = even_b * 25'sd181;
+  wire signed [25:0] product_r = even_c * 26'sd473 + even_d * 26'sd196;
+  wire signed [25:0] product_t = even_c * 26'sd196 - even_d * 26'sd473;
 
   // Odd products from shared multiples
   // Every odd input meets all four odd constants, so its multiples 9x, 25x
@@ -127,6 +130,8 @@ module dnr_lane (
   /* verilator lint_on WIDTHEXPAND */
 
   // Odd sums in two halves, {1703, 400} and {2009, 1138}
+  // A half stays within 3147 * 16384, so its register keeps 27 bits.
+  /* verilator lint_off UNUSEDSIGNAL */
   wire signed [27:0] odd_head0 = times1703[1] + times400[3];
   wire signed [27:0] odd_head1 = times1703[0] - times400[1];
   wire signed [27:0] odd_head2 = times1703[3] + times400[2];
@@ -135,12 +140,13 @@ module dnr_lane (
   wire signed [27:0] odd_tail1 = -times2009[2] - times1138[3];
   wire signed [27:0] odd_tail2 = times1138[0] - times2009[1];
   wire signed [27:0] odd_tail3 = -times1138[1] - times2009[3];
+  /* verilator lint_on UNUSEDSIGNAL */
 
-  reg signed [27:0] term_p;
-  reg signed [27:0] term_q;
-  reg signed [27:0] term_r;
-  reg signed [27:0] term_t;
-  reg [223:0]       odd_halves;
+  reg signed [24:0] term_p;
+  reg signed [24:0] term_q;
+  reg signed [25:0] term_r;
+  reg signed [25:0] term_t;
+  reg [215:0]       odd_halves;
   reg [3:0]         inverse2;
 
   always @(posedge lane_clk) begin
@@ -148,26 +154,31 @@ module dnr_lane (
     term_q                  <= product_q;
     term_r                  <= product_r;
     term_t                  <= product_t;
-    odd_halves[0*28 +: 28]  <= odd_head0;
-    odd_halves[1*28 +: 28]  <= odd_head1;
-    odd_halves[2*28 +: 28]  <= odd_head2;
-    odd_halves[3*28 +: 28]  <= odd_head3;
-    odd_halves[4*28 +: 28]  <= odd_tail0;
-    odd_halves[5*28 +: 28]  <= odd_tail1;
-    odd_halves[6*28 +: 28]  <= odd_tail2;
-    odd_halves[7*28 +: 28]  <= odd_tail3;
+    odd_halves[0*27 +: 27]  <= odd_head0[26:0];
+    odd_halves[1*27 +: 27]  <= odd_head1[26:0];
+    odd_halves[2*27 +: 27]  <= odd_head2[26:0];
+    odd_halves[3*27 +: 27]  <= odd_head3[26:0];
+    odd_halves[4*27 +: 27]  <= odd_tail0[26:0];
+    odd_halves[5*27 +: 27]  <= odd_tail1[26:0];
+    odd_halves[6*27 +: 27]  <= odd_tail2[26:0];
+    odd_halves[7*27 +: 27]  <= odd_tail3[26:0];
     inverse2                <= {4{inverse1}};
   end
 
   // Stage 3: odd sums, and the inverse's even butterflies
-  reg [111:0] even_terms;
+  // The even terms are kept in units of 4. The sums of an inverse stay
+  // within 11.4 million units, well inside 26 bits.
+  wire signed [25:0] quarter_p = {term_p, 1'b0};
+  wire signed [25:0] quarter_q = {term_q, 1'b0};
+
+  reg [103:0] even_terms;
   reg [111:0] odd_terms;
   reg [7:0]   inverse3;
 
   generate
     for (index = 0; index < 4; index = index + 1) begin : gen_odd
-      wire signed [27:0] head = odd_halves[index*28 +: 28];
-      wire signed [27:0] tail = odd_halves[(index + 4)*28 +: 28];
+      wire signed [27:0] head = {odd_halves[index*27 + 26], odd_halves[index*27 +: 27]};
+      wire signed [27:0] tail = {odd_halves[(index + 4)*27 + 26], odd_halves[(index + 4)*27 +: 27]};
       always @(posedge lane_clk) begin
         odd_terms[index*28 +: 28] <= head + tail;
       end
@@ -175,10 +186,10 @@ module dnr_lane (
   endgenerate
 
   always @(posedge lane_clk) begin
-    even_terms[0*28 +: 28] <= inverse2[0] ? term_p + term_r : term_p;
-    even_terms[1*28 +: 28] <= inverse2[1] ? term_q + term_t : term_r;
-    even_terms[2*28 +: 28] <= inverse2[2] ? term_q - term_t : term_q;
-    even_terms[3*28 +: 28] <= inverse2[3] ? term_p - term_r : term_t;
+    even_terms[0*26 +: 26] <= inverse2[0] ? quarter_p + term_r : quarter_p;
+    even_terms[1*26 +: 26] <= inverse2[1] ? quarter_q + term_t : term_r;
+    even_terms[2*26 +: 26] <= inverse2[2] ? quarter_q - term_t : quarter_q;
+    even_terms[3*26 +: 26] <= inverse2[3] ? quarter_p - term_r : term_t;
     inverse3               <= {8{inverse2[0]}};
   end
 
@@ -189,10 +200,10 @@ module dnr_lane (
   generate
     for (index = 0; index < 8; index = index + 1) begin : gen_round
       localparam PAIR = (index < 4) ? index : 7 - index;
-      wire signed [27:0] even = even_terms[PAIR*28 +: 28];
+      wire signed [27:0] even = {even_terms[PAIR*26 +: 26], 2'b00};
       wire signed [27:0] odd = odd_terms[PAIR*28 +: 28];
       wire signed [27:0] butterfly = (index < 4) ? even + odd : even - odd;
-      wire signed [27:0] forward = (index % 2 == 0) ? even_terms[(index/2)*28 +: 28] : odd_terms[(index/2)*28 +: 28];
+      wire signed [27:0] forward = (index % 2 == 0) ? {even_terms[(index/2)*26 +: 26], 2'b00} : odd_terms[(index/2)*28 +: 28];
       wire signed [27:0] value = inverse3[index] ? butterfly : forward;
       /* verilator lint_off UNUSEDSIGNAL */
       wire signed [27:0] biased = value + (value[27] ? 28'sd2047 : 28'sd2048);
