@@ -641,12 +641,18 @@ stage  work
 =====  ==============================================================
 
 Each odd sum is split in stage 2 into the terms of 1703 and 400 and those of
-2009 and 1138, about eight partial products each, because the full sum of
-four products does not fit one cycle at the slow corner. Forward and inverse
-share the multipliers. The even part of both reduces to
+2009 and 1138, because the full sum of four products does not fit one cycle
+at the slow corner. Every odd input meets all four odd constants, so we form
+its multiples 9x, 25x and 27x once, and each product adds two or three
+shifted terms of them (1703x is 64 (27x) - 25x, for example). Forward and
+inverse share the multipliers. The even part of both reduces to
 c4 (a + b), c4 (a - b), c2 c + c6 d and c6 c - c2 d, and the odd 4 x 4 matrix
 of the constants is symmetric, so the inverse uses it unchanged. A rounded
-sum of at most 28 bits fits every intermediate value. The inverse flag
+sum of at most 28 bits fits every intermediate value, and the registers
+leave out the bits that no value uses. The even products of stage 2 are kept
+without the low zero bits of their constants (1448 is 8 x 181, 1892 and 784
+are multiples of 4), the even terms of stage 3 in units of 4, and each half
+of an odd sum, which stays within 3147 x 16384, in 27 bits. The inverse flag
 selects every bit of stages 1, 3 and 4, so each stage keeps a copy of it for
 each of its outputs (eight, four and eight flops) to keep its fan-out low.
 The four lanes share one enable and each has its own clock gate, open while
