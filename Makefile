@@ -30,7 +30,7 @@ $(BUILD)/$(1)/inputs.sha: $(2) FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-.PHONY: FORCE synth synth-units unit-breakdown power-breakdown ram-use floorplan scan gplace stitch place cts route eco final handoff check-handoff check-handoff-bad signoff check check-bad check-layout equiv check-floorplan early picture picture-final report-paths ci-flow ci clean-layout
+.PHONY: FORCE synth synth-units unit-breakdown power-breakdown ram-use floorplan scan gplace stitch place cts route eco final handoff check-handoff check-handoff-bad signoff check check-bad check-layout equiv check-floorplan early picture picture-final report-paths ci-flow ci clean-layout spares
 
 # Synthesis
 synth: $(BUILD)/synth/dnr.v
@@ -71,7 +71,7 @@ $(BUILD)/scan/dnr.odb: $(BUILD)/scan/inputs.sha
 
 # First global placement
 gplace: $(BUILD)/gplace/dnr.odb
-$(eval $(call stamp,gplace,$(BUILD)/scan/dnr.odb $(LAYOUT_COMMON) flow/place.tcl $(TOOL_FILES)))
+$(eval $(call stamp,gplace,$(BUILD)/scan/dnr.odb $(LAYOUT_COMMON) flow/place.tcl flow/spares.tcl $(TOOL_FILES)))
 $(BUILD)/gplace/dnr.odb: $(BUILD)/gplace/inputs.sha
 	$(call layout_run,$(BUILD)/scan/dnr.odb,$(@D),flow/place.tcl)
 
@@ -113,6 +113,11 @@ $(BUILD)/final/dnr.odb: $(BUILD)/final/inputs.sha
 $(BUILD)/final/dnr.gds: $(BUILD)/final/dnr.odb
 	DEF=$(BUILD)/final/dnr.def GDS=$@ klayout -zz -r flow/gds.py > $(BUILD)/final/gds.log 2>&1 \
 		|| { tail -20 $(BUILD)/final/gds.log; exit 1; }
+
+# Spare cells of the final layout, each with its place and use
+spares: $(FINAL)/dnr.gds
+	python3 scripts/list_spares.py $(FINAL)/dnr.def > $(FINAL)/spares.txt
+	tail -1 $(FINAL)/spares.txt
 
 # Checks on the last stage of the CI flow, which ends at the stitched global
 # placement; CHECK_STAGE=place takes the timing-driven placement instead

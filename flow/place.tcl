@@ -4,6 +4,9 @@ source flow/load.tcl
 
 # Buffers from synthesis were chosen without places; repair rebuilds them.
 remove_buffers
+
+source flow/spares.tcl
+
 global_placement -density $place_density
 report_design_area
 
