@@ -143,8 +143,9 @@ Clock and reset
 ---------------
 
 ``core_clk`` has a period of 889 ps. One balanced tree inside the block
-drives every flop, the clock gates and the six RAM clock pins, so the top
-sees one clock pin with a fixed insertion delay.
+drives every flop and the clock gates, including the six that clock the
+RAMs only in cycles that access them, so the top sees one clock pin with a
+fixed insertion delay.
 
 .. list-table::
    :header-rows: 1
@@ -227,9 +228,81 @@ Every flop but the reset synchronizer's two is a scan flop, stitched into
 scan flop has an inverted output only, so each chain inverts at every
 stage, and a pattern generator must be told so. ``scan_en`` must be held at
 0 in function. At 1 it selects the scan input of every flop and opens every
-clock gate. Shift runs at 200 MHz (mode ``shift``, 5 ns). Capture at speed
+clock gate but the six in front of the RAMs, which are on no chain. Shift runs at 200 MHz (mode ``shift``, 5 ns). Capture at speed
 was not timed as a mode of its own, because capture is mode ``func`` with
 ``scan_en`` at 0.
+
+Spare cells
+-----------
+
+The block holds spare cells, so that a later logic fix can be made in metal
+alone. They stand in 116 groups, one near the centre of each tile of a
+16 x 8 grid of 20.45 x 20.32 um over the core. The 12 tiles that a RAM
+fills have none. Each group holds the cells below, all RVT.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 10 52
+
+   * - Cell
+     - Count
+     - Connections
+   * - ``NAND2x2_ASAP7_75t_R``
+     - 2
+     - inputs on the group's tie-high net
+   * - ``NOR2x2_ASAP7_75t_R``
+     - 2
+     - inputs on the group's tie-low net, as for every cell below
+   * - ``INVx2_ASAP7_75t_R``
+     - 2
+     -
+   * - ``BUFx4_ASAP7_75t_R``
+     - 2
+     -
+   * - ``AO22x2_ASAP7_75t_R``
+     - 2
+     - the group's two-input multiplexer, with one of its inverters on the
+       select, because the kit has no multiplexer cell
+   * - ``DFFHQNx1_ASAP7_75t_R``
+     - 2
+     - ``D`` tied low, ``CLK`` on the ``core_clk`` tree
+   * - ``TIEHIx1_ASAP7_75t_R``, ``TIELOx1_ASAP7_75t_R``
+     - 1 each
+     - drive the nets ``spare_xCCyRR_high`` and ``spare_xCCyRR_low``
+
+The block thus holds 1,392 spare cells and 232 tie cells, 216.5 um2 or
+1.05% of its 20,598 um2 of standard cells. No spare output drives a net.
+The cells are placed and fixed before the first global placement and kept
+out of every repair, so the later stages place and route around them. The
+spare flops are the exception to the repair rule, because the clock tree
+builder must connect them. They are timed registers like the others, but
+plain flops, so a fix that uses one adds a register outside the scan
+chains.
+
+The spare flops add 232 clock pins to the tree, 24,114 in all. The clock
+check of ``make check-layout`` on that layout read 35.6 ps of skew and
+268.1 to 303.7 ps of insertion delay at SS.
+
+A spare is named ``spare_xCCyRR_KIND_N``, where ``CC`` counts tiles from the
+west and ``RR`` from the south, for example ``spare_x05y03_nand_0`` at
+(113.292, 71.820) um. ``make spares`` lists every spare of the final layout
+in ``build/final/spares.txt``, with its lower left corner in um from the
+die's origin, its orientation and whether its output is used yet.
+
+These figures come from release 1.0's netlist built with the spare cells
+(``make final THREADS=4`` at commit ``63d2d71``). The other sections of
+this page describe run signoff-03, whose layout has no spare cells.
+A sign-off run of that layout with the checks that the spares touch
+(``--only equiv,rtl,structure,placement,routing,lvs,parasitics,slack,clocks,electrical,constrained``)
+passed each of them. Its worst setup slack at SS was 17.5 ps, against
+30.6 ps in signoff-03, and hold at FF was 7.0 ps. The flow's own final
+report read 11.1 ps at SS, and 24.8 ps for the same netlist built without
+spare cells at the same thread count. In both builds the worst path is
+one whose capture clock arrives about 40 ps before its launch clock. The
+spares change both the placement and the clock tree, and these two builds
+do not tell apart which of them cost the slack. The own floorplan, scan
+shift, threshold-voltage and clock checks passed on the final layout. The
+whole sign-off was not run on it.
 
 Stream rules
 ------------

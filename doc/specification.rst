@@ -228,16 +228,30 @@ second edge that samples ``rst_n`` low until the second edge that samples
 it high, so the minimum pulse is two cycles of a running ``core_clk``. Every
 control register (valid bits, counters, state, RAM addresses and enables,
 frame registers and tables) resets synchronously through D. Data registers
-that valid bits guard carry no reset. The synchronizer's two flops stay
-outside the scan chains.
+that valid bits guard carry no reset. The tables load from the input
+unit's table value, which the first reset edge clears, so they clear at
+the second. The synchronizer's two flops stay outside the scan chains.
 
 Clock gating
 ~~~~~~~~~~~~
 
 ``dnr_clock_gate`` wraps ``ICGx1_ASAP7_75t_R`` with its test enable on
 ``scan_en``. Each lane, each register-file bank, each pixel window and
-each window of sums has its own gate. A gated register either has no reset
-or its gate is forced on while the block is in reset.
+each window of sums has its own gate. A register group that loads only
+now and then has a gate in place of a load enable, because the kit's flop
+has no enable and each bit would otherwise need a hold multiplexer. The
+configuration has one gate for each gain entry, two for each noise entry
+(its low and high bits come in separate payload words) and one for the
+frame registers. The input unit gates the slot position and the slot
+outputs, and the line buffer each queue word, each RAM's write data, the
+captures and the pass-2 staging pairs. The gates of the aggregation units
+are listed in the aggregation's own section. A gated register either has
+no reset or its gate is forced on while the block is in reset.
+
+Each RAM is clocked through a gate of its own, enabled by its chip enable,
+because the macro draws its clock-pin energy on every edge whether it is
+enabled or not. The test enable of these six gates is tied low. The RAMs
+are on no scan chain, so shift needs no edge at them.
 
 Scan
 ~~~~
@@ -248,7 +262,8 @@ swapped to ``SDFHx1``, and after a first placement they are stitched by
 location into 16 chains of about equal length between ``scan_in[i]`` and
 ``scan_out[i]``. ``SDFHx1`` has only an inverted output, so each chain
 inverts at every stage, and the scan shift test accounts for it. Shift runs
-at 200 MHz with ``scan_en`` at 1, which also opens every clock gate.
+at 200 MHz with ``scan_en`` at 1, which also opens every clock gate but the
+six in front of the RAMs.
 
 Physical plan
 -------------
@@ -282,7 +297,7 @@ Clock and power
 ~~~~~~~~~~~~~~~
 
 ``core_clk`` enters on the north edge, and one balanced tree serves the
-flops, the clock gates and the six RAM clock pins. Signals route on M1 to
+flops and the clock gates, including the six in front of the RAMs. Signals route on M1 to
 M7. The grid has rails on M1 and M2, straps on M5 and M6 over the core and
 the macros, and the block's supply pins on an M8 and M9 mesh. The static
 drop must stay within 2% of each rail with each RAM taken as 3 mW over its
@@ -290,9 +305,11 @@ footprint.
 
 The tree is held to its own targets, measured over the registers and the
 six RAM clock pins together at the slow corner: at most 60 ps of skew and
-400 ps of insertion delay. The RAMs hang on the register tree, each with a
-buffer beside the nearest register leaf, because a separate macro tree
-clocked them up to 45 ps late. After the tree is built each scan chain is
+400 ps of insertion delay. The RAMs hang on the register tree, because a
+separate macro tree clocked them up to 45 ps late. Each RAM's clock gate
+takes its clock from the net that drives the nearest register leaf buffer,
+so the gate stands in for a leaf buffer and the RAM sees the clock at the
+level of the registers. After the tree is built each scan chain is
 regrouped by clock leaf, with its members and length unchanged, so that
 fewer shift paths cross between leaves and need hold buffers.
 
@@ -757,7 +774,7 @@ port                            dir  bits  timing and meaning
 ==============================  ===  ====  ==========================================
 clk                             in   1     core_clk
 rst                             in   1     synchronous reset, active high
-scan_en                         in   1     test enable of every clock gate
+scan_en                         in   1     test enable of the clock gates
 phase                           out  5     phase of the current cycle
 job_p1_valid                    in   1     sampled at the boundary
 job_p2a_valid, job_p2b_valid    in   1     sampled at the boundary
