@@ -84,8 +84,11 @@ foreach entry $ram_pins {
     }
     set name [[$pin getInst] getName]
 
-    # A RAM's own clock gate stands in for the leaf buffer
+    # A RAM's own clock gate stands in for the leaf buffer. The RTL's gate is
+    # the smallest, which gave the macro pin a 390 ps slew and a clock 200 ps
+    # late, so it takes the drive of a clock buffer.
     if {$gated} {
+        [$pin getInst] swapMaster [[ord::get_db] findMaster $ram_clock_gate]
         $pin connect $parent
         puts "$name clocks its RAM from [$parent getName] beside [$leaf_buffer getName]"
         continue

@@ -84,6 +84,9 @@ set max_utilization 75
 # and the port budgets move little from the ideal clock.
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
+# A RAM's own clock gate drives the macro's clock pin in place of a leaf
+# buffer, and the tree builder does not size it
+set ram_clock_gate ICGx4_ASAP7_75t_L
 set clock_max_skew 40
 set clock_cluster_size 24
 
