@@ -65,6 +65,10 @@ check-invariants-bad:
 	grep -q "INVARIANT pass [12]: estimate [0-9]* cycles after reset" $(OWN_BAD)/unreset_jobs.log
 	! scripts/invariants.sh tests/faults/file_write_any.patch > $(OWN_BAD)/file_write_any.log 2>&1
 	grep -q "INVARIANT gain: lane result of an issue without a job kept" $(OWN_BAD)/file_write_any.log
+	! scripts/invariants.sh tests/faults/half_hit_apart.patch > $(OWN_BAD)/half_hit_apart.log 2>&1
+	grep -q "INVARIANT pass 1: window row 1, column 2 hit apart from its half's gate" $(OWN_BAD)/half_hit_apart.log
+	! scripts/invariants.sh tests/faults/noise_bit_stuck.patch > $(OWN_BAD)/noise_bit_stuck.log 2>&1
+	grep -q "INVARIANT tables: noise entry 16 holds 6744, last written 7000" $(OWN_BAD)/noise_bit_stuck.log
 	@echo "check-invariants-bad: every invariant failed on its bad input"
 
 # The abort run against the model, and its record of frame closes and of

@@ -151,3 +151,80 @@ module dnr_abort_cover (
   end
 
 endmodule
+
+// Window hits
+// Each half of a window column has one clock gate, opened by the hit of its
+// first row. A hit on another row of the half that the gate does not share
+// is lost, or taken in the next step, so every row of a half must be hit in
+// the same cycles.
+module dnr_window_invariants #(
+  parameter PASS = 1,
+  parameter COLUMNS = 8
+) (
+  input wire                 clk,
+  input wire                 rst,
+  input wire [8*COLUMNS-1:0] mac_hit
+);
+
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst) reset_seen <= 1'b1;
+    if (reset_seen && !rst) begin
+      for (int row = 0; row < 8; row++) begin
+        for (int column = 0; column < COLUMNS; column++) begin
+          assert (mac_hit[row*COLUMNS+column] === mac_hit[(row/4)*4*COLUMNS+column])
+            else $error("INVARIANT pass %0d: window row %0d, column %0d hit apart from its half's gate", PASS, row, column);
+        end
+      end
+    end
+  end
+
+endmodule
+
+// Noise and gain tables
+// The entries sit behind clock gates and clear on the second edge of a
+// reset, so after every reset each entry must read 0 and then the last
+// value written to it.
+module dnr_table_invariants (
+  input wire         clk,
+  input wire         rst,
+  input wire         noise_low_write,
+  input wire         noise_high_write,
+  input wire         gain_write,
+  input wire [6:0]   table_index,
+  input wire [8:0]   table_value,
+  input wire [895:0] noise_table,
+  input wire [511:0] gain_table
+);
+
+  bit        reset_seen = 1'b0;
+  bit [13:0] noise [64];
+  bit [7:0]  gain [64];
+
+  always @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+      for (int entry = 0; entry < 64; entry++) begin
+        noise[entry] <= '0;
+        gain[entry] <= '0;
+      end
+    end else begin
+      if (noise_low_write) noise[table_index[6:1]][8:0] <= table_value;
+      if (noise_high_write) noise[table_index[6:1]][13:9] <= table_value[4:0];
+      if (gain_write) gain[table_index[5:0]] <= table_value[7:0];
+    end
+
+    if (reset_seen && !rst) begin
+      for (int entry = 0; entry < 64; entry++) begin
+        assert (noise_table[entry*14 +: 14] === noise[entry])
+          else $error("INVARIANT tables: noise entry %0d holds %0d, last written %0d",
+                      entry, noise_table[entry*14 +: 14], noise[entry]);
+        assert (gain_table[entry*8 +: 8] === gain[entry])
+          else $error("INVARIANT tables: gain entry %0d holds %0d, last written %0d",
+                      entry, gain_table[entry*8 +: 8], gain[entry]);
+      end
+    end
+  end
+
+endmodule

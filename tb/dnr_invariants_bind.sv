@@ -9,6 +9,24 @@ bind dnr_aggregate dnr_aggregate_invariants #(.PASS(PASS)) u_invariants (
   .est_valid     (est_valid)
 );
 
+bind dnr_aggregate dnr_window_invariants #(.PASS(PASS), .COLUMNS(COLUMNS)) u_window_invariants (
+  .clk     (clk),
+  .rst     (rst),
+  .mac_hit (mac_hit)
+);
+
+bind dnr_config dnr_table_invariants u_invariants (
+  .clk              (clk),
+  .rst              (rst),
+  .noise_low_write  (noise_low_write),
+  .noise_high_write (noise_high_write),
+  .gain_write       (gain_write),
+  .table_index      (table_index),
+  .table_value      (table_value),
+  .noise_table      (noise_table),
+  .gain_table       (gain_table)
+);
+
 bind dnr_core dnr_gain_invariants u_invariants (
   .clk              (clk),
   .rst              (rst),
