@@ -200,20 +200,50 @@ Results
    * - Check
      - Result
    * - bench, 12 runs
-     - pass, 7.8 s of simulation in all (run abort-01); pixel interval 16
-       cycles, latency 15 lines
+     - pass; pixel interval 16 cycles, latency 15 lines
    * - gate-level simulation, 12 runs on the synthesized and the final
        netlist, four start states each
-     - pass (run abort-01)
+     - not run on the current RTL; pass on the RTL of release 1.0 (run
+       abort-01)
    * - line coverage
-     - 100% (1,033 of 1,033)
+     - 100% (1,018 of 1,018)
    * - branch coverage
-     - 99.2% (524 of 528)
+     - 99.2% (485 of 489)
    * - mutants over all modules
-     - 29 of 30 caught (at least 26)
+     - 26 of 30 caught (at least 26)
    * - mutants in control logic
-     - 18 of 20 caught (at least 14), one more set aside by the sign-off's
-       rule and redrawn
+     - 17 of 20 caught (at least 14)
+   * - invariant check, 12 runs, and the proofs of the survivors
+       (``make check-mutants``)
+     - pass; each bad input fails for its reason
+   * - reset, threshold voltage and scan shift checks on the synthesized
+       and stitched netlists (``make check-own``)
+     - pass; each bad input fails for its reason
+
+These figures come from the sign-off's lock, design, bench, coverage and
+mutants groups (``make function``) on the RTL after the clock gates, the
+shared window adders and the narrower lane registers went in (commit
+``eded4f5``). The mutants were drawn again on that RTL. Against run
+signoff-03, on the RTL of release 1.0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - signoff-03
+     - current RTL
+   * - lines covered
+     - 1,033 of 1,033
+     - 1,018 of 1,018
+   * - branches covered
+     - 524 of 528
+     - 485 of 489
+   * - mutants caught, all modules
+     - 29 of 30
+     - 26 of 30
+   * - mutants caught, control logic
+     - 18 of 20, one set aside and redrawn
+     - 17 of 20
 
 The four branches not taken are the two saturation arms of the 14-bit
 rounding in ``dnr_lane`` and in ``dnr_gain``. We found no input that
@@ -226,13 +256,19 @@ exclusion is used.
 Surviving mutants
 ~~~~~~~~~~~~~~~~~
 
-Four mutants of the draw survived the bench in run signoff-01. In runs
-signoff-02 and signoff-03 the sign-off's own proof set the line buffer's
-phase mutant aside and redrew it, so three survive there. No bench run can
-catch any of the four, because none of them changes an output. All four
-are proved here to change no value at the point where the design reads it.
-The fetch mutant takes three proofs, split at the line buffer's jobs and at
-the inputs of the pass-2 aggregation.
+Seven mutants of the draw on the current RTL survive the bench: 4 of the
+30 over all modules and 3 of the 20 in control logic. The sign-off tried
+none of them for equivalence or for effects that no output uses, because
+its prover cannot model a cell of the design and a RAM model
+(``$mem_v2``). So the line buffer's phase mutant, which the sign-off set
+aside and redrew in runs signoff-02 and signoff-03, is a survivor again.
+The numbers are those of ``mutants/mutants.csv``.
+
+Four are the survivors of the earlier draws, at their new lines. None of
+them changes an output, and each is proved to change no value at the point
+where the design reads it. The fetch mutant takes three proofs, split at
+the line buffer's jobs and at the inputs of the pass-2 aggregation. All
+six proofs pass on the current RTL.
 
 .. list-table::
    :header-rows: 1
@@ -241,20 +277,20 @@ the inputs of the pass-2 aggregation.
    * - Mutant
      - Why no run sees it
      - Settled by
-   * - ``u_lb.decide`` ignores the phase (``phase == 30`` stuck at 1)
+   * - 103, ``u_lb.decide`` ignores the phase (``phase == 30`` stuck at 1)
      - The line buffer then decides a job in every running cycle, so
        ``take``, the job valid bits and the tag also change in phases 31
        and 0 to 29. They are read in phase 31 only: ``take`` through
        ``queue_pop``, and the job outputs by the schedule's sample at the
        boundary. In phase 31 both designs hold the decision of phase 30.
      - proof ``job_decision``
-   * - ``u_agg1.discard`` resets to 16 instead of 0
+   * - 94, ``u_agg1.discard`` resets to 16 instead of 0
      - Estimates are then dropped for 16 cycles after a reset, but none
        arrives that early. The first one needs a job sampled at a boundary
        and passed on at the next. The proof also passes with 64 cycles, and
        fails with 128 on an estimate 76 cycles after a reset.
      - proof ``estimate_discard``
-   * - ``u_gain.gain_valid`` stuck at 1
+   * - 99, ``u_gain.gain_valid`` stuck at 1
      - The product stage then also writes a gained column, the gain sum or
        a pass-2 weight in write slots without a job. A valid pass-2 inverse
        and its estimate weight read only values whose last write slot
@@ -262,7 +298,7 @@ the inputs of the pass-2 aggregation.
        without a job can read the other values, but none of its lane
        results is kept.
      - proof ``wiener_staging``
-   * - ``u_agg2.fetch_wanted`` ignores ``step_now``
+   * - 16, ``u_agg2.fetch_wanted`` ignores ``step_now``
      - The mutant acts only in a window step taken before the second
        staging column is fetched, outside a frame open. The step holds the
        ring port, so the mutant can only skip a column outside the frame,
@@ -277,10 +313,50 @@ the inputs of the pass-2 aggregation.
        frame open and for both columns.
      - proofs ``pass2_jobs``, ``pass2_estimates`` and ``staging_reads``
 
+Three survivors are new with the clock gates and the shared window adders.
+Two of them are answered by invariants, and one can only be seen in test
+mode.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 54 22
+
+   * - Mutant
+     - Why no run sees it
+     - Settled by
+   * - 27, row 1 of window column 2 in pass 1 is also hit by half-1
+       estimates (``est_q_half == row[2]`` stuck at 1 in
+       ``u_agg1.gen_hit[1].gen_column[2].half_match``)
+     - Rows 0 to 3 of a column are clocked through one gate, which opens
+       on the hit of row 0 or on a step. The extra hit of row 1 therefore
+       changes that row only when a half-1 product meets a step. By reading
+       the RTL, pass 1 never has one: a sweep step waits until no estimate
+       is in the product stage, and a forced step comes in the cycle after
+       the last product of a job, whose next estimates come a schedule
+       period later. The bench passes all 12 runs with the mutant.
+     - invariant of the window hits, bad input ``half_hit_apart.patch``
+   * - 24, bit 8 of noise entry 16 stuck at 0
+       (``u_cfg.gen_entry[16].noise_low[8]``)
+     - Only the quiet case writes a 1 into that bit (7,000 in entry 16),
+       and there every threshold lies above every AC coefficient, so 6,744
+       gives the same output. The other cases write 52, 124, 83 or 616
+       there. The case files are locked, so no case was added.
+     - invariant of the tables, bad input ``noise_bit_stuck.patch``
+   * - 11, test enable of ``u_cfg.gen_entry[60].u_low_gate`` stuck at 0
+     - The pin matters only while ``scan_en`` is high. Every bench run
+       holds ``scan_en`` at 0, as the sign-off does for the inserted scan
+       ports, so no function test can see it.
+     - none; left listed as unreachable in function mode
+
+The test enable mutant is a case for the sign-off's rule on clock gate test
+pins, which did not run on this RTL. The scan shift check drives that pin
+on the stitched netlist, but no netlist was built from the mutant, so it
+has not been seen to fail there.
+
 Invariant check
 ^^^^^^^^^^^^^^^
 
-``tb/dnr_invariants.sv`` holds checkers of four design invariants, and
+``tb/dnr_invariants.sv`` holds checkers of six design invariants, and
 ``tb/dnr_invariants_bind.sv`` binds them into the RTL. They reach inside the
 design, which the sign-off's bench may not, so they are not in its file
 list. ``scripts/invariants.sh`` runs every bench run of ``design.json`` on
@@ -317,6 +393,17 @@ sign-off do not see the checkers.
      - ``file_write_any.patch``: the register file also takes the results
        of issues without a job
      - fails in all 12 runs
+   * - every row of a window half in a column is hit in the same cycles as
+       its first row, whose hit opens the half's clock gate
+     - ``half_hit_apart.patch``: row 1 of column 2 in pass 1 is also hit
+       by half-1 estimates (mutant 27)
+     - fails in all 12 runs, while the bench passes in each
+   * - after a reset every noise and gain entry reads 0, and then the last
+       value written to it
+     - ``noise_bit_stuck.patch``: bit 8 of noise entry 16 is never written
+       (mutant 24)
+     - fails in the quiet run, entry 16 at 6,744 after 7,000 was written;
+       the other 11 runs pass
 
 The bad inputs are in ``tests/faults``. ``make check-invariants`` runs the
 check on the RTL, where all 12 runs pass in about 40 s. ``make
@@ -348,9 +435,10 @@ discard mutant, and within 9 and 12 minutes on the line buffer and the
 pass-1 aggregation.
 
 A proof reads the RTL with every clock gate turned into an enable of its
-flops (``scripts/clock_gates.py``), which holds with ``scan_en`` low. RAM
-reads are free values, undefined constants are read as 0, and every
-register starts free. The two-copy proofs take the mutant from a patch in
+flops (``scripts/clock_gates.py``), which holds with ``scan_en`` low. The
+gate in front of each RAM macro, whose test enable is tied low, is left as
+it is, because RAM reads are free values in the proofs. Undefined constants
+are read as 0, and every register starts free. The two-copy proofs take the mutant from a patch in
 ``tests/proofs`` and claim nothing before the first reset, because the
 copies start apart. ``staging_reads`` has one copy and a monitor of the
 mutant instead, and claims nothing before the first reset either. Inputs
@@ -378,7 +466,7 @@ PDR can use them.
        accept the same estimates (``est_accept``)
      - the schedule and the ``est1_valid`` register of ``dnr_core`` feed
        both aggregations
-     - 2.5 to 8 min
+     - 2 to 8 min
    * - ``wiener_staging``
      - the last two invariants of the table above, in every cycle after a
        reset
@@ -401,7 +489,7 @@ PDR can use them.
        boundary after the open only within 128 cycles of the header
      - ``dnr_core``, its jobs and frame pulses kept to the job rules of
        ``pass2_jobs``
-     - 2 to 3 min
+     - 2 to 3.5 min
    * - ``staging_reads``
      - in every cycle after a reset, no window step of the pass-2
        aggregation reads a staging register in which its mutant would hold
@@ -432,12 +520,15 @@ in phase 29) fails ``job_decision`` at step 32, ``discard_reset_128.patch``
 (estimates dropped for 128 cycles after a reset) fails ``estimate_discard``
 at step 76 or 77 (the solver's trace differs between runs),
 ``wiener_job.patch`` and ``file_write_any.patch`` fail ``wiener_staging``
-at steps 79 and 6, ``pass2_rows_any.patch`` (pass-2 jobs from the first
+at steps 62 and 6, ``pass2_rows_any.patch`` (pass-2 jobs from the first
 line of a frame) fails ``pass2_jobs`` at step 32, on a pass-2 job at the
 first boundary after the frame open, ``unreset_jobs.patch`` fails
 ``pass2_estimates`` at step 26 or 27, on an estimate that ends a line outside
 phases 9 and 10, and ``early_sweep.patch`` fails ``staging_reads`` at step
-8, on a sweep step before the staging columns landed.
+7, on a sweep step before the staging columns landed. These steps are those
+of the current RTL. On the RTL of release 1.0 the two patches of
+``wiener_staging`` and ``staging_reads`` failed at steps 79 and 8. The
+solver's trace is not the shortest one.
 
 What the proofs leave open
 ^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -612,8 +703,9 @@ cells may be at most 32% of the counted cells.
 Results of the own checks
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-These ran on the layout build of the current RTL (synthesis, stitched
-global placement and timing-driven placement).
+These ran on a layout build of the current RTL through the stitched global
+placement (``make stitch``). The row of the timing-driven placement is from
+the build of the RTL of release 1.0, because that stage was not run again.
 
 .. list-table::
    :header-rows: 1
@@ -629,10 +721,10 @@ global placement and timing-driven placement).
      - fail: ``out_valid`` unknown at edge 22
    * - threshold voltage mix
      - synthesized netlist
-     - pass: no SLVT among 128,196 cells
+     - pass: no SLVT among 111,233 cells
    * - threshold voltage mix
      - stitched placement (DEF)
-     - pass: no SLVT among 127,309 cells
+     - pass: no SLVT among 112,461 cells
    * - threshold voltage mix
      - timing-driven placement (DEF)
      - pass: SLVT 7.4% of 134,397 cells
@@ -641,11 +733,11 @@ global placement and timing-driven placement).
      - fail: SLVT 40.0% of 10 cells
    * - scan shift
      - stitched netlist
-     - pass: 16 chains of 1,443 or 1,444 flops, lengths as listed,
-       polarity same, 1,636 shift cycles
+     - pass: 16 chains of 1,482 or 1,483 flops, lengths as listed,
+       polarity same, 1,675 shift cycles
    * - scan shift
      - stitched netlist with chain 5 cut at position 700
-     - fail: chain 5 measured 744 flops, 98 wrong bits
+     - fail: chain 5 measured 783 flops, 98 wrong bits
 
 The failing cases are made as follows. ``scripts/break_chain.py`` writes a
 copy of the stitched netlist into the build folder with the scan input of
