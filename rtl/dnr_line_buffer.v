@@ -34,7 +34,7 @@ module dnr_line_buffer #(
   output reg          job_p2a_valid,
   output reg          job_p2b_valid,
   output reg  [15:0]  job_tag,
-  output reg  [639:0] p1_window,
+  output wire [639:0] p1_window,
   output reg  [719:0] p2_noisy,
   output reg  [719:0] p2_pilot
 );
@@ -476,6 +476,17 @@ module dnr_line_buffer #(
   wire [79:0] queue_first = queue[queue_read];
   wire [79:0] queue_second = queue[queue_read + 2'd1];
 
+  // Columns 2, 3, 6 and 7 of the pass-1 window hold their complement. The
+  // kit's flops have only a QN output, and a copy between registers of
+  // opposite polarity takes QN straight to D. The step by two columns and the
+  // load from the queue always copy between such columns.
+  localparam [79:0]  P1_ROW_MASK = {{2{10'h3ff}}, {2{10'h000}}, {2{10'h3ff}}, {2{10'h000}}};
+  localparam [639:0] P1_MASK = {8{P1_ROW_MASK}};
+
+  reg  [639:0] p1_window_stored;
+
+  assign p1_window = p1_window_stored ^ P1_MASK;
+
   wire [639:0] p1_next;
   wire [719:0] p2_noisy_next;
   wire [719:0] p2_pilot_next;
@@ -504,7 +515,7 @@ module dnr_line_buffer #(
   endgenerate
 
   always @(posedge window_clock) begin
-    p1_window <= p1_next;
+    p1_window_stored <= p1_next ^ P1_MASK;
     p2_noisy <= p2_noisy_next;
     p2_pilot <= p2_pilot_next;
   end
