@@ -35,8 +35,8 @@ module dnr_line_buffer #(
   output reg          job_p2b_valid,
   output reg  [15:0]  job_tag,
   output wire [639:0] p1_window,
-  output reg  [719:0] p2_noisy,
-  output reg  [719:0] p2_pilot
+  output wire [719:0] p2_noisy,
+  output wire [719:0] p2_pilot
 );
 
   // Frame run flag
@@ -483,9 +483,19 @@ module dnr_line_buffer #(
   localparam [79:0]  P1_ROW_MASK = {{2{10'h3ff}}, {2{10'h000}}, {2{10'h3ff}}, {2{10'h000}}};
   localparam [639:0] P1_MASK = {8{P1_ROW_MASK}};
 
+  // The pass-2 windows hold their complement in columns 0, 3, 4, 7 and 8,
+  // so the step and the loads from the staging columns need no inverter
+  // either.
+  localparam [89:0]  P2_ROW_MASK = {{2{10'h3ff}}, {2{10'h000}}, {2{10'h3ff}}, {2{10'h000}}, 10'h3ff};
+  localparam [719:0] P2_MASK = {8{P2_ROW_MASK}};
+
   reg  [639:0] p1_window_stored;
+  reg  [719:0] p2_noisy_stored;
+  reg  [719:0] p2_pilot_stored;
 
   assign p1_window = p1_window_stored ^ P1_MASK;
+  assign p2_noisy = p2_noisy_stored ^ P2_MASK;
+  assign p2_pilot = p2_pilot_stored ^ P2_MASK;
 
   wire [639:0] p1_next;
   wire [719:0] p2_noisy_next;
@@ -516,8 +526,8 @@ module dnr_line_buffer #(
 
   always @(posedge window_clock) begin
     p1_window_stored <= p1_next ^ P1_MASK;
-    p2_noisy <= p2_noisy_next;
-    p2_pilot <= p2_pilot_next;
+    p2_noisy_stored <= p2_noisy_next ^ P2_MASK;
+    p2_pilot_stored <= p2_pilot_next ^ P2_MASK;
   end
 
 endmodule
