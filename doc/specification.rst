@@ -994,6 +994,36 @@ formed from lines of another frame.
    * - ``[15:12]``
      - 0
 
+Window registers
+^^^^^^^^^^^^^^^^
+
+The windows leave the line buffer as true pixel values, but some of their
+columns are stored as the complement. Every flop of the kit has only a QN
+output, so a register that copies a register of the same polarity needs an
+inverter on each bit, while a copy from a register of the opposite polarity
+takes QN straight to D. The complemented columns are chosen so that every
+copy of the two-column step, and every load from the queue or the staging
+columns, goes between opposite polarities. For example, column 2 of the
+pass-1 window is stored inverted and moves to column 0, which is stored
+true, so the D pin of column 0 takes the QN of column 2. The ports invert
+the complemented columns again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Port
+     - Columns stored as complement
+   * - ``p1_window_stored``
+     - ``p1_window``
+     - 2, 3, 6, 7
+   * - ``p2_noisy_stored``
+     - ``p2_noisy``
+     - 0, 3, 4, 7, 8
+   * - ``p2_pilot_stored``
+     - ``p2_pilot``
+     - 0, 3, 4, 7, 8
+
 Aggregation
 ~~~~~~~~~~~
 
