@@ -24,9 +24,10 @@ read_lef $platform/lef/fakeram_256x128.lef
 
 # Cells
 # DFFHQx4 has no scan twin and the scan swap only knows DFFHQN to SDFH, so
-# every flop must come out as DFFHQN. The thin xp cells are left out as the
-# platform does, to ease pin access in the register file.
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFL* DFFASRHQN* DHL* DLL*}
+# every flop must come out as DFFHQN. The thin xp cells are allowed: the
+# platform leaves them out, but with them the block routed without a
+# violation and lost a tenth of its cell area.
+set_dont_use {*x1p*_ASAP7* SDF* DFFHQx4* DFFL* DFFASRHQN* DHL* DLL*}
 
 # Registers keep their names and polarity for the equivalence proof
 set_register_policy keep
@@ -36,7 +37,8 @@ set_design_rules -same_polarity
 read_rtl -top dnr -include rtl {*}$::env(SYNTH_RTL)
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
-synthesize -stages $out/stages
+# The clock has margin after layout, so area counts first
+synthesize -goal area -stages $out/stages
 
 report_results > $out/results.rpt
 report_cell_usage -flat > $out/cell_usage.rpt

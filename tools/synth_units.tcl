@@ -23,7 +23,7 @@ foreach vt $::env(SYNTH_VT) {
 read_lef $platform/lef/fakeram_256x128.lef
 
 # Cells
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFL* DFFASRHQN* DHL* DLL*}
+set_dont_use {*x1p*_ASAP7* SDF* DFFHQx4* DFFL* DFFASRHQN* DHL* DLL*}
 
 # Registers as in the flat run
 set_register_policy keep
@@ -37,7 +37,7 @@ set_keep_hierarchy -all -across
 read_rtl -top dnr -include rtl {*}$::env(SYNTH_RTL)
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
-synthesize
+synthesize -goal area
 
 report_results > $out/results.rpt
 report_cell_usage > $out/cell_usage.rpt
