@@ -23,7 +23,10 @@ set rcx_rules $platform/rcx_patterns.rules
 set tracks_script $platform/openRoad/make_tracks.tcl
 set site asap7sc7p5t
 set tap_master TAPCELL_ASAP7_75t_R
-set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DFFASRHQN* DHL* DLL*}
+# The thin xp cells are free, as in synthesis. The HB delay cells stay out:
+# hold repair with them took 11,575 cells and 708 um2, against 4,744 and
+# 387 um2 with buffers.
+set dont_use {*x1p*_ASAP7* HB*_ASAP7* DFFHQx4* DFFL* DFFASRHQN* DHL* DLL*}
 set sdc constraints/dnr_func.sdc
 
 # Floorplan
