@@ -114,10 +114,17 @@ $(BUILD)/final/dnr.gds: $(BUILD)/final/dnr.odb
 	DEF=$(BUILD)/final/dnr.def GDS=$@ klayout -zz -r flow/gds.py > $(BUILD)/final/gds.log 2>&1 \
 		|| { tail -20 $(BUILD)/final/gds.log; exit 1; }
 
-# Spare cells of the final layout, each with its place and use
+# Spare cells of the final layout, each with its place and use, and each
+# found in the GDS; the same check on a listing with one spare moved 6 um
+# must fail
 spares: $(FINAL)/dnr.gds
 	python3 scripts/list_spares.py $(FINAL)/dnr.def > $(FINAL)/spares.txt
 	tail -1 $(FINAL)/spares.txt
+	python3 scripts/check_spares_gds.py $(FINAL)/spares.txt $(FINAL)/dnr.gds
+	@mkdir -p $(BAD)
+	awk '/^spare_/ && !moved { $$3 = $$3 + 6.0; moved = 1 } { print }' $(FINAL)/spares.txt > $(BAD)/spares_moved.txt
+	! python3 scripts/check_spares_gds.py $(BAD)/spares_moved.txt $(FINAL)/dnr.gds > $(BAD)/spares_moved.log
+	grep -q "^SPARES GDS FAIL: 1 of " $(BAD)/spares_moved.log
 
 # Checks on the last stage of the CI flow, which ends at the stitched global
 # placement; CHECK_STAGE=place takes the timing-driven placement instead
@@ -173,7 +180,7 @@ picture-final: $(FINAL)/dnr.gds
 # Own checks of the final layout, for what sign-off does not measure:
 # floorplan and scan targets again, and clock skew and insertion delay over
 # registers and RAMs together
-check-layout: $(FINAL)/dnr.gds
+check-layout: $(FINAL)/dnr.gds spares
 	python3 scripts/check_floorplan.py $(BUILD)/floorplan/dnr.def $(FINAL)/dnr.def
 	@mkdir -p $(BUILD)/check/final
 	SPEF=$(FINAL)/dnr.spef $(call layout_run,$(FINAL)/dnr.odb,$(BUILD)/check/final,scripts/check_clock.tcl)
