@@ -1098,7 +1098,9 @@ empty to load the first line.
 A column entering the window is read from the ring, and a line that enters
 the window for the first time (row 7 of the window, or any row at the
 frame's first line) is taken as zero. So sums from before the frame or from
-before reset never count. A staging read still in flight when a frame opens
+before reset never count. Row 7 of a staging column is therefore zero in
+every fetch, and each staging column keeps only rows 0 to 6 in flops (224
+bits). A staging read still in flight when a frame opens
 or closes is dropped, so that it cannot land as a column of the new frame.
 
 Finished pixels

@@ -280,7 +280,7 @@ module dnr_aggregate #(
   // column has its own clock gate, so that a cell that neither adds nor
   // steps keeps its value without a hold multiplexer.
   wire [32*CELLS-1:0]     window;
-  reg  [255:0]            staging [0:1];
+  wire [511:0]            staging;
   wire [32*CELLS-1:0]     window_next;
   wire [32*4*COLUMNS-1:0] kept_half;
 
@@ -307,8 +307,8 @@ module dnr_aggregate #(
           assign shifted_upper = window[(UPPER+2)*32 +: 32];
           assign shifted_half = kept_half[(PAIR+2)*32 +: 32];
         end else begin : gen_edge
-          assign shifted_lower = staging[column+2-COLUMNS][row*32 +: 32];
-          assign shifted_upper = staging[column+2-COLUMNS][(row+4)*32 +: 32];
+          assign shifted_lower = staging[(column+2-COLUMNS)*256 + row*32 +: 32];
+          assign shifted_upper = staging[(column+2-COLUMNS)*256 + (row+4)*32 +: 32];
           assign shifted_half = mac_half[PAIR] ? shifted_upper : shifted_lower;
         end
 
@@ -711,10 +711,13 @@ module dnr_aggregate #(
     end
   end
 
+  // Row 7 of a staging column is a new line and always enters as zero, so
+  // it has no flops.
   genvar slot;
   generate
     for (slot = 0; slot < 2; slot = slot + 1) begin : gen_staging
       wire staging_clock;
+      reg  [223:0] rows;
 
       dnr_clock_gate u_staging_gate (
         .clk         (clk),
@@ -724,8 +727,10 @@ module dnr_aggregate #(
       );
 
       always @(posedge staging_clock) begin
-        staging[slot] <= read_cleared;
+        rows <= read_cleared[223:0];
       end
+
+      assign staging[slot*256 +: 256] = {32'd0, rows};
     end
   endgenerate
 
