@@ -1065,7 +1065,9 @@ column (pass 2 moves patch B one column to the right there), and the same
 edge registers an add enable for every window cell. The window's adders
 therefore start from registers alone. For the same reason the estimate
 register keeps the weight once for each pixel, and the step select is kept
-once for each adder (32 flops in pass 1, 36 in pass 2).
+once for each adder (32 flops in pass 1, 36 in pass 2). A product is at
+most 63 x 1023 = 64,449 in pass 1 and 31 x 1023 = 31,713 in pass 2, so the
+product register keeps 16 bits a product in pass 1 and 15 in pass 2.
 
 A half of an estimate adds into rows 0 to 3 or rows 4 to 7, never both, so
 rows r and r + 4 of a column share one adder. A register copy of the half

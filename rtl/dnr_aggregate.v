@@ -78,6 +78,7 @@ module dnr_aggregate #(
   // The weight is kept once for each pixel, and the patch select once for
   // each product, so that none of them drives more than a few gates.
   localparam WEIGHT_BITS = (PASS == 1) ? 6 : 5;
+  localparam PRODUCT_BITS = WEIGHT_BITS + 10;
 
   reg                     est_q_valid;
   reg                     est_q_last;
@@ -141,6 +142,8 @@ module dnr_aggregate #(
   endgenerate
 
   // Weighted estimates, four rows of one product per window column
+  // A product is at most 63 x 1023 in pass 1 and 31 x 1023 in pass 2, so it
+  // takes ten bits more than the weight.
   // Pass 2 lines the products up with the window columns here (patch B one
   // column to the right), and each window cell gets its own add enable, so
   // the adders of the window see only registers.
@@ -150,8 +153,8 @@ module dnr_aggregate #(
   reg  [CELLS-1:0]            mac_hit;
   reg  [4*COLUMNS-1:0]        mac_half;
   reg  [4*WEIGHT_BITS-1:0]    mac_weight;
-  reg  [4*COLUMNS*16-1:0]     mac_product;
-  wire [511:0]                products;
+  reg  [4*COLUMNS*PRODUCT_BITS-1:0] mac_product;
+  wire [32*PRODUCT_BITS-1:0]  products;
 
   always @(posedge clk) begin
     if (rst) begin
@@ -174,7 +177,7 @@ module dnr_aggregate #(
   generate
     for (pixel = 0; pixel < 32; pixel = pixel + 1) begin : gen_product
       wire [WEIGHT_BITS-1:0] weight = est_q_weight[pixel*WEIGHT_BITS +: WEIGHT_BITS];
-      assign products[pixel*16 +: 16] = weight * est_q_data[pixel*10 +: 10];
+      assign products[pixel*PRODUCT_BITS +: PRODUCT_BITS] = weight * est_q_data[pixel*10 +: 10];
     end
   endgenerate
 
@@ -183,12 +186,12 @@ module dnr_aggregate #(
   generate
     for (row = 0; row < 4; row = row + 1) begin : gen_lined_up
       for (column = 0; column < COLUMNS; column = column + 1) begin : gen_column
-        wire [15:0] lined_up;
+        wire [PRODUCT_BITS-1:0] lined_up;
 
         if (column == 0) begin : gen_first
-          assign lined_up = products[(row*8)*16 +: 16];
+          assign lined_up = products[(row*8)*PRODUCT_BITS +: PRODUCT_BITS];
         end else if (column == 8) begin : gen_last
-          assign lined_up = products[(row*8+7)*16 +: 16];
+          assign lined_up = products[(row*8+7)*PRODUCT_BITS +: PRODUCT_BITS];
         end else if (PASS == 2) begin : gen_middle
           reg patch_copy;
 
@@ -196,13 +199,14 @@ module dnr_aggregate #(
             patch_copy <= est_patch;
           end
 
-          assign lined_up = patch_copy ? products[(row*8+column-1)*16 +: 16] : products[(row*8+column)*16 +: 16];
+          assign lined_up = patch_copy ? products[(row*8+column-1)*PRODUCT_BITS +: PRODUCT_BITS]
+                                       : products[(row*8+column)*PRODUCT_BITS +: PRODUCT_BITS];
         end else begin : gen_straight
-          assign lined_up = products[(row*8+column)*16 +: 16];
+          assign lined_up = products[(row*8+column)*PRODUCT_BITS +: PRODUCT_BITS];
         end
 
         always @(posedge product_clock) begin
-          mac_product[(row*COLUMNS+column)*16 +: 16] <= lined_up;
+          mac_product[(row*COLUMNS+column)*PRODUCT_BITS +: PRODUCT_BITS] <= lined_up;
         end
       end
     end
@@ -297,7 +301,7 @@ module dnr_aggregate #(
         wire [31:0] shifted_half;
         wire [31:0] operand;
         wire [31:0] sum;
-        wire [15:0] weighted = mac_product[PAIR*16 +: 16];
+        wire [PRODUCT_BITS-1:0] weighted = mac_product[PAIR*PRODUCT_BITS +: PRODUCT_BITS];
         wire [WEIGHT_BITS-1:0] weight = mac_weight[row*WEIGHT_BITS +: WEIGHT_BITS];
 
         assign kept_half[PAIR*32 +: 32] = mac_half[PAIR] ? kept_upper : kept_lower;
@@ -313,7 +317,7 @@ module dnr_aggregate #(
         end
 
         assign operand = pair_shift[PAIR] ? shifted_half : kept_half[PAIR*32 +: 32];
-        assign sum[20:0] = operand[20:0] + {5'd0, weighted};
+        assign sum[20:0] = operand[20:0] + {{(21-PRODUCT_BITS){1'b0}}, weighted};
         assign sum[31:21] = operand[31:21] + {{(11-WEIGHT_BITS){1'b0}}, weight};
         assign window_next[LOWER*32 +: 32] = mac_hit[LOWER] ? sum : shifted_lower;
         assign window_next[UPPER*32 +: 32] = mac_hit[UPPER] ? sum : shifted_upper;
