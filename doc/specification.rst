@@ -713,7 +713,8 @@ item                 bits       format
 ===================  =========  ============================================
 pilot staging        8 x 7      per coefficient a nonzero flag and the log
                      per col    code L(abs P) (0 to 52), eight columns
-noisy staging        8 x 14     noisy coefficients, eight columns
+noisy staging        8 x 13     noisy coefficients, eight columns, bit 13
+                                restored from bit 12 (zero for DC)
 variance code        6          L(max(variance, 1)), one per patch
 gain index           8 x 6      clamp(2 L(abs P) - L(var) + 32, 0, 63), 0
                                 when P is 0
@@ -728,7 +729,9 @@ gain sum             14         running sum of a patch's gains
 L(v) is four times the position of the leading one of v plus the two bits
 that follow it, as in the model. Storing the pilot column as its code rather
 than its value halves the pilot staging (448 flops instead of 896) and moves
-the leading-one detection off the index stage. The sign of a product is
+the leading-one detection off the index stage. A forward coefficient of
+10-bit pixels lies within -4092 to 4092, and DC within 0 to 8182, so the
+noisy staging keeps 13 bits of each coefficient. The sign of a product is
 known from its inputs (a negative N and a nonzero g), so the rounding bias
 joins the product's own sum in the multiply stage and the last stage only
 saturates. The noisy column is chosen by a one-hot select that the look-up

@@ -138,8 +138,18 @@ module dnr_gain (
   end
 
   // Pilot and noisy staging, one gated half pass each
+  // A forward coefficient of 10-bit pixels stays within -4092 .. 4092, and
+  // DC within 0 .. 8182, so the noisy staging drops bit 13 and takes it back
+  // from bit 12, or as zero for DC.
   wire [447:0] pilot_store;
   wire [895:0] noisy_store;
+  wire [415:0] noisy_low;
+
+  generate
+    for (element = 0; element < 32; element = element + 1) begin : gen_noisy_low
+      assign noisy_low[element*13 +: 13] = lane_result[element*14 +: 13];
+    end
+  endgenerate
 
   genvar half;
   generate
@@ -148,7 +158,7 @@ module dnr_gain (
       wire pilot_clk;
       wire noisy_clk;
       reg  [223:0] pilot_half;
-      reg  [447:0] noisy_half;
+      reg  [415:0] noisy_half;
 
       dnr_clock_gate u_pilot_gate (
         .clk         (clk),
@@ -169,11 +179,16 @@ module dnr_gain (
       end
 
       always @(posedge noisy_clk) begin
-        noisy_half <= lane_result;
+        noisy_half <= noisy_low;
       end
 
       assign pilot_store[half*224 +: 224] = pilot_half;
-      assign noisy_store[half*448 +: 448] = noisy_half;
+
+      for (element = 0; element < 32; element = element + 1) begin : gen_noisy
+        wire [12:0] low = noisy_half[element*13 +: 13];
+        wire        top = (half == 0 && element == 0) ? 1'b0 : low[12];
+        assign noisy_store[half*448 + element*14 +: 14] = {top, low};
+      end
     end
   endgenerate
 
