@@ -719,9 +719,9 @@ variance code        6          L(max(variance, 1)), one per patch
 gain index           8 x 6      clamp(2 L(abs P) - L(var) + 32, 0, 63), 0
                                 when P is 0
 gain                 8 x 8      gain_table entry
-product              8 x 16     (N (g + g >> 7) + 128 - s) >> 8, where s
-                                is 1 when the product is negative
-gained staging       8 x 14     product saturated to 14 bits, eight columns
+product              14 + 7     (N (g + g >> 7) + 128 - s) >> 8, where s
+                     x 13       is 1 when the product is negative
+gained staging       8 x 14     product, eight columns
 column gain sum      11         sum of the column's eight gains
 gain sum             14         running sum of a patch's gains
 ===================  =========  ============================================
@@ -733,8 +733,10 @@ the leading-one detection off the index stage. A forward coefficient of
 10-bit pixels lies within -4092 to 4092, and DC within 0 to 8182, so the
 noisy staging keeps 13 bits of each coefficient. The sign of a product is
 known from its inputs (a negative N and a nonzero g), so the rounding bias
-joins the product's own sum in the multiply stage and the last stage only
-saturates. The noisy column is chosen by a one-hot select that the look-up
+joins the product's own sum in the multiply stage. Because g + (g >> 7) is
+at most 256, a rounded product is never larger than its noisy coefficient,
+so it needs no saturation and keeps the coefficient's width: 14 bits for
+element 0, which carries DC in column 0, and 13 for the others. The noisy column is chosen by a one-hot select that the look-up
 stage registers, one copy for each element. The column gain sum is
 registered beside the products and added into the running sum in the last
 stage. Patches A and B never use the path at the same time, so one running

@@ -263,13 +263,17 @@ module dnr_gain (
 
   // Wiener stage 3: products with the noisy column, rounding bias, gain sum
   // of the column. The product's sign is known from its inputs, so the bias
-  // of the rounding joins the product's sum here and the next stage only
-  // saturates.
-  wire [127:0] biased_products;
+  // of the rounding joins the product's sum here. Since g + (g >> 7) is at
+  // most 256, a rounded product is never larger than its noisy coefficient
+  // and cannot saturate. Element 0 carries DC in column 0 and keeps 14 bits,
+  // the other elements keep 13.
+  wire [104:0] biased_products;
   reg  [10:0]  column_gain_sum;
 
   generate
     for (element = 0; element < 8; element = element + 1) begin : gen_product
+      localparam WIDTH = (element == 0) ? 14 : 13;
+      localparam BASE = (element == 0) ? 0 : 13*element + 1;
       wire [7:0]         gain = gain_stage[element*8 +: 8];
       wire [8:0]         unity_gain = {1'b0, gain} + {8'd0, gain[7]};
       reg  [13:0]        picked;
@@ -286,7 +290,7 @@ module dnr_gain (
         end
       end
 
-      assign biased_products[element*16 +: 16] = product[23:8];
+      assign biased_products[BASE +: WIDTH] = product[WIDTH+7:8];
     end
   endgenerate
 
@@ -304,7 +308,7 @@ module dnr_gain (
   reg         product_first;
   reg         product_last;
   reg [7:0]   product_pick;
-  reg [127:0] product_stage;
+  reg [104:0] product_stage;
   reg [10:0]  product_gain_sum;
 
   always @(posedge clk) begin
@@ -324,19 +328,23 @@ module dnr_gain (
     product_gain_sum <= column_gain_sum;
   end
 
-  // Wiener stage 4: saturation into the gained staging, pass-2 weights
+  // Wiener stage 4: gained staging, pass-2 weights
   // Patches A and B never share the path, so one running gain sum serves
   // both. The weight takes the last column's sum straight from the stage.
   wire [111:0] rounded;
 
+  // Elements 1 to 7 are sign-extended.
+  /* verilator lint_off WIDTHEXPAND */
   generate
     for (element = 0; element < 8; element = element + 1) begin : gen_round
-      wire signed [15:0] shifted = product_stage[element*16 +: 16];
-      wire               high = (shifted[15] == 1'b0) && (shifted[14:13] != 2'b00);
-      wire               low = (shifted[15] == 1'b1) && (shifted[14:13] != 2'b11);
-      assign rounded[element*14 +: 14] = high ? 14'h1fff : (low ? 14'h2000 : shifted[13:0]);
+      localparam WIDTH = (element == 0) ? 14 : 13;
+      localparam BASE = (element == 0) ? 0 : 13*element + 1;
+      wire signed [WIDTH-1:0] stored = product_stage[BASE +: WIDTH];
+      wire signed [13:0]      widened = stored;
+      assign rounded[element*14 +: 14] = widened;
     end
   endgenerate
+  /* verilator lint_on WIDTHEXPAND */
 
   generate
     for (column = 0; column < 8; column = column + 1) begin : gen_gained
