@@ -721,7 +721,8 @@ gain index           8 x 6      clamp(2 L(abs P) - L(var) + 32, 0, 63), 0
 gain                 8 x 8      gain_table entry
 product              14 + 7     (N (g + g >> 7) + 128 - s) >> 8, where s
                      x 13       is 1 when the product is negative
-gained staging       8 x 14     product, eight columns
+gained staging       8 x 13     product, eight columns, bit 13 restored
+                                from bit 12 (zero for DC)
 column gain sum      11         sum of the column's eight gains
 gain sum             14         running sum of a patch's gains
 ===================  =========  ============================================
@@ -736,7 +737,8 @@ known from its inputs (a negative N and a nonzero g), so the rounding bias
 joins the product's own sum in the multiply stage. Because g + (g >> 7) is
 at most 256, a rounded product is never larger than its noisy coefficient,
 so it needs no saturation and keeps the coefficient's width: 14 bits for
-element 0, which carries DC in column 0, and 13 for the others. The noisy column is chosen by a one-hot select that the look-up
+element 0, which carries DC in column 0, and 13 for the others. The gained
+staging keeps 13 bits of each product for the same reason. The noisy column is chosen by a one-hot select that the look-up
 stage registers, one copy for each element. The column gain sum is
 registered beside the products and added into the running sum in the last
 stage. Patches A and B never use the path at the same time, so one running

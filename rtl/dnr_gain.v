@@ -346,10 +346,20 @@ module dnr_gain (
   endgenerate
   /* verilator lint_on WIDTHEXPAND */
 
+  // Like the noisy staging, a gained column keeps 13 bits of each element,
+  // and bit 13 is taken back from bit 12, or as zero for DC.
+  wire [103:0] rounded_low;
+
+  generate
+    for (element = 0; element < 8; element = element + 1) begin : gen_rounded_low
+      assign rounded_low[element*13 +: 13] = rounded[element*14 +: 13];
+    end
+  endgenerate
+
   generate
     for (column = 0; column < 8; column = column + 1) begin : gen_gained
       wire gained_clk;
-      reg  [111:0] gained_column;
+      reg  [103:0] gained_column;
 
       dnr_clock_gate u_gate (
         .clk         (clk),
@@ -359,10 +369,14 @@ module dnr_gain (
       );
 
       always @(posedge gained_clk) begin
-        gained_column <= rounded;
+        gained_column <= rounded_low;
       end
 
-      assign gained[column*112 +: 112] = gained_column;
+      for (element = 0; element < 8; element = element + 1) begin : gen_element
+        wire [12:0] low = gained_column[element*13 +: 13];
+        wire        top = (column == 0 && element == 0) ? 1'b0 : low[12];
+        assign gained[column*112 + element*14 +: 14] = {top, low};
+      end
     end
   endgenerate
 
