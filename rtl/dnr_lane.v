@@ -215,12 +215,15 @@ module dnr_lane (
     end
   endgenerate
 
-  reg [111:0] stage4;
+  // The result register holds the complement. The flops have only a QN
+  // output, and the register file and the gain unit's staging load the true
+  // result, so they now take QN with no inverter between.
+  reg [111:0] stage4_stored;
 
   always @(posedge lane_clk) begin
-    stage4 <= rounded;
+    stage4_stored <= ~rounded;
   end
 
-  assign result = stage4;
+  assign result = ~stage4_stored;
 
 endmodule
