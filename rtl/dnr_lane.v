@@ -26,12 +26,16 @@ module dnr_lane (
 
   // Operand register
   // The inverse flag is kept once for each output of a stage, because it
-  // selects every bit there.
-  reg [111:0] stage0;
+  // selects every bit there. The operands are kept as their complement.
+  // The flops have only QN, and from the complement synthesis builds the
+  // lane's adders with more full adders and fewer cells in all.
+  reg [111:0] stage0_stored;
   reg [7:0]   inverse0;
 
+  wire [111:0] stage0 = ~stage0_stored;
+
   always @(posedge lane_clk) begin
-    stage0   <= operand_in;
+    stage0_stored <= ~operand_in;
     inverse0 <= {8{inverse_in}};
   end
 
