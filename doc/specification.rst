@@ -676,6 +676,15 @@ The four lanes share one enable and each has its own clock gate, open while
 any issue is in flight. The parameter ``LANES`` must stay 4, since the table, the register
 file and the gain unit are laid out for four lanes.
 
+The operand and result registers hold the complement of their values
+(``stage0_stored`` and ``stage4_stored``), and the lane inverts them again
+where they are read, so the port ``result`` is the true value. Because the
+flops have only a QN output, the register file entries and the gain unit's
+noisy staging, which copy the result, then take QN straight to D instead of
+through an inverter on every bit. The complemented operands save no
+inverters of their own, but synthesis builds the lane's adders from them in
+about 760 fewer cells.
+
 Register file
 ~~~~~~~~~~~~~
 
