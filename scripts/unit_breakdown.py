@@ -356,7 +356,8 @@ def main():
         if target is None:
             continue
         base = register_base(cells[target][1])
-        if units[target] in ("u_agg1", "u_agg2") and base == "window":
+        window_cell = base == "window" or (base == "value" and ".gen_window[" in cells[target][1])
+        if units[target] in ("u_agg1", "u_agg2") and window_cell:
             cause[index] = "window"
         elif units[target].startswith("lane") and LANE_PRODUCTS.match(base):
             cause[index] = "products"
@@ -380,7 +381,7 @@ def main():
     for index in reached:
         target = owner.get(index)
         if (index not in cause and target is not None and units[target].startswith("lane")
-                and register_base(cells[target][1]) == "stage0"):
+                and register_base(cells[target][1]) in ("stage0", "stage0_stored")):
             cause[index] = "read"
 
     # Table
