@@ -67,6 +67,8 @@ check-invariants-bad:
 	grep -q "INVARIANT gain: lane result of an issue without a job kept" $(OWN_BAD)/file_write_any.log
 	! scripts/invariants.sh tests/faults/half_hit_apart.patch > $(OWN_BAD)/half_hit_apart.log 2>&1
 	grep -q "INVARIANT pass 1: window row 1, column 2 hit apart from its half's gate" $(OWN_BAD)/half_hit_apart.log
+	! scripts/invariants.sh tests/faults/early_step.patch > $(OWN_BAD)/early_step.log 2>&1
+	grep -q "INVARIANT pass [12]: window hit in the cycle of a step" $(OWN_BAD)/early_step.log
 	! scripts/invariants.sh tests/faults/noise_bit_stuck.patch > $(OWN_BAD)/noise_bit_stuck.log 2>&1
 	grep -q "INVARIANT tables: noise entry 16 holds 6744, last written 7000" $(OWN_BAD)/noise_bit_stuck.log
 	@echo "check-invariants-bad: every invariant failed on its bad input"

@@ -1080,29 +1080,33 @@ window. The product register already holds one product for each window
 column (pass 2 moves patch B one column to the right there), and the same
 edge registers an add enable for every window cell. The window's adders
 therefore start from registers alone. For the same reason the estimate
-register keeps the weight once for each pixel, and the step select is kept
-once for each adder (32 flops in pass 1, 36 in pass 2). A product is at
+register keeps the weight once for each pixel. A product is at
 most 63 x 1023 = 64,449 in pass 1 and 31 x 1023 = 31,713 in pass 2, so the
 product register keeps 16 bits a product in pass 1 and 15 in pass 2.
 
 A half of an estimate adds into rows 0 to 3 or rows 4 to 7, never both, so
 rows r and r + 4 of a column share one adder. A register copy of the half
-picks the adder's operand from the two cells, or from the two cells that
-enter in their place when the add falls on a step, and the add enables
-choose between the sum and the kept or shifted cell. Each half of a window
-column has its own clock gate, enabled when that half adds or the window
-steps, so a cell that does neither keeps its value with no hold
-multiplexer.
+picks the adder's operand from the two cells as they stand, and the add
+enables choose between the sum and the shifted cell. The adder has no path
+from the shifted cells, because no half adds in the cycle of a step (see
+below). Each half of a window column has its own clock gate, enabled when
+that half adds or the window steps, so a cell that does neither keeps its
+value with no hold multiplexer.
 
 The window follows the estimates, and the tag tells it how many
 halves a job brings (two for pass 1, two for each valid pass-2 patch). In
 the cycle after a job's last half is added the window steps: it shifts left
 by two columns, the two staging columns enter on the right, and the two
 columns that leave are written back to the ring in that cycle and the
-next. The first half of the next job may be added in that very cycle,
-since it adds into the shifted window. After the step the staging columns
-are read from the ring for the step that follows. So a job's estimates may
-have any fixed latency and spread, as long as they come in job order.
+next. After the step the staging columns are read from the ring for the
+step that follows. A job's estimates may have any fixed latency and spread,
+as long as they come in job order and the next job's first half does not
+follow a job's last half in the very next cycle, which would add into the
+window in the cycle of the step. In the schedule the next job's first half
+comes at least 15 cycles after a job's last half, and a frame header discards estimates for 128 cycles, longer
+than any job of the closed frame takes to leave the lanes, while the new
+frame's first job needs lines of input. The testbench checks on every run
+that no window cell is hit in the cycle of a step.
 
 At the end of a line (the job whose tag marks its last patch) the step is
 followed by three more steps for pass 1 and four for pass 2, with no
@@ -1241,8 +1245,9 @@ Each window has its own ``dnr_clock_gate`` with its test enable on
 ``scan_en``. The pass-1 and pass-2 pixel windows are enabled at the
 boundary that takes a job. A window of sums has one gate for each half of
 each column (16 in pass 1, 18 in pass 2), enabled in the cycles in which
-that half adds or the window steps. In each aggregation unit the estimate register and the
-product register have a gate too, enabled by the accepted estimate and by
+that half adds or the window steps, which never fall in the same cycle.
+In each aggregation unit the estimate register and the product register
+have a gate too, enabled by the accepted estimate and by
 its valid one cycle later. A load enable there would put one signal in
 front of about a thousand multiplexers. The other registers of the unit
 that load as a group have gates of their own for the same reason, in

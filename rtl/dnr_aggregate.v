@@ -232,11 +232,9 @@ module dnr_aggregate #(
 
   // Steps
   // A sweep step is decided a cycle ahead, so that the step signal, which
-  // selects every window flop, comes straight from registers. Each adder of
-  // the window has its own copy of the select to keep that fan-out low.
+  // opens every window gate, comes straight from registers.
   reg              step_forced;
   reg              sweep_go;
-  reg  [4*COLUMNS-1:0] pair_shift;
   reg  [2:0]       steps_left;
   reg              retire_pending;
   wire             staging_ready;
@@ -249,17 +247,14 @@ module dnr_aggregate #(
     if (rst | frame_header) begin
       step_forced <= 1'b0;
       sweep_go <= 1'b0;
-      pair_shift <= {(4*COLUMNS){1'b0}};
       steps_left <= 3'd0;
     end else if (frame_open) begin
       step_forced <= 1'b0;
       sweep_go <= 1'b0;
-      pair_shift <= {(4*COLUMNS){1'b0}};
       steps_left <= OPEN_STEPS;
     end else begin
       step_forced <= mac_valid & mac_last;
       sweep_go <= sweep_ready;
-      pair_shift <= {(4*COLUMNS){(mac_valid & mac_last) | sweep_ready}};
       if (mac_valid & mac_line_end) begin
         steps_left <= LINE_STEPS;
       end else if (sweep_ready) begin
@@ -280,13 +275,14 @@ module dnr_aggregate #(
   // A cell is {weight sum, sum}; window rows are lines y0 to y0 + 7.
   // Rows r and r + 4 of a column share one adder, because an estimate half
   // adds into rows 0 to 3 or rows 4 to 7 only. The adder takes the cell of
-  // the half, shifted when the add falls on a step, and each half of a
-  // column has its own clock gate, so that a cell that neither adds nor
-  // steps keeps its value without a hold multiplexer.
+  // the half as it stands: a step follows a job's last half by two cycles
+  // and a sweep step waits for the estimate pipeline to empty, so no half
+  // adds in the cycle of a step (the window invariants check this). Each
+  // half of a column has its own clock gate, so that a cell that neither
+  // adds nor steps keeps its value without a hold multiplexer.
   wire [32*CELLS-1:0]     window;
   wire [511:0]            staging;
   wire [32*CELLS-1:0]     window_next;
-  wire [32*4*COLUMNS-1:0] kept_half;
 
   generate
     for (row = 0; row < 4; row = row + 1) begin : gen_row
@@ -298,25 +294,19 @@ module dnr_aggregate #(
         wire [31:0] kept_upper = window[UPPER*32 +: 32];
         wire [31:0] shifted_lower;
         wire [31:0] shifted_upper;
-        wire [31:0] shifted_half;
-        wire [31:0] operand;
+        wire [31:0] operand = mac_half[PAIR] ? kept_upper : kept_lower;
         wire [31:0] sum;
         wire [PRODUCT_BITS-1:0] weighted = mac_product[PAIR*PRODUCT_BITS +: PRODUCT_BITS];
         wire [WEIGHT_BITS-1:0] weight = mac_weight[row*WEIGHT_BITS +: WEIGHT_BITS];
 
-        assign kept_half[PAIR*32 +: 32] = mac_half[PAIR] ? kept_upper : kept_lower;
-
         if (column + 2 < COLUMNS) begin : gen_inner
           assign shifted_lower = window[(LOWER+2)*32 +: 32];
           assign shifted_upper = window[(UPPER+2)*32 +: 32];
-          assign shifted_half = kept_half[(PAIR+2)*32 +: 32];
         end else begin : gen_edge
           assign shifted_lower = staging[(column+2-COLUMNS)*256 + row*32 +: 32];
           assign shifted_upper = staging[(column+2-COLUMNS)*256 + (row+4)*32 +: 32];
-          assign shifted_half = mac_half[PAIR] ? shifted_upper : shifted_lower;
         end
 
-        assign operand = pair_shift[PAIR] ? shifted_half : kept_half[PAIR*32 +: 32];
         assign sum[20:0] = operand[20:0] + {{(21-PRODUCT_BITS){1'b0}}, weighted};
         assign sum[31:21] = operand[31:21] + {{(11-WEIGHT_BITS){1'b0}}, weight};
         assign window_next[LOWER*32 +: 32] = mac_hit[LOWER] ? sum : shifted_lower;

@@ -156,13 +156,15 @@ endmodule
 // Each half of a window column has one clock gate, opened by the hit of its
 // first row. A hit on another row of the half that the gate does not share
 // is lost, or taken in the next step, so every row of a half must be hit in
-// the same cycles.
+// the same cycles. The adders take the cells as they stand, so a hit in the
+// cycle of a step would add into a column that is leaving.
 module dnr_window_invariants #(
   parameter PASS = 1,
   parameter COLUMNS = 8
 ) (
   input wire                 clk,
   input wire                 rst,
+  input wire                 step_now,
   input wire [8*COLUMNS-1:0] mac_hit
 );
 
@@ -177,6 +179,8 @@ module dnr_window_invariants #(
             else $error("INVARIANT pass %0d: window row %0d, column %0d hit apart from its half's gate", PASS, row, column);
         end
       end
+      assert (!step_now || mac_hit == '0)
+        else $error("INVARIANT pass %0d: window hit in the cycle of a step", PASS);
     end
   end
 

@@ -10,9 +10,10 @@ bind dnr_aggregate dnr_aggregate_invariants #(.PASS(PASS)) u_invariants (
 );
 
 bind dnr_aggregate dnr_window_invariants #(.PASS(PASS), .COLUMNS(COLUMNS)) u_window_invariants (
-  .clk     (clk),
-  .rst     (rst),
-  .mac_hit (mac_hit)
+  .clk      (clk),
+  .rst      (rst),
+  .step_now (step_now),
+  .mac_hit  (mac_hit)
 );
 
 bind dnr_config dnr_table_invariants u_invariants (
