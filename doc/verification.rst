@@ -552,8 +552,8 @@ mutant. It follows the one line that the mutant changes to the registers
 that it reaches, which was done by reading the RTL: ``fetch_wanted`` feeds
 only the skip, the grant and the staging address, a step clears the fetch
 state and holds the ring port, and a step is the only reader of the
-staging registers, because ``pair_shift`` equals ``step_now`` after every
-reset. ``pass2_jobs`` takes the pilot results of pass 1 free, which allows
+staging registers, because an edge cell of the window takes the staging
+value only when its clock gate opens without a hit, and that is a step. ``pass2_jobs`` takes the pilot results of pass 1 free, which allows
 more than the pass-1 aggregation gives.
 
 The proofs show the staging invariant for pass 2 with the same exception as
