@@ -113,35 +113,39 @@ module dnr_core #(
   wire [447:0] lane_result;
 
   genvar lane;
+  genvar column;
   genvar element;
+
+  // Pass-2 window selects
+  wire [3:0] window_select = {source_pilot && issue_half, source_pilot && !issue_half,
+                              source_noisy && issue_half, source_noisy && !issue_half};
 
   generate
     for (lane = 0; lane < LANES; lane = lane + 1) begin : gen_lane
       wire [111:0] operand_in;
 
+      // Patch b sits one column right of patch a, so each window column is
+      // picked once here and shared by the two elements that can take it.
+      wire [89:0] window_column;
+
+      for (column = 0; column < 9; column = column + 1) begin : gen_column
+        wire [9:0] noisy_low = p2_noisy[(lane*9 + column)*10 +: 10];
+        wire [9:0] noisy_high = p2_noisy[((lane + 4)*9 + column)*10 +: 10];
+        wire [9:0] pilot_low = p2_pilot[(lane*9 + column)*10 +: 10];
+        wire [9:0] pilot_high = p2_pilot[((lane + 4)*9 + column)*10 +: 10];
+        assign window_column[column*10 +: 10] = ({10{window_select[0]}} & noisy_low) |
+                                                ({10{window_select[1]}} & noisy_high) |
+                                                ({10{window_select[2]}} & pilot_low) |
+                                                ({10{window_select[3]}} & pilot_high);
+      end
+
       for (element = 0; element < 8; element = element + 1) begin : gen_element
         wire [9:0]  pass1_low = p1_window[(lane*8 + element)*10 +: 10];
         wire [9:0]  pass1_high = p1_window[((lane + 4)*8 + element)*10 +: 10];
-        wire [9:0]  noisy_low_a = p2_noisy[(lane*9 + element)*10 +: 10];
-        wire [9:0]  noisy_low_b = p2_noisy[(lane*9 + element + 1)*10 +: 10];
-        wire [9:0]  noisy_high_a = p2_noisy[((lane + 4)*9 + element)*10 +: 10];
-        wire [9:0]  noisy_high_b = p2_noisy[((lane + 4)*9 + element + 1)*10 +: 10];
-        wire [9:0]  pilot_low_a = p2_pilot[(lane*9 + element)*10 +: 10];
-        wire [9:0]  pilot_low_b = p2_pilot[(lane*9 + element + 1)*10 +: 10];
-        wire [9:0]  pilot_high_a = p2_pilot[((lane + 4)*9 + element)*10 +: 10];
-        wire [9:0]  pilot_high_b = p2_pilot[((lane + 4)*9 + element + 1)*10 +: 10];
-
         wire [9:0]  pass1_pixel = issue_half ? pass1_high : pass1_low;
-        wire [9:0]  noisy_low = issue_patch ? noisy_low_b : noisy_low_a;
-        wire [9:0]  noisy_high = issue_patch ? noisy_high_b : noisy_high_a;
-        wire [9:0]  pilot_low = issue_patch ? pilot_low_b : pilot_low_a;
-        wire [9:0]  pilot_high = issue_patch ? pilot_high_b : pilot_high_a;
-        wire [9:0]  noisy_pixel = issue_half ? noisy_high : noisy_low;
-        wire [9:0]  pilot_pixel = issue_half ? pilot_high : pilot_low;
-
-        wire [9:0]  pixel = ({10{source_pass1}} & pass1_pixel) |
-                            ({10{source_noisy}} & noisy_pixel) |
-                            ({10{source_pilot}} & pilot_pixel);
+        wire [9:0]  window_pixel = issue_patch ? window_column[(element + 1)*10 +: 10] :
+                                                 window_column[element*10 +: 10];
+        wire [9:0]  pixel = ({10{source_pass1}} & pass1_pixel) | window_pixel;
 
         wire [13:0] file_value = file_read[(lane*8 + element)*14 +: 14];
         wire [13:0] threshold_value = thresholded[(lane*8 + element)*14 +: 14];
