@@ -473,7 +473,10 @@ phase 31, which we call the boundary, and cycle 0 of the job is the phase 0
 that follows. The windows (``p1_window``, ``p2_noisy``, ``p2_pilot``) are read
 directly in the issue cycles of the forward first passes, all of which fall
 within cycles 0 to 31, so the stream side must hold them stable through that
-period.
+period. Because patch B lies one column to the right of patch A, each lane
+picks each of its nine pass-2 window columns once (noisy or pilot, low or
+high half), and element e of the lane then takes column e for patch A or
+column e + 1 for patch B.
 
 A job is eight 2D transforms. We name them as follows.
 
