@@ -206,9 +206,9 @@ Results
      - not run on the current RTL; pass on the RTL of release 1.0 (run
        abort-01)
    * - line coverage
-     - 100% (1,018 of 1,018)
+     - 100% (1,010 of 1,010)
    * - branch coverage
-     - 99.2% (485 of 489)
+     - 99.6% (473 of 475)
    * - mutants over all modules
      - 26 of 30 caught (at least 26)
    * - mutants in control logic
@@ -221,9 +221,8 @@ Results
      - pass; each bad input fails for its reason
 
 These figures come from the sign-off's lock, design, bench, coverage and
-mutants groups (``make function``) on the RTL after the clock gates, the
-shared window adders and the narrower lane registers went in (commit
-``eded4f5``). The mutants were drawn again on that RTL. Against run
+mutants groups (``make function``) on the RTL of release 1.1, frozen at
+commit ``84371f0``. The mutants were drawn again on that RTL. Against run
 signoff-03, on the RTL of release 1.0:
 
 .. list-table::
@@ -234,10 +233,10 @@ signoff-03, on the RTL of release 1.0:
      - current RTL
    * - lines covered
      - 1,033 of 1,033
-     - 1,018 of 1,018
+     - 1,010 of 1,010
    * - branches covered
      - 524 of 528
-     - 485 of 489
+     - 473 of 475
    * - mutants caught, all modules
      - 29 of 30
      - 26 of 30
@@ -245,8 +244,9 @@ signoff-03, on the RTL of release 1.0:
      - 18 of 20, one set aside and redrawn
      - 17 of 20
 
-The four branches not taken are the two saturation arms of the 14-bit
-rounding in ``dnr_lane`` and in ``dnr_gain``. We found no input that
+The two branches not taken are the saturation arms of the 14-bit rounding
+in ``dnr_lane``. The gain unit's product stage no longer saturates, because
+a gained coefficient is never larger than its noisy one. We found no input that
 reaches them. The transform is orthonormal and every Wiener gain is at most
 1, so a coefficient or an intermediate sample stays near the patch's
 energy bound of 8 x 1,023 = 8,184, below the limit of 8,191. The DC of a
@@ -324,18 +324,17 @@ mode.
    * - Mutant
      - Why no run sees it
      - Settled by
-   * - 27, row 1 of window column 2 in pass 1 is also hit by half-1
+   * - 29, row 1 of window column 2 in pass 1 is also hit by half-1
        estimates (``est_q_half == row[2]`` stuck at 1 in
        ``u_agg1.gen_hit[1].gen_column[2].half_match``)
      - Rows 0 to 3 of a column are clocked through one gate, which opens
        on the hit of row 0 or on a step. The extra hit of row 1 therefore
-       changes that row only when a half-1 product meets a step. By reading
-       the RTL, pass 1 never has one: a sweep step waits until no estimate
-       is in the product stage, and a forced step comes in the cycle after
-       the last product of a job, whose next estimates come a schedule
-       period later. The bench passes all 12 runs with the mutant.
+       changes that row only when a half-1 product meets a step. No hit
+       falls in the cycle of a step, which the window invariant checks in
+       every run (bad input ``early_step.patch``) and which the window's
+       adders now rely on. The bench passes all 12 runs with the mutant.
      - invariant of the window hits, bad input ``half_hit_apart.patch``
-   * - 24, bit 8 of noise entry 16 stuck at 0
+   * - 25, bit 8 of noise entry 16 stuck at 0
        (``u_cfg.gen_entry[16].noise_low[8]``)
      - Only the quiet case writes a 1 into that bit (7,000 in entry 16),
        and there every threshold lies above every AC coefficient, so 6,744
