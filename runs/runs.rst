@@ -145,3 +145,13 @@ the stage that gives the figure.
      - --
      - --
      - 20,421
+   * - recovery-02
+     - ``84371f0``
+     - synthesis and timing-driven placement of each change of release 1.1
+     - 104,542
+     - +19.0 (placement)
+     - --
+     - --
+     - --
+     - --
+     - 16,462
