@@ -14,6 +14,7 @@ set block [ord::get_db_block]
 # A RAM behind a clock gate of its own leaves its pin on the gate, and the
 # gate's clock pin moves in its place.
 set ram_pins {}
+set ram_taps {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set pin [$inst findITerm clk]
@@ -86,10 +87,19 @@ foreach entry $ram_pins {
 
     # A RAM's own clock gate stands in for the leaf buffer. The RTL's gate is
     # the smallest, which gave the macro pin a 390 ps slew and a clock 200 ps
-    # late, so it takes the drive of a clock buffer.
+    # late, so it takes the drive of a clock buffer. Its tap is chosen once
+    # the tree is timed, below.
     if {$gated} {
         [$pin getInst] swapMaster [[ord::get_db] findMaster $ram_clock_gate]
         $pin connect $parent
+        set grandparent ""
+        set parent_driver [$parent getFirstOutput]
+        if {$parent_driver ne "NULL" && [string match {BUF*} [[[$parent_driver getInst] getMaster] getName]]} {
+            foreach iterm [[$parent_driver getInst] getITerms] {
+                if {[$iterm isInputSignal]} { set grandparent [$iterm getNet] }
+            }
+        }
+        lappend ram_taps [list $pin [list $leaf $parent $grandparent]]
         puts "$name clocks its RAM from [$parent getName] beside [$leaf_buffer getName]"
         continue
     }
@@ -118,6 +128,54 @@ source flow/scan_order.tcl
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# RAM clock taps
+# A gate on the parent of the nearest leaf put one RAM 43 ps before the
+# mean register arrival and another 36 ps after it, which broke the 60 ps
+# skew target. Each gate now tries the leaf net, its parent and the
+# parent's parent, and keeps the tap whose slow-corner arrival at the
+# macro's clock pin lies nearest the registers' mean.
+set arrival_sum 0.0
+set arrival_count 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![$master isSequential] || [string match ICG* [$master getName]]} continue
+    set arrival [get_property [get_pins "[$inst getName]/CLK"] arrival_max_rise]
+    set arrival_sum [expr {$arrival_sum + $arrival}]
+    incr arrival_count
+}
+set register_mean [expr {$arrival_sum / $arrival_count}]
+puts [format "register clock arrival, mean %.1f ps over %d pins" $register_mean $arrival_count]
+foreach entry $ram_taps {
+    lassign $entry pin taps
+    set gate [$pin getInst]
+    set ram_pin ""
+    foreach iterm [$gate getITerms] {
+        if {[$iterm isOutputSignal]} {
+            foreach load [[$iterm getNet] getITerms] {
+                if {[[[$load getInst] getMaster] isBlock]} { set ram_pin "[[$load getInst] getName]/clk" }
+            }
+        }
+    }
+    set best ""
+    set best_offset 1e30
+    foreach tap $taps {
+        if {$tap eq ""} continue
+        $pin disconnect
+        $pin connect $tap
+        estimate_parasitics -placement
+        set offset [expr {[get_property [get_pins $ram_pin] arrival_max_rise] - $register_mean}]
+        puts [format "%s on %s: %+.1f ps from the mean" $ram_pin [$tap getName] $offset]
+        if {abs($offset) < abs($best_offset)} {
+            set best $tap
+            set best_offset $offset
+        }
+    }
+    $pin disconnect
+    $pin connect $best
+    puts [format "%s keeps %s (%+.1f ps)" $ram_pin [$best getName] $best_offset]
+}
 estimate_parasitics -placement
 
 # Repair
