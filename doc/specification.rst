@@ -283,6 +283,20 @@ output logic at the east edge. The RAMs stand unturned, because their 267
 pins lie on M4, a horizontal layer, along one 84 um edge, and only a
 vertical pin edge is reached by preferred-direction M4.
 
+Release 1.1 keeps this outline, the pins, their order and the macro
+places. The recovery gave no reason to move them: the breakdown of run
+recovery-01 found the area in the logic, not in the floorplan. Its
+standard cells take 17,299 um2 against 20,421, so the utilization falls
+from 54.6% to 48.9%. The placement density stays at 0.60, and the freed
+room stays as free rows around the cell groups. The worst setup paths of
+the release layout run inside the gain unit (noisy staging to the product
+stage) and the lanes' second stage, through about 20 cells with short
+wires. The congestion map of global routing has one spot above the
+router's easy fill (119%, with 0.4% of the die above 100%), over the west
+edge of the pass-2 RAM ``u_agg2.u_ram0`` at the south edge of the die, and
+it routes without a violation. Spreading the cells would
+lengthen their wires and their power without shortening those paths.
+
 RTL freeze
 ~~~~~~~~~~
 
