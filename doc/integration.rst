@@ -271,38 +271,24 @@ fills have none. Each group holds the cells below, all RVT.
      - drive the nets ``spare_xCCyRR_high`` and ``spare_xCCyRR_low``
 
 The block thus holds 1,392 spare cells and 232 tie cells, 216.5 um2 or
-1.05% of its 20,598 um2 of standard cells. No spare output drives a net.
-The cells are placed and fixed before the first global placement and kept
-out of every repair, so the later stages place and route around them. The
-spare flops are the exception to the repair rule, because the clock tree
-builder must connect them. They are timed registers like the others, but
-plain flops, so a fix that uses one adds a register outside the scan
-chains.
+1.25% of its 17,299 um2 of standard cells, counted in the cell area that
+the sign-off measures. No spare output drives a net. The cells are placed
+and fixed before the first global placement and kept out of every repair,
+so the later stages place and route around them. The spare flops are the
+exception to the repair rule, because the clock tree builder must connect
+them. They are timed registers like the others, but plain flops, so a fix
+that uses one adds a register outside the scan chains.
 
-The spare flops add 232 clock pins to the tree, 24,114 in all. The clock
-check of ``make check-layout`` on that layout read 35.6 ps of skew and
-268.1 to 303.7 ps of insertion delay at SS.
+The spare flops add 232 of the tree's 23,582 clock pins at registers and
+RAMs. The clock check of ``make check-layout`` reads 38.1 ps of skew over
+them and 283.9 to 322.0 ps of insertion delay at SS.
 
 A spare is named ``spare_xCCyRR_KIND_N``, where ``CC`` counts tiles from the
 west and ``RR`` from the south, for example ``spare_x05y03_nand_0`` at
 (113.292, 71.820) um. ``make spares`` lists every spare of the final layout
 in ``build/final/spares.txt``, with its lower left corner in um from the
-die's origin, its orientation and whether its output is used yet.
-
-These figures come from release 1.0's netlist built with the spare cells
-(``make final THREADS=4`` at commit ``63d2d71``). The other sections of
-this page describe run signoff-03, whose layout has no spare cells.
-A sign-off run of that layout with the checks that the spares touch
-(``--only equiv,rtl,structure,placement,routing,lvs,parasitics,slack,clocks,electrical,constrained``)
-passed each of them. Its worst setup slack at SS was 17.5 ps, against
-30.6 ps in signoff-03, and hold at FF was 7.0 ps. The flow's own final
-report read 11.1 ps at SS, and 24.8 ps for the same netlist built without
-spare cells at the same thread count. In both builds the worst path is
-one whose capture clock arrives about 40 ps before its launch clock. The
-spares change both the placement and the clock tree, and these two builds
-do not tell apart which of them cost the slack. The own floorplan, scan
-shift, threshold-voltage and clock checks passed on the final layout. The
-whole sign-off was not run on it.
+die's origin, its orientation and whether its output is used yet, and
+finds each of them in the GDS at that place.
 
 Stream rules
 ------------
