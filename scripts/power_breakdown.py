@@ -72,7 +72,7 @@ def clock_pin_energy(path):
 
 def clock_edges(path, clock):
     for line in open(path):
-        match = re.match(r'set\s+"::so::activity\(' + clock + r'\)"\s+\{(\S+)\s+(\S+)\}', line)
+        match = re.match(r'set\s+"::so::activity\(' + re.escape(clock) + r'\)"\s+\{(\S+)\s+(\S+)\}', line)
         if match:
             return float(match.group(1))
     fail(f"{path}: no activity of {clock}")
@@ -117,10 +117,12 @@ def main():
     counts = collections.Counter()
     ram_internal = 0.0
     rams = 0
+    ram_edges = 0.0
     for name, cell, values in rows:
         if cell.startswith("fakeram"):
             kind = "RAMs, view"
             rams += 1
+            ram_edges += clock_edges(activity_path, name + ".clk")
             ram_internal += values[0]
             unit = unit_breakdown.unit_of(name)
         elif groups.get(name) == "clock":
@@ -147,8 +149,9 @@ def main():
     if rams == 0:
         fail("no RAM in the table")
 
-    # RAM view: clock pin energy at every edge, whatever ce is
-    clock_pin_mw = (energy["rise_power"] + energy["fall_power"]) / 2 * edges * 1e-9 * rams
+    # RAM view: clock pin energy at every edge that reaches the macro's pin,
+    # whatever ce is (the RAMs sit behind clock gates from release 1.1 on)
+    clock_pin_mw = (energy["rise_power"] + energy["fall_power"]) / 2 * ram_edges * 1e-9
     limit_mw = sum(macro_mw.values()) * rams if len(macro_mw) == 1 else None
     if limit_mw is None:
         fail("more than one RAM kind in [power] macro_mw")
@@ -174,7 +177,8 @@ def main():
     print(f"{'total':34}{sum(counts[kind] for kind in order):8d}{total[0]:10.2f}{total[1]:10.2f}"
           f"{total[2]:9.2f}{grand:9.2f}")
     print(f"clock pin energy {energy['rise_power']} pJ rise, {energy['fall_power']} pJ fall, "
-          f"{edges:.4g} edges/s; {counts['no power']} instances draw no power")
+          f"{edges:.4g} edges/s at core_clk, {ram_edges / rams:.4g} edges/s at a RAM's clock pin on average; "
+          f"{counts['no power']} instances draw no power")
     print()
 
     print(f"{'unit':16}{'registers':>10}{'reg mW':>9}{'logic mW':>10}{'RAM mW':>9}{'total':>9}")
