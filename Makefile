@@ -160,6 +160,9 @@ check-floorplan: $(CHECKED)/dnr.odb $(BUILD)/floorplan/dnr.odb
 	@mkdir -p $(BUILD)/check
 	! python3 scripts/check_floorplan.py tests/cases/floorplan_turned_ram.def tests/cases/floorplan_turned_ram.def > $(BUILD)/check/floorplan_bad.log
 	grep -q "u_agg1.u_ram1.u_macro is turned" $(BUILD)/check/floorplan_bad.log
+	sed 's/^set utilization .*/set utilization 0.40/' flow/settings.tcl > $(BUILD)/check/settings_small_plan.tcl
+	! python3 scripts/check_floorplan.py $(BUILD)/floorplan/dnr.def $(CHECKED)/dnr.def $(BUILD)/check/settings_small_plan.tcl > $(BUILD)/check/floorplan_small_plan.log
+	grep -q "above the 40% that the frozen outline was sized for" $(BUILD)/check/floorplan_small_plan.log
 
 early: $(CHECKED)/dnr.odb
 	signoff run signoff/dnr.toml -j $(THREADS) --early $(CHECKED)/dnr.def --out $(BUILD)/signoff/early

@@ -287,7 +287,7 @@ Release 1.1 keeps this outline, the pins, their order and the macro
 places. The recovery gave no reason to move them: the breakdown of run
 recovery-01 found the area in the logic, not in the floorplan. Its
 standard cells take 17,299 um2 against 20,421, so the utilization falls
-from 54.6% to 48.9%. The placement density stays at 0.60, and the freed
+from 54.6% to 48.7%. The placement density stays at 0.60, and the freed
 room stays as free rows around the cell groups. The worst setup paths of
 the release layout run inside the gain unit (noisy staging to the product
 stage) and the lanes' second stage, through about 20 cells with short

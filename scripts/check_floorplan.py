@@ -142,7 +142,12 @@ def check_utilization(design, sizes, settings, core):
     share = 100.0 * used / core_area
     print("utilization at the floorplan: %.1f%% (cells and macros %.0f um2, core %.0f um2)" % (share, used, core_area))
     target = 100.0 * settings["utilization"]
-    if abs(share - target) > 2.0:
+    # A frozen outline was sized for the plan from release 1.0's netlist, and
+    # a smaller netlist may only fill less of it
+    frozen = len(str(settings.get("die_size", "")).split()) == 2
+    if frozen and share > target + 2.0:
+        fail("utilization at the floorplan is %.1f%%, above the %.0f%% that the frozen outline was sized for" % (share, target))
+    if not frozen and abs(share - target) > 2.0:
         fail("utilization at the floorplan is %.1f%%, planned %.0f%%" % (share, target))
 
 
