@@ -10,7 +10,7 @@
 set block [ord::get_db_block]
 
 # Repair at placement treats SI like any load, so a chain may run through
-# the buffers and inverters of a functional net. The next stop from a net is
+# the buffers and inverters of a functional net, clock inverters included. The next stop from a net is
 # found through them: the SI pins and chain end pins that an even number of
 # inversions reach.
 proc next_stops {net} {
@@ -29,10 +29,10 @@ proc next_stops {net} {
             set pin [[$iterm getMTerm] getName]
             if {$pin eq "SI" || [string match scan_end_* [$inst getName]]} {
                 if {!$inverted} { lappend stops $iterm }
-            } elseif {[regexp {^(BUF|INV)} $cell kind]} {
+            } elseif {[regexp {^(BUF|INV|CKINV)} $cell kind]} {
                 foreach output [$inst getITerms] {
                     if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                        lappend queue [list [$output getNet] [expr {$kind eq "INV" ? !$inverted : $inverted}]]
+                        lappend queue [list [$output getNet] [expr {$kind ne "BUF" ? !$inverted : $inverted}]]
                     }
                 }
             }
@@ -44,7 +44,7 @@ proc next_stops {net} {
 # Buffers and inverters that drive nothing once the chain is rewired
 proc remove_unloaded {inst} {
     set block [ord::get_db_block]
-    if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} return
+    if {![regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} return
     set input ""
     foreach iterm [$inst getITerms] {
         if {[$iterm isOutputSignal]} {
