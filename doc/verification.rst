@@ -203,8 +203,7 @@ Results
      - pass; pixel interval 16 cycles, latency 15 lines
    * - gate-level simulation, 12 runs on the synthesized and the final
        netlist, four start states each
-     - not run on the current RTL; pass on the RTL of release 1.0 (run
-       abort-01)
+     - pass (the sign-off's gatesim group, run record release-1.1)
    * - line coverage
      - 100% (1,010 of 1,010)
    * - branch coverage
@@ -702,9 +701,8 @@ cells may be at most 32% of the counted cells.
 Results of the own checks
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-These ran on a layout build of the current RTL through the stitched global
-placement (``make stitch``). The row of the timing-driven placement is from
-the build of the RTL of release 1.0, because that stage was not run again.
+These ran on the layout of release 1.1 (``make check-layout check-own
+check-final``), whose final DEF is byte-equal to the release build's.
 
 .. list-table::
    :header-rows: 1
@@ -713,30 +711,31 @@ the build of the RTL of release 1.0, because that stage was not run again.
      - Design
      - Result
    * - reset in four states
-     - RTL, synthesized netlist, stitched netlist
+     - RTL, synthesized netlist, final netlist
      - pass: 9 forwarded words, 3 error pulses, no unknown output
    * - reset in four states
      - RTL with ``tests/faults/unreset_valid.patch``
      - fail: ``out_valid`` unknown at edge 22
    * - threshold voltage mix
      - synthesized netlist
-     - pass: no SLVT among 111,233 cells
+     - pass: no SLVT among 104,536 cells
    * - threshold voltage mix
      - stitched placement (DEF)
-     - pass: no SLVT among 112,461 cells
+     - pass: no SLVT among 105,681 cells
    * - threshold voltage mix
-     - timing-driven placement (DEF)
-     - pass: SLVT 7.4% of 134,397 cells
+     - final layout (DEF)
+     - pass: SLVT 7.9% of 118,212 cells
    * - threshold voltage mix
      - ``tests/cases/vt_slvt_heavy.v``
      - fail: SLVT 40.0% of 10 cells
    * - scan shift
-     - stitched netlist
-     - pass: 16 chains of 1,482 or 1,483 flops, lengths as listed,
-       polarity same, 1,675 shift cycles
+     - stitched netlist, and the final netlist in the order of the clock
+       tree stage
+     - pass: 16 chains of 1,458 or 1,459 flops, lengths as listed,
+       polarity same, 1,651 shift cycles
    * - scan shift
      - stitched netlist with chain 5 cut at position 700
-     - fail: chain 5 measured 783 flops, 98 wrong bits
+     - fail: chain 5 measured 759 flops, 98 wrong bits
 
 The failing cases are made as follows. ``scripts/break_chain.py`` writes a
 copy of the stitched netlist into the build folder with the scan input of
