@@ -125,14 +125,19 @@ that connects the top's straps to the block's M8 and M9 pins, both serve.
    * - Figure
      - Value
    * - static IR drop inside the block
-     - 0.86% of VDD (6.0 mV), with the supply held at every M9 strap
+     - 0.59% of VDD (4.2 mV), with the supply held at every M9 strap
    * - share of the 2% limit left to the levels above
-     - 1.14%
+     - 1.41%
    * - power at the workload, typical corner
-     - 70.5 mW, of which 37.0 mW in the six RAMs
+     - 41.7 mW, of which 20.3 mW in the six RAMs
 
 Both figures are estimates. The RAMs have a typical Liberty view only, and
-the drop takes each RAM as 3 mW spread over its footprint. The power
+the drop takes each RAM as 3 mW spread over its footprint. Release 1.0
+drew 70.5 mW at the same workload. Release 1.1 clocks each RAM through a
+gate that opens only in the cycles that access it, which took most of the
+difference from the RAMs' clock pins, and its other clock gates and
+smaller logic took the rest. The 3 mW a RAM that the limits charge is
+counted in both releases. The power
 figure is the sign-off's, at the switching activity of the workload run
 (a 64-pixel stripe of two frames at the rated pixel interval), so a wider
 stripe or a busier image will draw somewhat more. The drop assumes that
@@ -155,14 +160,14 @@ fixed insertion delay.
      - SS
      - FF
    * - registers, earliest to latest
-     - 289 to 313
-     - 167 to 184
+     - 290 to 324
+     - 170 to 196
    * - RAM clock pins, earliest to latest
-     - 317 to 330
-     - 180 to 191
+     - 286 to 302
+     - 164 to 182
    * - skew over registers and RAMs
-     - 40.3
-     - 23.8
+     - 38.7
+     - 32.2
 
 The port budgets below count from the mean clock arrival at the block's
 registers. The top must therefore balance the flops that face the block
@@ -199,12 +204,12 @@ edge, so the block uses little of the cycle at its ports.
      - func
      - 400
      - 0
-     - 132
+     - 122
    * - ``out_valid``, ``out_ctrl``, ``out_data``, ``out_err``
      - func
      - 356
      - 0
-     - 271
+     - 251
    * - ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
      - func
      - 355.6 (40%)
@@ -271,7 +276,7 @@ fills have none. Each group holds the cells below, all RVT.
      - drive the nets ``spare_xCCyRR_high`` and ``spare_xCCyRR_low``
 
 The block thus holds 1,392 spare cells and 232 tie cells, 216.5 um2 or
-1.25% of its 17,299 um2 of standard cells, counted in the cell area that
+1.26% of its 17,192 um2 of standard cells, counted in the cell area that
 the sign-off measures. No spare output drives a net. The cells are placed
 and fixed before the first global placement and kept out of every repair,
 so the later stages place and route around them. The spare flops are the
@@ -280,8 +285,8 @@ them. They are timed registers like the others, but plain flops, so a fix
 that uses one adds a register outside the scan chains.
 
 The spare flops add 232 of the tree's 23,582 clock pins at registers and
-RAMs. The clock check of ``make check-layout`` reads 38.1 ps of skew over
-them and 283.9 to 322.0 ps of insertion delay at SS.
+RAMs. The clock check of ``make check-layout`` reads 37.8 ps of skew over
+them and 284.1 to 321.8 ps of insertion delay at SS.
 
 A spare is named ``spare_xCCyRR_KIND_N``, where ``CC`` counts tiles from the
 west and ``RR`` from the south, for example ``spare_x05y03_nand_0`` at
@@ -324,16 +329,16 @@ These points are open or rest on estimates:
 * The RAMs have a typical Liberty view only. Their arcs take a 10% derate
   at SS and FF, so every path into or out of a RAM, the power and the IR
   drop are estimates.
-* The DRC deck ran on 113 of the 561 windows of the die, and 72,391
+* The DRC deck ran on 113 of the 561 windows of the die, and 74,768
   markers in 15 rules that stock blocks also break were not judged. ASAP7
   has no LVS deck here, so the GDS's metal and vias were traced to the
   cells' pins instead.
 * Equivalence of the final netlist with the RTL is a full proof except for
-  1,965 of 72,475 compare points in the aggregation products, which rest
+  2,063 of 70,885 compare points in the aggregation products, which rest
   on 20,000 random cycles.
 * The clock tree's targets of 60 ps of skew and 400 ps of insertion are
   the specification's own. The requirements ask for a balanced tree only.
-* Timing at the top was not run. The block's hold slack at FF is 6.8 ps, and
+* Timing at the top was not run. The block's hold slack at FF is 7.5 ps, and
   flat timing at a top can read hold inside a block a few ps worse than the
   block alone, so the top should time the instances flat with the
   delivered netlist and parasitics.

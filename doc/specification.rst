@@ -286,11 +286,11 @@ vertical pin edge is reached by preferred-direction M4.
 Release 1.1 keeps this outline, the pins, their order and the macro
 places. The recovery gave no reason to move them: the breakdown of run
 recovery-01 found the area in the logic, not in the floorplan. Its
-standard cells take 17,299 um2 against 20,421, so the utilization falls
-from 54.6% to 48.7%. The placement density stays at 0.60, and the freed
+standard cells take 17,192 um2 against 20,421, so the utilization falls
+from 54.6% to 48.5%. The placement density stays at 0.60, and the freed
 room stays as free rows around the cell groups. The worst setup paths of
 the release layout run inside the gain unit (noisy staging to the product
-stage) and the lanes' second stage, through about 20 cells with short
+stage) and the lanes' first stage, through about 20 cells with short
 wires. The congestion map of global routing has one spot above the
 router's easy fill (119%, with 0.4% of the die above 100%), over the west
 edge of the pass-2 RAM ``u_agg2.u_ram0`` at the south edge of the die, and
@@ -459,6 +459,14 @@ configuration as goals on three figures of the sign-off run:
        margin for the gates and the estimate.
 
 The RAM figures rest on the RAMs' typical-only view and are estimates.
+
+Release 1.1 meets the three goals with 104,536 synthesized cells, 17,192.4 um2
+of cell area, 1.26% of it spare cells, and 41.7 mW at the workload (run
+record release-1.1). The RAM clock gates took 16.7 mW, as the derivation
+estimated. The other clock gates, the smaller logic and the thin cells took
+another 12.2 mW, 7.1 mW of it in the registers.
+The unit table above is that of release 1.0's frozen netlist, and run
+record recovery-02 gives release 1.1's cells by unit and cause.
 
 Timing
 ~~~~~~

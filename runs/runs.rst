@@ -155,3 +155,23 @@ the stage that gives the figure.
      - --
      - --
      - 16,462
+   * - release-1.1
+     - ``84371f0``
+     - clean checkout of ``3aa1887``: ``make signoff`` and ``--release``
+     - 104,536
+     - +22.9
+     - 0
+     - +7.5
+     - --
+     - 0
+     - 17,192
+   * - handoff-02
+     - ``84371f0``
+     - hand-off views of release 1.1 read back
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
