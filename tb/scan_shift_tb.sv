@@ -119,6 +119,17 @@ module scan_shift_tb;
       $display("%5d  %6d  %8d  %s  %6d", chain, length[chain], measured[chain],
                inverted[chain] ? "inverted" : "same    ", errors[chain]);
     end
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      if (measured[chain] < 0) begin
+        $display("chain %0d: scan_out stays unknown through all %0d edges, so a stage never takes a known bit", chain, total);
+      end else if (measured[chain] != length[chain]) begin
+        $display("chain %0d: full after %0d edges, but the stitch lists %0d flops", chain, measured[chain],
+                 length[chain]);
+      end else if (errors[chain] != 0) begin
+        $display("chain %0d: %0d bits differ from the bit shifted in %0d edges earlier", chain, errors[chain],
+                 length[chain]);
+      end
+    end
     if (failed == 0) begin
       $display("SCAN SHIFT PASS: %0d chains, %0d cycles at 200 MHz", CHAINS, total);
     end else begin
