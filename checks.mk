@@ -26,12 +26,18 @@ check-scan: $(BUILD)/stitch/dnr.odb
 check-own: check-reset check-vt check-scan check-own-bad
 
 # The same checks on the routed netlist and DEF. The chains keep the order
-# that the clock tree stage gave them.
+# that the clock tree stage gave them. The scan shift check must also fail
+# there on the netlist with one clock gate's test enable tied low.
 FINAL_NETLIST := $(BUILD)/final/dnr.v
 check-final: $(BUILD)/final/dnr.gds
 	scripts/xcheck.sh $(FINAL_NETLIST)
 	python3 scripts/check_vt.py $(BUILD)/final/dnr.def
 	scripts/scan_shift.sh $(FINAL_NETLIST) $(BUILD)/cts/scan_chains.txt
+	@mkdir -p $(OWN_BAD)/test_enable_final
+	python3 scripts/tie_test_enable.py $(FINAL_NETLIST) $(OWN_BAD)/test_enable_final/dnr.v
+	! scripts/scan_shift.sh $(OWN_BAD)/test_enable_final/dnr.v $(BUILD)/cts/scan_chains.txt > $(OWN_BAD)/test_enable_final.log 2>&1
+	grep -q "^chain [0-9]*: scan_out stays unknown through all" $(OWN_BAD)/test_enable_final.log
+	grep -q "^SCAN SHIFT FAIL: 1 of 16 chains" $(OWN_BAD)/test_enable_final.log
 
 # Each check must fail on its bad input, and for the expected reason, so
 # that a check which cannot start does not count as a seen failure.
@@ -43,7 +49,13 @@ check-own-bad: $(BUILD)/stitch/dnr.odb
 	grep -q "^VT FAIL: SLVT 40.0% of 10 cells" $(OWN_BAD)/vt.log
 	python3 scripts/break_chain.py $(STITCH_NETLIST) $(SCAN_CHAINS) $(OWN_BAD)/dnr.v
 	! scripts/scan_shift.sh $(OWN_BAD)/dnr.v $(SCAN_CHAINS) > $(OWN_BAD)/scan_shift.log 2>&1
+	grep -q "^chain 5: full after [0-9]* edges, but the stitch lists" $(OWN_BAD)/scan_shift.log
 	grep -q "^SCAN SHIFT FAIL: 1 of 16 chains" $(OWN_BAD)/scan_shift.log
+	@mkdir -p $(OWN_BAD)/test_enable
+	python3 scripts/tie_test_enable.py $(STITCH_NETLIST) $(OWN_BAD)/test_enable/dnr.v
+	! scripts/scan_shift.sh $(OWN_BAD)/test_enable/dnr.v $(SCAN_CHAINS) > $(OWN_BAD)/test_enable.log 2>&1
+	grep -q "^chain [0-9]*: scan_out stays unknown through all" $(OWN_BAD)/test_enable.log
+	grep -q "^SCAN SHIFT FAIL: 1 of 16 chains" $(OWN_BAD)/test_enable.log
 	@echo "check-own-bad: every check failed on its bad input"
 
 # Design invariants on every bench run of the RTL, and the proofs of the

@@ -344,12 +344,19 @@ mode.
      - The pin matters only while ``scan_en`` is high. Every bench run
        holds ``scan_en`` at 0, as the sign-off does for the inserted scan
        ports, so no function test can see it.
-     - none; left listed as unreachable in function mode
+     - scan shift check, bad input of ``make check-own-bad`` and ``make
+       check-final``
 
-The test enable mutant is a case for the sign-off's rule on clock gate test
-pins, which did not run on this RTL. The scan shift check drives that pin
-on the stitched netlist, but no netlist was built from the mutant, so it
-has not been seen to fail there.
+The test enable mutant is also a case for the sign-off's rule on clock gate
+test pins, which did not run on this RTL. It is built as an edit of a
+netlist: ``scripts/tie_test_enable.py`` ties the ``SE`` pin of the gate's
+cell (``u_icg``) low in a copy. In shift the gate then opens only on its
+function enable, so the nine ``noise_low`` flops of entry 60 shift only when
+that enable happens to be high. In the simulation they never take a known
+bit, and chain 7 stays unknown at its output through all 1,651 edges. The
+scan shift check fails on the stitched netlist and on the routed netlist of
+release 1.1, where the pin sits on a buffered branch of ``scan_en``
+(subsection Scan shift).
 
 Invariant check
 ^^^^^^^^^^^^^^^
@@ -638,6 +645,27 @@ gets its own 96-bit pattern, repeated: a walking one at bit i, a walking
 zero at bit 32 + (i + 7) mod 32, and a 32-bit word made from the chain
 number. Once a chain is full, every bit at its output must equal the bit
 shifted in one chain length earlier, with one polarity for the whole run.
+
+A failing chain gets a line with the reason: a measured length other than
+the one in the chain file, bits that differ from the ones shifted in, or an
+output that stays unknown through the whole run.
+
+The check has two bad inputs, each a copy of the stitched netlist:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Bad input
+     - Result
+   * - chain 5 cut at position 700, its ``SI`` pin tied low
+       (``scripts/break_chain.py``)
+     - chain 5 is full after 759 edges instead of 1,459
+   * - test enable of ``u_cfg.gen_entry[60].u_low_gate`` tied low
+       (``scripts/tie_test_enable.py``, mutant 11)
+     - chain 7 stays unknown at its output through all 1,651 edges
+
+``make check-final`` runs the second one on the routed netlist too.
 
 ``SDFHx1`` has only an inverting output, so every stage inverts. The end
 cell of each chain restores the polarity of ``scan_in``, and the testbench
