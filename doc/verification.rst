@@ -482,8 +482,9 @@ PDR can use them.
        least 16 cycles after the slot before, the frame width moves only
        with a frame open, and a frame opens at least 4 cycles after a frame
        header; a job that ends a pass-2 line has no patch B, the next
-       three boundaries take no pass-2 job, and none is taken from a frame
-       header to the third boundary after the open
+       three boundaries take no pass-2 job, no job of either pass is taken
+       from a frame header to the third boundary after the open, and a
+       pass-2 job carries its patch valid bits in tag bits 8 and 9
      - input, configuration and line buffer as in ``dnr.v``, the pass-1
        pilot results free, the phase from a counter like the schedule's
      - 0.5 to 1.5 min

@@ -1,4 +1,4 @@
-// Timing of the pass-2 jobs that the line buffer hands to the schedule, as a
+// Timing of the jobs that the line buffer hands to the schedule, as a
 // checker (CHECK 1), as constraints (CHECK 0) or only on the output ok
 // (CHECK 2), in every cycle after the first reset cycle. The schedule
 // samples a job at the boundary (phase 31). Counters count from the last
@@ -15,6 +15,7 @@ module job_contract #(
   input wire        rst,
   input wire        frame_header,
   input wire        frame_open,
+  input wire        job_p1_valid,
   input wire        job_p2a_valid,
   input wire        job_p2b_valid,
   input wire [15:0] job_tag,
@@ -56,12 +57,16 @@ module job_contract #(
   // after it sample no pass-2 job
   wire end_patch = ~(boundary & line_end) | ~job_p2b_valid;
   wire line_gap = ~(boundary & pass2) | (end_age == 2'd3);
-  // No pass-2 job from a frame header to three boundaries after the open
-  wire open_gap = ~(boundary & pass2) | (~opening & (open_age == 2'd3));
+  // No job of either pass from a frame header to three boundaries after the
+  // open
+  wire open_gap = ~(boundary & (pass2 | job_p1_valid)) | (~opening & (open_age == 2'd3));
+  // A pass-2 job carries its patch valid bits in tag bits 8 and 9, which the
+  // aggregation counts its halves by
+  wire patch_tag = ~(boundary & pass2) | (job_tag[9:8] == {job_p2b_valid, job_p2a_valid});
   // A frame opens only after a frame header
   wire open_after_header = ~frame_open | opening;
 
-  assign ok = ~reset_seen | (end_patch & line_gap & open_gap & open_after_header);
+  assign ok = ~reset_seen | (end_patch & line_gap & open_gap & patch_tag & open_after_header);
 
   always @(*) begin
     if (reset_seen) begin
@@ -69,11 +74,13 @@ module job_contract #(
         assert (end_patch);
         assert (line_gap);
         assert (open_gap);
+        assert (patch_tag);
         assert (open_after_header);
       end else if (CHECK == 0) begin
         assume (end_patch);
         assume (line_gap);
         assume (open_gap);
+        assume (patch_tag);
         assume (open_after_header);
       end
     end

@@ -166,6 +166,7 @@ module pass2_jobs (
     .rst           (rst),
     .frame_header  (frame_header),
     .frame_open    (frame_open),
+    .job_p1_valid  (job_p1_valid),
     .job_p2a_valid (job_p2a_valid),
     .job_p2b_valid (job_p2b_valid),
     .job_tag       (job_tag),
