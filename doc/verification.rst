@@ -352,11 +352,12 @@ test pins, which did not run on this RTL. It is built as an edit of a
 netlist: ``scripts/tie_test_enable.py`` ties the ``SE`` pin of the gate's
 cell (``u_icg``) low in a copy. In shift the gate then opens only on its
 function enable, so the nine ``noise_low`` flops of entry 60 shift only when
-that enable happens to be high. In the simulation they never take a known
-bit, and chain 7 stays unknown at its output through all 1,651 edges. The
-scan shift check fails on the stitched netlist and on the routed netlist of
-release 1.1, where the pin sits on a buffered branch of ``scan_en``
-(subsection Scan shift).
+that enable happens to be high. Chain 7 holds them, between positions
+1,368 and 1,401 after the stitch and at 1,396 to 1,404 after the clock
+tree, and in the scan shift check it stays unknown at its output through
+all 1,651 edges. It does so on the stitched netlist and on the routed
+netlist of release 1.1, where the pin sits on a buffered branch of
+``scan_en`` (subsection Scan shift).
 
 Invariant check
 ^^^^^^^^^^^^^^^
