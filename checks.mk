@@ -58,8 +58,9 @@ check-own-bad: $(BUILD)/stitch/dnr.odb
 	grep -q "^SCAN SHIFT FAIL: 1 of 16 chains" $(OWN_BAD)/test_enable.log
 	@echo "check-own-bad: every check failed on its bad input"
 
-# Design invariants on every bench run of the RTL, and the proofs of the
-# mutants that no bench run can show. Each bad input must fail for its reason.
+# Design invariants on every bench run of the RTL, the proofs of the mutants
+# that no bench run can show, and the proof that no window half adds in the
+# cycle of a step. Each bad input must fail for its reason.
 .PHONY: check-mutants check-invariants check-invariants-bad check-proofs check-proofs-bad
 
 check-mutants: check-invariants check-invariants-bad check-abort-bad check-bench-bad check-proofs check-proofs-bad
@@ -122,6 +123,7 @@ check-proofs:
 	scripts/prove.sh pass2_jobs
 	scripts/prove.sh pass2_estimates
 	scripts/prove.sh staging_reads
+	scripts/prove.sh step_hits
 
 check-proofs-bad:
 	@mkdir -p $(OWN_BAD)
@@ -139,4 +141,6 @@ check-proofs-bad:
 	grep -q "failed assertion pass2_estimates" $(OWN_BAD)/unreset_jobs_proof.log
 	! scripts/prove.sh staging_reads tests/faults/early_sweep.patch > $(OWN_BAD)/early_sweep_proof.log 2>&1
 	grep -q "failed assertion staging_reads" $(OWN_BAD)/early_sweep_proof.log
+	! scripts/prove.sh step_hits tests/faults/early_step.patch > $(OWN_BAD)/early_step_proof.log 2>&1
+	grep -q "failed assertion step_hits" $(OWN_BAD)/early_step_proof.log
 	@echo "check-proofs-bad: every proof failed on its bad input"

@@ -331,7 +331,8 @@ mode.
        changes that row only when a half-1 product meets a step. No hit
        falls in the cycle of a step, which the window invariant checks in
        every run (bad input ``early_step.patch``) and which the window's
-       adders now rely on. The bench passes all 12 runs with the mutant.
+       adders now rely on. The proof ``step_hits`` shows it for both passes
+       after a reset. The bench passes all 12 runs with the mutant.
      - invariant of the window hits, bad input ``half_hit_apart.patch``
    * - 25, bit 8 of noise entry 16 stuck at 0
        (``u_cfg.gen_entry[16].noise_low[8]``)
@@ -449,9 +450,9 @@ are read as 0, and every register starts free. The two-copy proofs take the muta
 copies start apart. ``staging_reads`` has one copy and a monitor of the
 mutant instead, and claims nothing before the first reset either. Inputs
 are free unless the table says otherwise, which allows more than the block
-can see. ``pass2_jobs`` and ``staging_reads`` prove their claim together
-with steps of the proof, which the harness lists, as one property, so that
-PDR can use them.
+can see. ``pass2_jobs``, ``staging_reads`` and ``step_hits`` prove their
+claim together with steps of the proof, which the harness lists, as one
+property, so that PDR can use them.
 
 .. list-table::
    :header-rows: 1
@@ -505,6 +506,12 @@ PDR can use them.
        two, and a monitor that marks a staging register from where the
        mutant would write it otherwise to where the design writes it again
      - 20 to 30 s
+   * - ``step_hits``
+     - in every cycle after a reset, no window cell of either aggregation
+       is hit in the cycle of a step
+     - ``dnr_core`` and both aggregations as in ``dnr.v``, the jobs kept to
+       the job rules of ``pass2_jobs``
+     - 1.5 to 2.5 min
 
 The phase of ``job_decision`` and ``pass2_jobs`` is constrained. In
 ``dnr.v`` the line buffer takes ``phase`` from the schedule's
@@ -512,15 +519,45 @@ The phase of ``job_decision`` and ``pass2_jobs`` is constrained. In
 every cycle, and the harnesses build it the same way. ``pass2_jobs`` leaves
 the block's input words free, so it also covers cut packets, aborted frames
 and the other requests that the interface reports. The rules that the other
-two proofs take for their inputs are written once, in
+proofs take for their inputs are written once, in
 ``tests/proofs/job_contract.v`` and ``tests/proofs/pass2_contract.v``, as
 checkers in one proof and as constraints in the next: ``pass2_estimates``
-takes the job rules that ``pass2_jobs`` proves, and ``staging_reads`` takes
-the slot, width and frame pulse rules that ``pass2_jobs`` proves and the
-estimate rules that ``pass2_estimates`` proves. No proof takes a rule that
-no proof checks.
+and ``step_hits`` take the job rules that ``pass2_jobs`` proves, and
+``staging_reads`` takes the slot, width and frame pulse rules that
+``pass2_jobs`` proves and the estimate rules that ``pass2_estimates``
+proves. No proof takes a rule that no proof checks.
 
-``make check-proofs`` runs the six proofs, all of which pass.
+``step_hits`` proves what the window adders have relied on since they lost
+their step operand: no estimate half adds in the cycle of a step, in either
+pass. The harness wires ``dnr_core`` to both aggregations as in ``dnr.v``.
+Only the jobs are constrained. The frame pulses, widths, slots and
+``pilot_ready`` are free, and so are the core's pixel, table and lambda
+inputs, which allows more than the block gives. No estimate value reaches a
+hit or a step in any case, because a divider takes ten cycles whatever it
+divides and the window data go only to the RAMs, the dividers and the
+outputs. The proof takes 1.5 to 2.5 min.
+
+The aggregation counts the halves of a job itself, so two job rules were
+added for this proof, and ``pass2_jobs`` proves both. A pass-2 job carries
+its patch valid bits in tag bits 8 and 9, from which the count is taken,
+and no pass-1 job is taken from a frame header to the third boundary after
+the open. Reading the RTL, without the second rule a pass-1 job taken at
+the third boundary after an early open could have its first half dropped
+by the discard and its second half taken. The count would then be one half
+off, the first half of the next job would count as its last, and its
+forced step would come in the cycle in which its second half adds.
+
+The steps of the proof tie the discard counter to the cycles since the
+frame header. They also sort every job in the schedule into one taken
+before the last header, whose estimates are all discarded except in the
+cycle of the header, and one taken at least 98 cycles after it, whose
+estimates come after the discard. Without the steps, PDR had reached frame
+154 after about 3 minutes with no answer. A cover run of the harness
+(SymbiYosys, which is not one of the checks) reached a forced step in pass
+1 at step 80 and one after a job of patches A and B in pass 2 at step 94,
+so the constraints leave both aggregations working.
+
+``make check-proofs`` runs the seven proofs, all of which pass.
 ``make check-proofs-bad`` runs each proof on a bad input and passes only
 when it fails with a failed assertion: ``decide_phase_29.patch`` (a decision
 in phase 29) fails ``job_decision`` at step 32, ``discard_reset_128.patch``
@@ -531,9 +568,12 @@ at steps 62 and 6, ``pass2_rows_any.patch`` (pass-2 jobs from the first
 line of a frame) fails ``pass2_jobs`` at step 32, on a pass-2 job at the
 first boundary after the frame open, ``unreset_jobs.patch`` fails
 ``pass2_estimates`` at step 26 or 27, on an estimate that ends a line outside
-phases 9 and 10, and ``early_sweep.patch`` fails ``staging_reads`` at step
-7, on a sweep step before the staging columns landed. These steps are those
-of the current RTL. On the RTL of release 1.0 the two patches of
+phases 9 and 10, ``early_sweep.patch`` fails ``staging_reads`` at step
+7, on a sweep step before the staging columns landed, and
+``early_step.patch`` (a job's forced step one cycle early) fails
+``step_hits`` at step 79 or 77, on a step of pass 1 or pass 2 in the cycle
+in which the job's last half adds. These steps are those of the current
+RTL. On the RTL of release 1.0 the two patches of
 ``wiener_staging`` and ``staging_reads`` failed at steps 79 and 8. The
 solver's trace is not the shortest one.
 
@@ -553,6 +593,11 @@ the row sums taken from stage 1 and the result from stage 4, which is how
 ``dnr_lane`` is built, and it lists every register that keeps a lane result.
 The discard mutant changes nothing before the first reset. The other three
 can act before it, where no check judges an output.
+
+The claim of ``step_hits`` reaches the adders without reading the RTL:
+where no half adds in the cycle of a step, an adder that takes the cell as it stands gives the sum that one with
+a step operand gave in release 1.0. Like the other proofs, it holds with
+``scan_en`` low, and it claims nothing before the first reset.
 
 For the fetch mutant the monitor of ``staging_reads`` stands for the
 mutant. It follows the one line that the mutant changes to the registers

@@ -1,7 +1,9 @@
 #!/usr/bin/env bash
-# Unbounded proofs behind the surviving mutants, with the open formal tools
+# Unbounded proofs behind the surviving mutants and the window adders, with the
+# open formal tools
 #   scripts/prove.sh PROOF           job_decision, estimate_discard, wiener_staging,
-#                                    pass2_jobs, pass2_estimates or staging_reads
+#                                    pass2_jobs, pass2_estimates, staging_reads or
+#                                    step_hits
 #   scripts/prove.sh PROOF PATCH     PATCH as the mutant of a two-copy proof, or on
 #                                    the RTL of the other proofs
 set -euo pipefail
@@ -41,6 +43,12 @@ case $proof in
         sources=(dnr_sram.v dnr_divider.v dnr_aggregate.v)
         fault=$patch
         harness=(tests/proofs/pass2_contract.v tests/proofs/staging_reads.sv)
+        ;;
+    step_hits)
+        sources=(dnr_lane.v dnr_coef_rf.v dnr_schedule.v dnr_noise_level.v dnr_gain.v dnr_core.v
+                 dnr_sram.v dnr_divider.v dnr_aggregate.v)
+        fault=$patch
+        harness=(tests/proofs/job_contract.v tests/proofs/step_hits.sv)
         ;;
     *)
         echo "PROOF FAIL: no proof named '$proof'"
