@@ -110,6 +110,7 @@ check-proofs:
 	scripts/prove.sh pass2_jobs
 	scripts/prove.sh pass2_estimates
 	scripts/prove.sh staging_reads
+	scripts/prove.sh lane_range
 
 check-proofs-bad:
 	@mkdir -p $(OWN_BAD)

@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
 # Unbounded proofs behind the surviving mutants, with the open formal tools
 #   scripts/prove.sh PROOF           job_decision, estimate_discard, wiener_staging,
-#                                    pass2_jobs, pass2_estimates or staging_reads
+#                                    pass2_jobs, pass2_estimates, staging_reads or
+#                                    lane_range
 #   scripts/prove.sh PROOF PATCH     PATCH as the mutant of a two-copy proof, or on
 #                                    the RTL of the other proofs
 set -euo pipefail
@@ -11,6 +12,7 @@ proof=${1:-}
 patch=${2:-}
 mutant=
 fault=
+ranges=
 case $proof in
     job_decision)
         sources=(dnr_sram.v dnr_line_buffer.v)
@@ -42,6 +44,12 @@ case $proof in
         fault=$patch
         harness=(tests/proofs/pass2_contract.v tests/proofs/staging_reads.sv)
         ;;
+    lane_range)
+        sources=(dnr_lane.v)
+        fault=$patch
+        ranges=lane_bounds.vh
+        harness=(tests/proofs/lane_range.sv)
+        ;;
     *)
         echo "PROOF FAIL: no proof named '$proof'"
         exit 1
@@ -63,6 +71,13 @@ cp -r rtl "$work/original/"
 python3 scripts/clock_gates.py "$work/original/rtl" "$work/src" "${sources[@]}"
 cp rtl/*.vh "$work/src/"
 files=("${sources[@]}")
+
+# Coefficient ranges of the lane, computed from the RTL as it is checked in,
+# so that a fault is held to the ranges of the design and not to its own
+if [[ -n $ranges ]]; then
+    python3 scripts/lane_range.py --bounds "$work/src/$ranges" > "$work/lane_range.log" 2>&1 ||
+        { echo "PROOF FAIL: no coefficient ranges, see $work/lane_range.log"; exit 1; }
+fi
 
 # The mutant: the one file that the patch changes, with its module renamed
 if [[ -n $mutant ]]; then
