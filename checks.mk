@@ -128,4 +128,11 @@ check-proofs-bad:
 	grep -q "failed assertion pass2_estimates" $(OWN_BAD)/unreset_jobs_proof.log
 	! scripts/prove.sh staging_reads tests/faults/early_sweep.patch > $(OWN_BAD)/early_sweep_proof.log 2>&1
 	grep -q "failed assertion staging_reads" $(OWN_BAD)/early_sweep_proof.log
-	@echo "check-proofs-bad: every proof failed on its bad input"
+	! scripts/prove.sh lane_range tests/proofs/c4_1456.patch > $(OWN_BAD)/c4_1456_proof.log 2>&1
+	grep -q "failed assertion lane_range" $(OWN_BAD)/c4_1456_proof.log
+	rm -rf $(OWN_BAD)/c4_1456 && mkdir -p $(OWN_BAD)/c4_1456
+	cp -r rtl $(OWN_BAD)/c4_1456/
+	patch -s -p1 -d $(OWN_BAD)/c4_1456 < tests/proofs/c4_1456.patch
+	! python3 scripts/lane_range.py --rtl $(OWN_BAD)/c4_1456/rtl > $(OWN_BAD)/c4_1456_range.log 2>&1
+	grep -q "^LANE RANGE FAIL: coefficient 4 of column 4 reaches -4138 .. 4138, outside -4096 .. 4095" $(OWN_BAD)/c4_1456_range.log
+	@echo "check-proofs-bad: every proof and the range script failed on their bad inputs"
