@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
-# Unbounded proofs behind the surviving mutants, with the open formal tools
+# Unbounded proofs behind the surviving mutants and of the lane's coefficient
+# range, with the open formal tools
 #   scripts/prove.sh PROOF           job_decision, estimate_discard, wiener_staging,
 #                                    pass2_jobs, pass2_estimates, staging_reads or
 #                                    lane_range
