@@ -122,7 +122,90 @@ unclear.
      - (2 sum + weights) / (2 weights), rounded down
 
 The DC constant is 1448, and the orthonormal scaling keeps the coefficient
-range within 14 bits: the largest DC value is 8 x 1023 = 8184.
+range within 14 bits.
+
+Coefficient range
+~~~~~~~~~~~~~~~~~
+
+The gain unit keeps a forward coefficient in 13 bits (subsection Gain
+unit), so on 10-bit pixels every AC coefficient must stay within -4096 to
+4095 and DC within 0 to 8191. We take the exact range from the lane's own
+arithmetic rather than from trials.
+
+A 1D pass is a sum of constant products, rounded once at the end. The lane
+splits the sum into butterflies, even and odd products and two halves of
+each odd sum, but for inputs in range none of these words overflows its
+width, so the pass forms exactly the sum of C(k, n) x(n) before rounding.
+That sum rises with x(n) where C(k, n) is positive and falls where it is
+negative. Rounding half away from zero is monotone (its bias changes at
+zero, where -1 and 0 both round to 0), and so is saturation. Each
+coefficient is therefore largest when every input sits at the top of its
+range where C(k, n) > 0 and at the bottom where C(k, n) < 0, and smallest
+the other way round.
+
+The 2D forward transforms the rows first. Each row has its own pixels, so
+pass-1 coefficient k of one row takes its range whatever the other rows
+hold. Pass 2 transforms column k of the pass-1 result, so its input at
+position n ranges over pass-1 coefficient k's range, and its extremes come
+from the ends of that range by the same argument. Every extreme is reached
+by a patch, so the ranges below are exact, not bounds.
+
+.. list-table:: Pass 1 on pixels 0 to 1023
+   :header-rows: 1
+
+   * - coefficient k
+     - 0
+     - 1, 3, 5, 7
+     - 2, 6
+     - 4
+   * - range
+     - 0 to 2893
+     - -1311 to 1311
+     - -1337 to 1337
+     - -1447 to 1447
+
+.. list-table:: Pass 2, largest magnitude of coefficient m of column k
+   :header-rows: 1
+   :stub-columns: 1
+
+   * -
+     - k = 0
+     - k = 1, 3, 5, 7
+     - k = 2, 6
+     - k = 4
+   * - m = 0
+     - 0 to 8182 (DC)
+     - 3708
+     - 3781
+     - 4092
+   * - m = 1, 3, 5, 7
+     - 3708
+     - 3361
+     - 3427
+     - 3709
+   * - m = 2, 6
+     - 3780
+     - 3426
+     - 3494
+     - 3781
+   * - m = 4
+     - 4091
+     - 3708
+     - 3781
+     - 4092
+
+Every AC range is symmetric, so AC stays within -4092 to 4092, three codes
+inside its field, and DC within 0 to 8182. The largest AC comes from
+stripes two pixels wide at full swing: the row 1023, 0, 0, 1023, 1023, 0,
+0, 1023 gives 4 x 1023 x 1448 / 4096 = 1446.6, rounded to 1447, and eight
+such rows give 8 x 1447 x 1448 / 4096 = 4092.3 in coefficient 0 of column
+4. Coefficient 2 of column 0 (3780) and coefficient 0 of column 2 (3781)
+differ by one because each pass rounds.
+
+``scripts/lane_range.py`` computes these ranges from ``rtl/dnr_lane.v``,
+word by word with the RTL's widths, and fails when a word would overflow or
+a coefficient leaves its field. The proof ``lane_range`` (Verification,
+section Proofs) shows the lane's results within them.
 
 Pass 1
 ~~~~~~
@@ -769,8 +852,9 @@ L(v) is four times the position of the leading one of v plus the two bits
 that follow it, as in the model. Storing the pilot column as its code rather
 than its value halves the pilot staging (448 flops instead of 896) and moves
 the leading-one detection off the index stage. A forward coefficient of
-10-bit pixels lies within -4092 to 4092, and DC within 0 to 8182, so the
-noisy staging keeps 13 bits of each coefficient. The sign of a product is
+10-bit pixels lies within -4092 to 4092, and DC within 0 to 8182
+(subsection Coefficient range), so the noisy staging keeps 13 bits of each
+coefficient. The sign of a product is
 known from its inputs (a negative N and a nonzero g), so the rounding bias
 joins the product's own sum in the multiply stage. Because g + (g >> 7) is
 at most 256, a rounded product is never larger than its noisy coefficient,
