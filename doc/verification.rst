@@ -245,12 +245,13 @@ signoff-03, on the RTL of release 1.0:
 
 The two branches not taken are the saturation arms of the 14-bit rounding
 in ``dnr_lane``. The gain unit's product stage no longer saturates, because
-a gained coefficient is never larger than its noisy one. We found no input that
-reaches them. The transform is orthonormal and every Wiener gain is at most
-1, so a coefficient or an intermediate sample stays near the patch's
-energy bound of 8 x 1,023 = 8,184, below the limit of 8,191. The DC of a
-flat patch at 1,023, the largest coefficient, is 8,182. No coverage
-exclusion is used.
+a gained coefficient is never larger than its noisy one. We found no input
+that reaches them, and for a forward transform the proof ``lane_range``
+(subsection Proofs) shows that none can. The transform is orthonormal and
+every Wiener gain is at most 1, so a coefficient or an intermediate sample
+stays near the patch's energy bound of 8 x 1,023 = 8,184, below the limit
+of 8,191. The DC of a flat patch at 1,023, the largest coefficient, is
+8,182. No coverage exclusion is used.
 
 Surviving mutants
 ~~~~~~~~~~~~~~~~~
@@ -496,6 +497,14 @@ PDR can use them.
        two, and a monitor that marks a staging register from where the
        mutant would write it otherwise to where the design writes it again
      - 20 to 30 s
+   * - ``lane_range``
+     - a forward result of one lane lies within the range of its
+       coefficient (Muntin-DNR specification, section Coefficient range)
+       whenever the eight operands of its issue lie within the input range
+       of its pass
+     - ``dnr_lane`` with free issues, each forward issue in range followed
+       through the lane's five registers with its pass
+     - 1 to 2 min
 
 The phase of ``job_decision`` and ``pass2_jobs`` is constrained. In
 ``dnr.v`` the line buffer takes ``phase`` from the schedule's
@@ -511,7 +520,7 @@ the slot, width and frame pulse rules that ``pass2_jobs`` proves and the
 estimate rules that ``pass2_estimates`` proves. No proof takes a rule that
 no proof checks.
 
-``make check-proofs`` runs the six proofs, all of which pass.
+``make check-proofs`` runs the seven proofs, all of which pass.
 ``make check-proofs-bad`` runs each proof on a bad input and passes only
 when it fails with a failed assertion: ``decide_phase_29.patch`` (a decision
 in phase 29) fails ``job_decision`` at step 32, ``discard_reset_128.patch``
@@ -527,6 +536,20 @@ phases 9 and 10, and ``early_sweep.patch`` fails ``staging_reads`` at step
 of the current RTL. On the RTL of release 1.0 the two patches of
 ``wiener_staging`` and ``staging_reads`` failed at steps 79 and 8. The
 solver's trace is not the shortest one.
+
+The ranges of ``lane_range`` are written into the proof's folder by
+``scripts/lane_range.py`` before each run, from the RTL as it is checked
+in, so that a bad input is held to the ranges of the design. The pass of
+an issue is a free mode: pass 1 on pixels 0 to 1023, or pass 2 on column k
+of the pass-1 result with every operand within the range of pass-1
+coefficient k. ``enable``, inverse issues and issues out of range stay
+free. Its bad input, ``c4_1456.patch``, raises the constant of coefficient
+4 from 1448 to 1456. The proof then fails at step 5, where coefficient 4 of
+a pass-2 transform of column 4 reaches 4,096, and the range script fails
+on the patched RTL, with coefficient 4 of column 4 at up to 4,138. A cover
+run of the same harness with the two ends of every range as cover
+statements (SymbiYosys, 7 steps), which is not one of the checks, reached
+all 144 ends at step 5 in 9 minutes, so the RTL meets each range exactly.
 
 What the proofs leave open
 ^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -569,6 +592,13 @@ block, 6 in pass 2 and 2 in pass 1, and every output word of the closed
 frames and of the frames after them matched the model, on the RTL and on
 both netlists (run record abort-01). For pass 1 the invariant is checked in
 simulation only.
+
+``lane_range`` proves one lane. That the four lanes are the same module,
+that a pass-1 forward takes its operands from the window's 10-bit pixels,
+and that a pass-2 forward takes the pass-1 results from the register file
+unchanged, is read from the RTL (``dnr_core``). The inverse transforms are
+not covered, and their saturation arms remain the branches that no run
+takes.
 
 Own checks
 ----------
