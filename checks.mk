@@ -124,6 +124,7 @@ check-proofs:
 	scripts/prove.sh pass2_estimates
 	scripts/prove.sh staging_reads
 	scripts/prove.sh step_hits
+	scripts/prove.sh lane_range
 
 check-proofs-bad:
 	@mkdir -p $(OWN_BAD)
@@ -143,4 +144,11 @@ check-proofs-bad:
 	grep -q "failed assertion staging_reads" $(OWN_BAD)/early_sweep_proof.log
 	! scripts/prove.sh step_hits tests/faults/early_step.patch > $(OWN_BAD)/early_step_proof.log 2>&1
 	grep -q "failed assertion step_hits" $(OWN_BAD)/early_step_proof.log
-	@echo "check-proofs-bad: every proof failed on its bad input"
+	! scripts/prove.sh lane_range tests/proofs/c4_1456.patch > $(OWN_BAD)/c4_1456_proof.log 2>&1
+	grep -q "failed assertion lane_range" $(OWN_BAD)/c4_1456_proof.log
+	rm -rf $(OWN_BAD)/c4_1456 && mkdir -p $(OWN_BAD)/c4_1456
+	cp -r rtl $(OWN_BAD)/c4_1456/
+	patch -s -p1 -d $(OWN_BAD)/c4_1456 < tests/proofs/c4_1456.patch
+	! python3 scripts/lane_range.py --rtl $(OWN_BAD)/c4_1456/rtl > $(OWN_BAD)/c4_1456_range.log 2>&1
+	grep -q "^LANE RANGE FAIL: coefficient 4 of column 4 reaches -4138 .. 4138, outside -4096 .. 4095" $(OWN_BAD)/c4_1456_range.log
+	@echo "check-proofs-bad: every proof and the range script failed on their bad inputs"
