@@ -14,7 +14,7 @@ RTL := $(sort $(wildcard rtl/*.v rtl/*.sv))
 RTL_INCLUDES := $(wildcard rtl/*.vh rtl/*.svh)
 SDC_FUNC := constraints/dnr_func.sdc
 SDC_SHIFT := constraints/dnr_shift.sdc
-LAYOUT_COMMON := flow/settings.tcl flow/load.tcl flow/save.tcl $(SDC_FUNC)
+LAYOUT_COMMON := flow/settings.tcl flow/load.tcl flow/save.tcl $(SDC_FUNC) scripts/scale_rules.py
 
 include tools/tools.mk
 
@@ -30,7 +30,7 @@ $(BUILD)/$(1)/inputs.sha: $(2) FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-.PHONY: FORCE synth synth-units unit-breakdown power-breakdown ram-use floorplan scan gplace stitch place cts route eco final handoff check-handoff check-handoff-bad signoff check check-bad check-layout equiv check-floorplan early picture picture-final report-paths ci-flow ci clean-layout spares
+.PHONY: FORCE synth synth-units unit-breakdown power-breakdown ram-use floorplan scan gplace stitch place cts route eco final handoff check-handoff check-handoff-bad signoff check check-bad check-layout equiv check-floorplan early picture picture-final report-paths ci-flow ci clean-layout spares extraction-compare
 
 # Synthesis
 synth: $(BUILD)/synth/dnr.v
@@ -248,12 +248,20 @@ check-handoff-netlist: handoff
 	python3 scripts/check_netlist.py $(HANDOFF)/dnr.v $(SIGNOFF_RUN) $(HANDOFF)/dnr.def
 check-handoff-parasitics: handoff
 	python3 scripts/check_parasitics.py $(HANDOFF)/dnr.spef $(HANDOFF)/dnr.def $(SIGNOFF_RUN)/parasitics/SS.spef
+	python3 scripts/check_parasitics.py $(FINAL)/dnr.spef $(HANDOFF)/dnr.def $(SIGNOFF_RUN)/parasitics/SS.spef
 check-handoff-sdc-%: handoff
 	python3 scripts/check_handoff_sdc.py constraints/dnr_$*.sdc $(HANDOFF)/dnr_$*.sdc $(HANDOFF)/dnr.v \
 		$(HANDOFF)/dnr.spef $(HANDOFF_CHECK)/$*
 check-handoff-view-%: handoff
 	python3 scripts/check_timing_view.py $(HANDOFF)/dnr_$*.lib $* $(SIGNOFF_RUN) $(HANDOFF_CHECK)/$* \
 		--netlist $(HANDOFF)/dnr.v --spef $(HANDOFF)/dnr.spef
+
+# The layout flow's extraction against the sign-off's, in total, by net
+# length and by layer
+extraction-compare: $(FINAL)/dnr.gds
+	@mkdir -p $(BUILD)/check
+	python3 scripts/compare_extraction.py $(FINAL)/dnr.def $(FINAL)/dnr.spef $(SIGNOFF_RUN)/parasitics/SS.spef \
+		--json $(BUILD)/check/extraction.json | tee $(BUILD)/check/extraction.txt
 
 # Each read-back must fail on a broken copy of its view, for its own reason
 HANDOFF_BAD := $(HANDOFF_CHECK)/bad
@@ -270,6 +278,10 @@ check-handoff-bad: handoff
 	! python3 scripts/check_parasitics.py $(HANDOFF_BAD)/renamed_pin.spef $(HANDOFF)/dnr.def \
 		$(SIGNOFF_RUN)/parasitics/SS.spef > $(HANDOFF_BAD)/parasitics.log
 	grep -q "^FAIL net .*: pins .*:B.* in the SPEF" $(HANDOFF_BAD)/parasitics.log
+	awk '/^\*D_NET/ { $$3 = $$3 * 1.10 } { print }' $(FINAL)/dnr.spef > $(HANDOFF_BAD)/heavy.spef
+	! python3 scripts/check_parasitics.py $(HANDOFF_BAD)/heavy.spef $(HANDOFF)/dnr.def \
+		$(SIGNOFF_RUN)/parasitics/SS.spef > $(HANDOFF_BAD)/parasitics_heavy.log
+	grep -q "^FAIL total capacitance" $(HANDOFF_BAD)/parasitics_heavy.log
 	! python3 scripts/check_handoff_sdc.py constraints/dnr_func.sdc constraints/dnr_func.sdc $(HANDOFF)/dnr.v \
 		$(HANDOFF)/dnr.spef $(HANDOFF_BAD)/sdc > $(HANDOFF_BAD)/sdc.log
 	grep -q "runs source" $(HANDOFF_BAD)/sdc.log
@@ -288,7 +300,7 @@ signoff:
 	$(MAKE) BUILD=build final handoff
 	signoff run signoff/dnr.toml -j $(SIGNOFF_JOBS) --out build/signoff/full
 	$(MAKE) BUILD=build check-layout check-own check-final
-	$(MAKE) BUILD=build check-handoff check-handoff-bad report-paths
+	$(MAKE) BUILD=build check-handoff check-handoff-bad report-paths extraction-compare
 
 # CI: the flow through global placement and its checks
 ci-flow: check check-bad equiv check-floorplan early

@@ -414,6 +414,58 @@ level of the registers. After the tree is built each scan chain is
 regrouped by clock leaf, with its members and length unchanged, so that
 fewer shift paths cross between leaves and need hold buffers.
 
+Extraction
+~~~~~~~~~~
+
+The layout flow extracts the routed wires with its own extractor and the
+kit's rules, for the timing ECO and the final reports.
+The sign-off extracts the same DEF again with a different extractor and
+the same rules. On release 1.1 the flow read 9.8% more capacitance in
+total, 1.16 times the sign-off's at the median net, and 11.5 ps less setup
+slack at SS. The difference was broken down on that layout by routing
+layer, net length and coupling (run record extraction-01):
+
+* Resistance agreed within 0.4% on every layer.
+* The flow grounds the coupling to wires on other layers and keeps only
+  same-layer neighbours as coupling, so its grounded part was 58% larger
+  and its coupling part 44% smaller. Timing reads both as load, so only the
+  sum matters for the timing views and the flow's timing.
+* Per um of wire the flow read 23% more on M2, 7 to 10% more on M3 to M5,
+  the same on M6 and 5% less on M7. The extra comes from the layers below
+  and above a wire: with no such context both extractors agree to within
+  a uniform 12% on M2 to M5. M2 runs over the cells' M1 pins, so short
+  nets, which are mostly M2 and vias, read 19% more and nets over 200 um
+  read 2% less.
+
+The flow therefore scales the capacitance tables of each routing layer in a
+copy of the rules that each layout stage writes for itself. Each factor is
+the sign-off's capacitance per um of the layer over the flow's, fitted by
+least squares over all nets of release 1.1 against their length on each
+layer and their via count, and refined once on the scaled rules:
+
+=====  ======
+Layer  Factor
+=====  ======
+M2     0.806
+M3     0.910
+M4     0.931
+M5     0.935
+M6     1.004
+M7     1.046
+=====  ======
+
+With the factors the flow's total capacitance on release 1.1 was 0.8% above
+the sign-off's, the median net ratio 1.014, and the flow's worst setup and
+hold at SS and FF within 4 ps of the sign-off's. The via term of the fit
+stays 21% high and short nets 2.5% high, because no rule scales a via.
+``make check-handoff`` holds it within 3% of the sign-off's in total and
+at the median net. The delivered SPEF and the timing views are not taken
+from it but from the sign-off's own extraction, because single nets still
+differ by up to 20%, which moved input paths by up to 10 ps. Estimates
+before routing keep the platform's wire values: estimates from the scaled
+rules missed setup by 1.9 ps after the ECO, because global routes read
+lighter than the final wires.
+
 Size
 ~~~~
 

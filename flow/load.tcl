@@ -53,6 +53,11 @@ proc read_constraints {} {
 }
 read_constraints
 
+# Extraction rules, scaled by layer to agree with the sign-off's extraction
+set stage_rules $stage_output/extraction.rules
+exec python3 scripts/scale_rules.py $rcx_rules $stage_rules {*}[lmap {layer factor} $rule_factors { string cat $layer = $factor }]
+set rcx_rules $stage_rules
+
 # Extraction of routed wires for the timer, which takes them as SPEF
 proc extract_wires {spef} {
     global rcx_rules timing_corners

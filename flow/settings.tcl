@@ -20,6 +20,12 @@ foreach {corner process} {slow SS fast FF} {
 }
 set rc_script $platform/setRC.tcl
 set rcx_rules $platform/rcx_patterns.rules
+# Capacitance factors on the kit's extraction rules, by routing layer
+# The router's extractor reads 9.8% more capacitance than the sign-off's
+# from the same rules, most of it on M2 and on short nets. These factors,
+# fitted on release 1.1's layout, bring each layer's capacitance per um to
+# the sign-off's (specification, section Extraction).
+set rule_factors {M2 0.806 M3 0.910 M4 0.931 M5 0.935 M6 1.004 M7 1.046}
 set tracks_script $platform/openRoad/make_tracks.tcl
 set site asap7sc7p5t
 set tap_master TAPCELL_ASAP7_75t_R

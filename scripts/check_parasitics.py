@@ -10,12 +10,11 @@ import re
 import sys
 
 # The sign-off extracts the same DEF again with its own tool and the same
-# rules file, and reads 16% less capacitance than the router at the median
-# net. The bounds catch parasitics of
-# another design or a half-empty extraction, not a small change of routing.
+# rules. The layout flow's extraction is fitted to it layer by layer, and
+# must agree within 3% in total and at the median net.
 NETS_SHARED = 0.99
-MEDIAN_RATIO = (0.8, 1.25)
-TOTAL_SHARE = 0.15
+MEDIAN_RATIO = (0.97, 1.03)
+TOTAL_SHARE = 0.03
 
 CONNECTION = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
 
@@ -154,13 +153,13 @@ def main():
     median = ratios[len(ratios) // 2]
     ours, theirs = sum(totals[n] for n in shared), sum(signed_totals[n] for n in shared)
     if not MEDIAN_RATIO[0] <= median <= MEDIAN_RATIO[1]:
-        failures.append("median net capacitance %.2f times the sign-off's" % median)
+        failures.append("median net capacitance %.3f times the sign-off's" % median)
     if abs(ours - theirs) > TOTAL_SHARE * theirs:
         failures.append("total capacitance %.0f fF, sign-off %.0f fF" % (ours, theirs))
 
     print("%d parasitic nets, %d DEF nets (%d routed with two pins or more); pins compared on %d nets" % (
         len(totals), len(def_nets), sum(1 for n in routed if len(def_nets[n]) > 1), len(set(totals) & set(def_nets))))
-    print("capacitance against the sign-off on %d nets: ratio %.2f at the median, %.2f to %.2f from 5%% to 95%%; "
+    print("capacitance against the sign-off on %d nets: ratio %.3f at the median, %.2f to %.2f from 5%% to 95%%; "
           "total %.0f fF against %.0f fF (%+.1f%%)" % (
               len(shared), median, ratios[len(ratios) // 20], ratios[len(ratios) * 19 // 20], ours, theirs,
               100.0 * (ours - theirs) / max(theirs, 1e-9)))
