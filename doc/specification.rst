@@ -414,6 +414,17 @@ level of the registers. After the tree is built each scan chain is
 regrouped by clock leaf, with its members and length unchanged, so that
 fewer shift paths cross between leaves and need hold buffers.
 
+Every input port except ``core_clk`` gets one buffer at its pin, added as
+a ``BUFx4`` before timing-driven placement and sized by repair after it. On
+the scan inputs, hold repair later puts its delay buffers in that place,
+and shift mode has no timing view. The wire into the block is then timed inside the block, and the
+timing view's pin load is one buffer input. Without the buffer the view
+carried the whole input net as the pin's load, and a driver outside the
+block was slower on that lumped load than on the real wire, so the view
+read input hold up to 12 ps better than the flat block at SS (run record
+handoff-03). For the same reason the root buffer of the clock tree is moved
+to the ``core_clk`` pin once the tree is built.
+
 Extraction
 ~~~~~~~~~~
 

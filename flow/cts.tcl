@@ -31,6 +31,13 @@ foreach inst [$block getInsts] {
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
     -max_skew $clock_max_skew -sink_clustering_size $clock_cluster_size
 
+# Root buffer at the pin
+# The tree builder puts its root buffer among the sinks, which can leave
+# tens of um of wire on the clock port. At the pin, the port's load is one
+# buffer input, in the block and in its timing view.
+set clock_port [$block findBTerm core_clk]
+place_at_pin [[lindex [[$clock_port getNet] getITerms] 0] getInst] $clock_port
+
 # The nearest net of the tree that drives registers and comes from the RAM's
 # own clock net through buffers alone, so never from behind a clock gate
 proc from_source {net source} {

@@ -53,6 +53,20 @@ proc read_constraints {} {
 }
 read_constraints
 
+# Place a cell inside the core next to a port's pin, for the buffers at the
+# pins
+proc place_at_pin {inst bterm} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set core [$block getCoreArea]
+    set pin [[lindex [$bterm getBPins] 0] getBBox]
+    set width [[$inst getMaster] getWidth]
+    set height [[$inst getMaster] getHeight]
+    set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2 - $width / 2, [$core xMin]), [$core xMax] - $width)}]
+    set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2 - $height / 2, [$core yMin]), [$core yMax] - $height)}]
+    place_inst -name [$inst getName] -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
+
 # Extraction rules, scaled by layer to agree with the sign-off's extraction
 set stage_rules $stage_output/extraction.rules
 exec python3 scripts/scale_rules.py $rcx_rules $stage_rules {*}[lmap {layer factor} $rule_factors { string cat $layer = $factor }]

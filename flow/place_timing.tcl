@@ -2,8 +2,27 @@
 
 source flow/load.tcl
 
+# Input ports
+# Each input pin drives one buffer beside it, so that the wire into the
+# block is timed inside the block and its timing view, and a driver at the
+# top sees a single pin and not the whole input net.
+buffer_ports -inputs -buffer_cell BUFx4_ASAP7_75t_R -max_utilization $max_utilization
+
 # Placement from the stitched places
 global_placement -skip_initial_place -timing_driven -density $timing_density
+
+# Input buffers back at their pins, where placement pulled them toward
+# their loads
+set block [ord::get_db_block]
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT"} continue
+    set loads [[$bterm getNet] getITerms]
+    if {[llength $loads] != 1} continue
+    set buffer [[lindex $loads 0] getInst]
+    if {![string match BUF* [[$buffer getMaster] getName]]} continue
+    place_at_pin $buffer $bterm
+}
+detailed_placement
 estimate_parasitics -placement
 
 # Electrical repair, scan enable tree included
