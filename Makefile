@@ -211,21 +211,25 @@ report-paths: $(FINAL)/dnr.gds
 
 # Hand-off views: GDS, abstract LEF, a Liberty view for each corner, each
 # written in a session of its own, netlist, parasitics and the constraints
-# of each mode with their budgets as numbers
+# of each mode with their budgets as numbers. The views and the delivered
+# parasitics come from the sign-off's own extraction (SIGNOFF_RUN), so that
+# flat timing at the top reads what the sign-off read.
 HANDOFF := $(BUILD)/handoff
 MODES := func shift
 HANDOFF_SCRIPTS := flow/abstract.tcl flow/timing_view.tcl flow/handoff_netlist.tcl flow/handoff_sdc.tcl
-$(eval $(call stamp,handoff,$(FINAL)/dnr.gds $(LAYOUT_COMMON) $(SDC_SHIFT) $(HANDOFF_SCRIPTS) $(TOOL_FILES)))
+SIGNOFF_SPEF = $(SIGNOFF_RUN)/parasitics/$(if $(filter fast,$(1)),FF,SS).spef
+$(eval $(call stamp,handoff,$(FINAL)/dnr.gds $(call SIGNOFF_SPEF,slow) $(call SIGNOFF_SPEF,fast) $(LAYOUT_COMMON) $(SDC_SHIFT) $(HANDOFF_SCRIPTS) $(TOOL_FILES)))
 handoff: $(HANDOFF)/dnr.lef $(HANDOFF)/dnr_slow.lib $(HANDOFF)/dnr_fast.lib $(HANDOFF)/dnr.v \
 		$(foreach mode,$(MODES),$(HANDOFF)/dnr_$(mode).sdc)
-	cp $(FINAL)/dnr.gds $(FINAL)/dnr.def $(FINAL)/dnr.spef $(HANDOFF)/
+	cp $(FINAL)/dnr.gds $(FINAL)/dnr.def $(HANDOFF)/
+	cp $(call SIGNOFF_SPEF,slow) $(HANDOFF)/dnr.spef
 $(HANDOFF)/dnr.lef: $(HANDOFF)/inputs.sha
 	@mkdir -p $(@D)/abstract
 	$(call layout_run,$(FINAL)/dnr.odb,$(@D)/abstract,flow/abstract.tcl)
 	mv $(@D)/abstract/dnr.lef $@
 $(HANDOFF)/dnr_%.lib: $(HANDOFF)/inputs.sha
 	@mkdir -p $(@D)/$*
-	VIEW_CORNER=$* SPEF=$(FINAL)/dnr.spef $(call layout_run,$(FINAL)/dnr.odb,$(@D)/$*,flow/timing_view.tcl)
+	VIEW_CORNER=$* SPEF=$(call SIGNOFF_SPEF,$*) $(call layout_run,$(FINAL)/dnr.odb,$(@D)/$*,flow/timing_view.tcl)
 	mv $(@D)/$*/dnr_$*.lib $@
 $(HANDOFF)/dnr.v: $(HANDOFF)/inputs.sha
 	@mkdir -p $(@D)/netlist
@@ -233,7 +237,7 @@ $(HANDOFF)/dnr.v: $(HANDOFF)/inputs.sha
 	mv $(@D)/netlist/dnr.v $@
 $(HANDOFF)/dnr_%.sdc: $(HANDOFF)/inputs.sha
 	@mkdir -p $(@D)/$*
-	MODE_SDC=constraints/dnr_$*.sdc SPEF=$(FINAL)/dnr.spef \
+	MODE_SDC=constraints/dnr_$*.sdc SPEF=$(call SIGNOFF_SPEF,slow) \
 		$(call layout_run,$(FINAL)/dnr.odb,$(@D)/$*,flow/handoff_sdc.tcl)
 	mv $(@D)/$*/dnr_$*.sdc $@
 
@@ -297,9 +301,9 @@ check-handoff-bad: handoff
 SIGNOFF_JOBS ?= 2
 signoff:
 	rm -rf $(addprefix build/,synth floorplan scan gplace stitch place cts route eco final check equiv handoff)
-	$(MAKE) BUILD=build final handoff
+	$(MAKE) BUILD=build final
 	signoff run signoff/dnr.toml -j $(SIGNOFF_JOBS) --out build/signoff/full
-	$(MAKE) BUILD=build check-layout check-own check-final
+	$(MAKE) BUILD=build handoff check-layout check-own check-final
 	$(MAKE) BUILD=build check-handoff check-handoff-bad report-paths extraction-compare
 
 # CI: the flow through global placement and its checks

@@ -12,13 +12,10 @@ import sys
 
 SIGNOFF_CORNER = {"slow": "SS", "fast": "FF"}
 
-# Tolerances (ps, fF). At the outputs the view and the sign-off agree within
-# a few ps. At the inputs the sign-off's own extraction reads less wire
-# capacitance, so the flat block alone is up to 12 ps from the sign-off, and
-# the view's tables part from the flat timing as the edge at the pin slows,
-# which brings the view to 18 ps from the sign-off.
-INPUT_TOLERANCE = 20.0
-OUTPUT_TOLERANCE = 5.0
+# Tolerances (ps, fF). A port's slack in the view may be at most 2 ps better
+# than the sign-off's and at most 10 ps worse, for setup and hold alike.
+OPTIMISTIC = 2.0
+PESSIMISTIC = 10.0
 LATENCY_TOLERANCE = 10.0
 CAPACITANCE_SHARE = 0.10
 
@@ -346,8 +343,7 @@ def main():
             flat_difference = float(flat_text) - signoff[side][port]
             worst_view = max(worst_view, difference, key=abs)
             worst_flat = max(worst_flat, flat_difference, key=abs)
-            tolerance = INPUT_TOLERANCE if port.startswith("in_") else OUTPUT_TOLERANCE
-            if abs(difference) > tolerance:
+            if not -PESSIMISTIC <= difference <= OPTIMISTIC:
                 fail("%s slack at %s: view %.1f ps, sign-off %.1f ps" % (side, port, float(text), signoff[side][port]))
         view_worst = min(float(slacks[p][side]) for p in ports if slacks.get(p, {}).get(side) not in (None, "INF"))
         signoff_worst = min(signoff[side][p] for p in ports)
