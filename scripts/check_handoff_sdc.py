@@ -20,10 +20,11 @@ COMMANDS = {
 QUERIES = {"get_ports", "get_pins", "get_clocks", "get_cells", "get_nets", "get_lib_cells", "get_lib_pins",
            "all_inputs", "all_outputs", "all_clocks", "all_registers"}
 # The budgets count from the register nearest the mean clock latency, which
-# each timer picks for itself. Two registers within a picosecond of each
-# other can swap places, so the pin may differ, and then its latency may
-# differ by that much, and the port slacks with it.
-REFERENCE_TOLERANCE = 1.0
+# each timer picks for itself. The two timers' means differ a little, so
+# the pin may differ, and then its latency and the port slacks with it. In
+# shift mode, where only the registers outside the clock gates count, they
+# were 1.2 ps apart on release 1.2. The bound is the timing views' own, 2 ps.
+REFERENCE_TOLERANCE = 2.0
 SLACK_TOLERANCE = 0.01
 REFERENCE = re.compile(r"-reference_pin \[get_pins \{[^}]*\}\]")
 
