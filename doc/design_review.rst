@@ -6,7 +6,8 @@ and who had only the requirements and the plan. Each finding below has a
 failing case worked through the plan, its severity, the fix that is now
 part of the specification, and the test or run that covers it. A second
 round of cases (S1 to S3) came from a later reading of the plan and the
-requirements. The column "Status" says what has run so far: covered means
+requirements, and a third (H1 to H6) from reading release 1.1 and its
+hand-off views as a top-level integrator would. The column "Status" says what has run so far: covered means
 that every test in the row has run and passed, in part that some of them
 have, and open that none has.
 
@@ -155,4 +156,72 @@ have, and open that none has.
        with a payload word in that cycle and the next) and the early case
        (a pixel arriving in the cycle in which the skid register is due),
        both in run ``early,tables``
+     - covered
+   * - H1
+     - Release 1.1 narrowed the gain unit's noisy and gained staging to 13
+       bits on the claim that a forward AC coefficient lies within -4,092
+       to 4,092, three codes inside the field. The bound came from the
+       model on extreme and random patches. A lane result beyond it would
+       wrap in the staging.
+     - major
+     - The bound is derived in the specification (section Coefficient
+       range) from the RTL's constants and roundings, and proved on the
+       lane's RTL for every input in each pass's range. The design is
+       unchanged.
+     - proof ``lane_range`` and the range script, each failing on
+       ``c4_1456.patch`` (``make check-proofs``, ``make check-proofs-bad``)
+     - covered
+   * - H2
+     - The window adders of release 1.1 have no step operand, on the claim
+       that no half adds in the cycle of a step. Only a bench assertion
+       checked it, and frame closes at some phases move a step.
+     - major
+     - The claim is proved from reset on the core and both aggregations,
+       with frame headers, closes and widths free. Two job rules that the
+       proof needs are proved on the line buffer.
+     - proof ``step_hits``, failing on ``early_step.patch``; ``pass2_jobs``
+       with the two new rules (``make check-proofs``, ``make
+       check-proofs-bad``)
+     - covered
+   * - H3
+     - The test enable of a clock gate stuck at 0 shows only while
+       ``scan_en`` is high, and no check had been run on it.
+     - minor
+     - The scan shift check takes a netlist with that gate's test enable
+       tied low as a bad input. Chain 7 stays unknown at its output.
+     - ``make check-own-bad`` on the stitched netlist and ``make
+       check-final`` on the routed one
+     - covered
+   * - H4
+     - Release 1.1's timing views read west-input hold 18.4 ps better than
+       the sign-off at SS and 9.1 ps at FF. A top balanced to the views
+       could miss hold at the block's inputs.
+     - major
+     - Not a derate: the view's input pins carried the whole input net as
+       lumped load, and the delivered SPEF read 10% more capacitance. Each
+       input now has a buffer at its pin, the clock root buffer sits at
+       its pin, and the views are written from the sign-off's parasitics.
+     - the view read-back at +2 and -10 ps, failing on a view without
+       derates (``make check-handoff``, ``make check-handoff-bad``); run
+       records handoff-03 and release-1.2
+     - covered
+   * - H5
+     - The delivered SPEF, the layout flow's extraction, read 9.8% more
+       capacitance than the sign-off's extraction of the same DEF, so the
+       flow repaired and timed against load that the sign-off did not see.
+     - major
+     - The flow scales each routing layer's capacitance in its rules to the
+       sign-off's (specification, section Extraction). The delivered SPEF
+       is the sign-off's own extraction.
+     - the parasitics read-back at 3% in total and at the median, failing
+       on a copy 10% heavier; run record extraction-01
+     - covered
+   * - H6
+     - The integration notes gave ``core_clk`` at x = 187.980, but release
+       1.1's pins were placed again at the stitch stage and ``core_clk``
+       stands at x = 180.876.
+     - minor
+     - The pin table is taken from the final DEF of release 1.2, whose pins
+       equal release 1.1's.
+     - reading of the final DEF against the notes (run record release-1.2)
      - covered
