@@ -6,8 +6,9 @@ camera pipe, so the ISP holds four instances. Each instance has its own
 ``core_clk`` at 1.125 GHz, its own reset, its own 16 scan chains and its own
 stream ports, and the instances share nothing. This page gives what the top
 level needs to place, supply, clock, time and test an instance. The
-figures come from run signoff-03, the whole sign-off of commit ``25207cd``
-from a clean checkout, and from its path report (``make report-paths``).
+figures come from the whole sign-off of release 1.2, commit ``e65dcbc``,
+from a clean checkout (run record release-1.2), and from its path report
+(``make report-paths``).
 
 Views
 -----
@@ -15,7 +16,7 @@ Views
 ``make signoff`` builds the block from a clean checkout and signs it off,
 and ``make handoff`` writes the views below into ``build/handoff``.
 ``make check-handoff`` reads each one back in plain tools (run record
-handoff-01).
+handoff-03).
 
 .. list-table::
    :header-rows: 1
@@ -30,23 +31,27 @@ handoff-01).
        obstructions on M1 to M7 over the whole outline
    * - ``dnr_slow.lib``, ``dnr_fast.lib``
      - timing views at SS and FF of mode ``func``, each written in a session
-       of its own, with the derates in every arc and in the clock latency
+       of its own on the sign-off's parasitics, with the derates in every
+       arc and in the clock latency
    * - ``dnr.v``
      - the signed-off netlist, without taps, fill and decap cells
    * - ``dnr.spef``
-     - parasitics of the final layout, extracted by the layout flow
+     - parasitics of the final layout, the sign-off's own extraction
    * - ``dnr_func.sdc``, ``dnr_shift.sdc``
      - the block's constraints, written from the final database, with every
        port budget as a number against one register's clock pin
 
-The timing views follow the signed-off port paths within 3 ps at the east
-outputs. At the west inputs they read hold up to 18 ps better than the
-sign-off, because the view's input arcs drift as the edge at the pin slows
-(82 to 101 ps at ``in_valid``), so the top should time those inputs with
-25 ps of hold margin. The delivered SPEF reads about 10% more capacitance than the
-sign-off's own extraction of the same layout, so flat timing on it is
-slightly pessimistic. There is no typical-corner view and no view of mode
-``shift``.
+The timing views and the SPEF are written from the sign-off's own
+extraction of the final layout, so flat timing of the delivered netlist on
+the delivered SPEF reads what the sign-off read. ``make check-handoff``
+reads every port of both views back in a plain timer against the sign-off,
+and fails a port whose slack in a view is more than 2 ps better or 10 ps
+worse, for setup and hold (run record handoff-03). Each input but
+``core_clk`` has a buffer at its pin, and the clock tree's root buffer
+stands at the ``core_clk`` pin, so a pin's load in the views is one buffer
+input and a short wire. The top's clock tree should take the view's
+``core_clk`` capacitance, about 3 fF. There is no typical-corner view and
+no view of mode ``shift``.
 
 Outline and pins
 ----------------
@@ -57,7 +62,10 @@ timed unturned (orientation R0). It can be placed mirrored, but its pin
 edges then move with it, and the data flow of the ISP runs west to east
 through it as drawn. Signal pins are on the tracks of their layer and 24 nm
 wide. The table gives each group's edge, layer and span, in um from the
-die's lower left corner.
+die's lower left corner. The layout flow places the pins again after the
+first placement, near the registers that they serve, so release 1.1's pins
+on the east and north edges differ from release 1.0's. Release 1.2 keeps
+release 1.1's pins.
 
 .. list-table::
    :header-rows: 1
@@ -71,34 +79,31 @@ die's lower left corner.
      - west
      - M4
      - y from 76.524 to 77.580, 0.096 apart
-   * - ``out_data[9:0]``, ``out_valid``
+   * - ``out_data[9:0]``
      - east
      - M4
-     - y from 87.372 to 92.844
-   * - ``out_ctrl``
+     - y from 87.276 to 88.812, in the order 1, 5, 0, 8, 6, 2, 9, 4, 3, 7
+       from the south
+   * - ``out_valid``, ``out_ctrl``, ``out_err``
      - east
      - M4
-     - y = 119.916
-   * - ``out_err``
-     - east
-     - M4
-     - y = 157.740
+     - y = 90.828, 90.924 and 92.268
    * - ``core_clk``
      - north
      - M5
-     - x = 187.980
+     - x = 180.876
    * - ``rst_n``
      - north
      - M5
-     - x = 255.660
+     - x = 201.324
    * - ``scan_en``
      - north
      - M5
-     - x = 163.788
+     - x = 168.684
    * - ``scan_in[15:0]``, ``scan_out[15:0]``
      - north
      - M5
-     - x from 32.844 to 324.012, each chain's pair near its flops
+     - x from 21.324 to 303.660, each chain's pair near its flops
    * - ``VDD``, ``VSS``
      - top
      - M9, M8
@@ -125,11 +130,11 @@ that connects the top's straps to the block's M8 and M9 pins, both serve.
    * - Figure
      - Value
    * - static IR drop inside the block
-     - 0.59% of VDD (4.2 mV), with the supply held at every M9 strap
+     - 0.87% of VDD (6.1 mV), with the supply held at every M9 strap
    * - share of the 2% limit left to the levels above
-     - 1.41%
+     - 1.13%
    * - power at the workload, typical corner
-     - 41.7 mW, of which 20.3 mW in the six RAMs
+     - 41.6 mW, of which 20.3 mW in the six RAMs
 
 Both figures are estimates. The RAMs have a typical Liberty view only, and
 the drop takes each RAM as 3 mW spread over its footprint. Release 1.0
@@ -137,7 +142,9 @@ drew 70.5 mW at the same workload. Release 1.1 clocks each RAM through a
 gate that opens only in the cycles that access it, which took most of the
 difference from the RAMs' clock pins, and its other clock gates and
 smaller logic took the rest. The 3 mW a RAM that the limits charge is
-counted in both releases. The power
+counted in every release. Release 1.2 draws 0.1 mW less than release 1.1,
+and its drop rose from 0.59% to 0.87% for a reason that was not looked
+into. The power
 figure is the sign-off's, at the switching activity of the workload run
 (a 64-pixel stripe of two frames at the rated pixel interval), so a wider
 stripe or a busier image will draw somewhat more. The drop assumes that
@@ -160,19 +167,21 @@ fixed insertion delay.
      - SS
      - FF
    * - registers, earliest to latest
-     - 290 to 324
-     - 170 to 196
+     - 271 to 308
+     - 161 to 190
    * - RAM clock pins, earliest to latest
-     - 286 to 302
-     - 164 to 182
+     - 268 to 306
+     - 157 to 179
    * - skew over registers and RAMs
-     - 38.7
-     - 32.2
+     - 40.4
+     - 32.4
 
 The port budgets below count from the mean clock arrival at the block's
 registers. The top must therefore balance the flops that face the block
-against that insertion delay, about 300 ps at SS and 175 ps at FF, or take
-it from the timing views, which carry it.
+against that insertion delay, about 290 ps at SS and 175 ps at FF, or take
+it from the timing views, which carry it. The ``core_clk`` pin is the input
+of the tree's root buffer, a ``BUFx16f_ASAP7_75t_L`` beside the pin, and
+reads 2.9 fF at SS and 3.4 fF at FF in the views.
 
 ``rst_n`` is active low and synchronous to ``core_clk``. It enters a two-flop
 synchronizer inside the block, and every register resets through D, so the
@@ -204,12 +213,12 @@ edge, so the block uses little of the cycle at its ports.
      - func
      - 400
      - 0
-     - 122
+     - 138
    * - ``out_valid``, ``out_ctrl``, ``out_data``, ``out_err``
      - func
      - 356
      - 0
-     - 251
+     - 265
    * - ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
      - func
      - 355.6 (40%)
@@ -229,7 +238,7 @@ Scan
 ----
 
 Every flop but the reset synchronizer's two is a scan flop, stitched into
-16 chains of 1,492 or 1,493 flops from ``scan_in[i]`` to ``scan_out[i]``. The
+16 chains of 1,458 or 1,459 flops from ``scan_in[i]`` to ``scan_out[i]``. The
 scan flop has an inverted output only, so each chain inverts at every
 stage, and a pattern generator must be told so. ``scan_en`` must be held at
 0 in function. At 1 it selects the scan input of every flop and opens every
@@ -276,7 +285,7 @@ fills have none. Each group holds the cells below, all RVT.
      - drive the nets ``spare_xCCyRR_high`` and ``spare_xCCyRR_low``
 
 The block thus holds 1,392 spare cells and 232 tie cells, 216.5 um2 or
-1.26% of its 17,192 um2 of standard cells, counted in the cell area that
+1.25% of its 17,277 um2 of standard cells, counted in the cell area that
 the sign-off measures. No spare output drives a net. The cells are placed
 and fixed before the first global placement and kept out of every repair,
 so the later stages place and route around them. The spare flops are the
@@ -285,8 +294,8 @@ them. They are timed registers like the others, but plain flops, so a fix
 that uses one adds a register outside the scan chains.
 
 The spare flops add 232 of the tree's 23,582 clock pins at registers and
-RAMs. The clock check of ``make check-layout`` reads 37.8 ps of skew over
-them and 284.1 to 321.8 ps of insertion delay at SS.
+RAMs. The clock check of ``make check-layout`` reads 40.5 ps of skew over
+them and 263.9 to 304.3 ps of insertion delay at SS.
 
 A spare is named ``spare_xCCyRR_KIND_N``, where ``CC`` counts tiles from the
 west and ``RR`` from the south, for example ``spare_x05y03_nand_0`` at
@@ -329,16 +338,16 @@ These points are open or rest on estimates:
 * The RAMs have a typical Liberty view only. Their arcs take a 10% derate
   at SS and FF, so every path into or out of a RAM, the power and the IR
   drop are estimates.
-* The DRC deck ran on 113 of the 561 windows of the die, and 74,768
+* The DRC deck ran on 113 of the 561 windows of the die, and 74,473
   markers in 15 rules that stock blocks also break were not judged. ASAP7
   has no LVS deck here, so the GDS's metal and vias were traced to the
   cells' pins instead.
 * Equivalence of the final netlist with the RTL is a full proof except for
-  2,063 of 70,885 compare points in the aggregation products, which rest
+  2,069 of 70,885 compare points in the aggregation products, which rest
   on 20,000 random cycles.
 * The clock tree's targets of 60 ps of skew and 400 ps of insertion are
   the specification's own. The requirements ask for a balanced tree only.
-* Timing at the top was not run. The block's hold slack at FF is 7.5 ps, and
+* Timing at the top was not run. The block's hold slack at FF is 7.1 ps, and
   flat timing at a top can read hold inside a block a few ps worse than the
   block alone, so the top should time the instances flat with the
   delivered netlist and parasitics.

@@ -175,3 +175,35 @@ the stage that gives the figure.
      - --
      - --
      - --
+   * - extraction-01
+     - ``84371f0``
+     - the flow's extraction of release 1.1 against the sign-off's, and the
+       fit by layer
+     - 104,536
+     - +22.9
+     - 0
+     - +7.5
+     - --
+     - 0
+     - 17,192
+   * - release-1.2
+     - ``84371f0``
+     - clean checkout of ``e65dcbc``: ``make signoff`` and ``--release``
+     - 104,536
+     - +23.5
+     - 0
+     - +7.1
+     - --
+     - 0
+     - 17,277
+   * - handoff-03
+     - ``84371f0``
+     - hand-off views of release 1.2 read back, and the cause of release
+       1.1's input hold
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
