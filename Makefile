@@ -8,7 +8,27 @@ SHELL := /bin/bash
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 export PLATFORM_DIR
 
-BUILD := build
+# Speed grade: GRADE=1125, core_clk at 889 ps and the default, or
+# GRADE=1250, core_clk at 800 ps. Both build from the same RTL, constraints
+# and layout scripts; each has a build folder and a sign-off configuration
+# of its own, and the period reaches the constraints as DNR_PERIOD_PS.
+GRADE ?= 1125
+ifeq ($(GRADE),1125)
+PERIOD_PS := 889
+GRADE_BUILD := build
+SIGNOFF_CONFIG := signoff/dnr.toml
+else ifeq ($(GRADE),1250)
+PERIOD_PS := 800
+GRADE_BUILD := build/g1250
+SIGNOFF_CONFIG := signoff/dnr-1250.toml
+else
+$(error GRADE is 1125 or 1250, not '$(GRADE)')
+endif
+export DNR_PERIOD_PS := $(PERIOD_PS)
+# A stage's stamp holds the grade when it is not the default one
+GRADE_STAMP := $(if $(filter-out 1125,$(GRADE)), grade $(GRADE))
+
+BUILD := $(GRADE_BUILD)
 FINAL := $(BUILD)/final
 RTL := $(sort $(wildcard rtl/*.v rtl/*.sv))
 RTL_INCLUDES := $(wildcard rtl/*.vh rtl/*.svh)
@@ -26,7 +46,7 @@ include tools/tools.mk
 define stamp
 $(BUILD)/$(1)/inputs.sha: $(2) FORCE
 	@mkdir -p $$(@D)
-	@{ sha256sum $(2); echo '$(3)'; } > $$@.new
+	@{ sha256sum $(2); echo '$(3)$(GRADE_STAMP)'; } > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
@@ -165,7 +185,7 @@ check-floorplan: $(CHECKED)/dnr.odb $(BUILD)/floorplan/dnr.odb
 	grep -q "above the 40% that the frozen outline was sized for" $(BUILD)/check/floorplan_small_plan.log
 
 early: $(CHECKED)/dnr.odb
-	signoff run signoff/dnr.toml -j $(THREADS) --early $(CHECKED)/dnr.def --out $(BUILD)/signoff/early
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(CHECKED)/dnr.def --out $(BUILD)/signoff/early
 
 # Pictures of the placement and its routing congestion, drawn by OpenROAD
 # from the DEF
@@ -294,17 +314,17 @@ check-handoff-bad: handoff
 	grep -q "^FAIL setup slack at out_" $(HANDOFF_BAD)/timing_view.log
 	@echo "check-handoff-bad: every read-back failed on its bad input"
 
-# Sign-off: a clean rebuild to GDS in the default build folder, whose paths
-# the sign-off configuration names, then the sign-off command, the own
+# Sign-off: a clean rebuild to GDS in the grade's build folder, whose paths
+# the grade's sign-off configuration names, then the sign-off command, the own
 # checks, the read-back of the hand-off views and the path report. Memory
 # bounds the sign-off's parallel jobs at this size.
 SIGNOFF_JOBS ?= 2
 signoff:
-	rm -rf $(addprefix build/,synth floorplan scan gplace stitch place cts route eco final check equiv handoff)
-	$(MAKE) BUILD=build final
-	signoff run signoff/dnr.toml -j $(SIGNOFF_JOBS) --out build/signoff/full
-	$(MAKE) BUILD=build handoff check-layout check-own check-final
-	$(MAKE) BUILD=build check-handoff check-handoff-bad report-paths extraction-compare
+	rm -rf $(addprefix $(GRADE_BUILD)/,synth floorplan scan gplace stitch place cts route eco final check equiv handoff)
+	$(MAKE) BUILD=$(GRADE_BUILD) final
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(GRADE_BUILD)/signoff/full
+	$(MAKE) BUILD=$(GRADE_BUILD) handoff check-layout check-own check-final
+	$(MAKE) BUILD=$(GRADE_BUILD) check-handoff check-handoff-bad report-paths extraction-compare
 
 # CI: the flow through global placement and its checks
 ci-flow: check check-bad equiv check-floorplan early

@@ -1,7 +1,13 @@
 # dnr in function mode (ps, fF)
 
 # core_clk
-create_clock -name core_clk -period 889 [get_ports core_clk]
+# The speed grade sets the period: 889 ps for 1.125 GHz, the default, or
+# 800 ps for 1.25 GHz. The build and each grade's sign-off configuration
+# give it as DNR_PERIOD_PS; no other value is taken.
+set core_period 889
+if {[info exists ::env(DNR_PERIOD_PS)]} { set core_period $::env(DNR_PERIOD_PS) }
+if {$core_period != 889 && $core_period != 800} { error "DNR_PERIOD_PS is $core_period, not 889 or 800" }
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 set_clock_uncertainty -setup 27 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
@@ -41,8 +47,9 @@ set_output_delay {*}$outside -max 356 $east_outputs
 set_output_delay {*}$outside -min 0 $east_outputs
 
 # North reset and scan, 40% of the period
+set north_budget [expr {0.4 * $core_period}]
 set north_inputs [get_ports {rst_n scan_en scan_in[*]}]
-set_input_delay {*}$outside -max 355.6 $north_inputs
+set_input_delay {*}$outside -max $north_budget $north_inputs
 set_input_delay {*}$outside -min 0 $north_inputs
-set_output_delay {*}$outside -max 355.6 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -max $north_budget [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]

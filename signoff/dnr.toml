@@ -1,4 +1,5 @@
-include = "signoff/dnr.limits.toml"
+# Muntin-DNR, 1.125 GHz speed grade (core_clk at 889 ps), the default
+include = ["signoff/dnr.limits.toml", "signoff/dnr.common.toml"]
 design = "design.json"
 
 # The build folder, as make's BUILD: signoff run ... -D build=build/other
@@ -13,37 +14,18 @@ gds = "$build/final/dnr.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/dnr_func.sdc"]
+vars = { DNR_PERIOD_PS = "889" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/dnr_shift.sdc"]
 
-# The platform's model ORs writes into the old word; ours overwrites.
-[[macro]]
-name = "fakeram_256x128"
-model = ["sim/fakeram_256x128.v"]
+# The grade's period
+[[goal]]
+figure = "period_ns"
+max = 0.889
 
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after the first placement"
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_n"]
-modes = ["func"]
-reason = "outside reset pin, taken through the two-flop synchronizer u_rst"
-
-# Release 1.1 recovery goals, derived in the specification's Size section
+# Release 1.1 recovery goal, derived in the specification's Size section
 [[goal]]
 figure = "synth_cells"
 max = 104600
-
-[[goal]]
-figure = "cell_area_um2"
-max = 18380
-
-[[goal]]
-figure = "power_mw"
-max = 58.0
