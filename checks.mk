@@ -152,3 +152,43 @@ check-proofs-bad:
 	! python3 scripts/lane_range.py --rtl $(OWN_BAD)/c4_1456/rtl > $(OWN_BAD)/c4_1456_range.log 2>&1
 	grep -q "^LANE RANGE FAIL: coefficient 4 of column 4 reaches -4138 .. 4138, outside -4096 .. 4095" $(OWN_BAD)/c4_1456_range.log
 	@echo "check-proofs-bad: every proof and the range script failed on their bad inputs"
+
+# The pin table of the integration notes against the final DEF. The target
+# reads the DEF as it stands and does not start the layout flow, so a build
+# without a final stage stops here with no rule for the DEF.
+.PHONY: check-pins check-pins-bad
+PIN_NOTES := doc/integration.rst
+FINAL_DEF := $(BUILD)/final/dnr.def
+PINS_BAD := $(OWN_BAD)/pins
+
+check-pins: $(FINAL_DEF)
+	python3 scripts/check_pin_table.py $(PIN_NOTES) $(FINAL_DEF)
+
+# rst_n one M5 track east in a copy of the DEF, and notes with scan_en one
+# track off, two out_data bits swapped, a position in words or out_err left
+# out. The DEF copy is removed once its check has failed as expected.
+check-pins-bad: $(FINAL_DEF)
+	@mkdir -p $(PINS_BAD)
+	awk '/^PINS / { pins = 1 } /^END PINS/ { pins = 0 } pins && $$2 == "rst_n" { pin = 1 } pin && $$2 == "PLACED" { $$4 += 48; pin = 0 } { print }' \
+		$(FINAL_DEF) > $(PINS_BAD)/rst_n_moved.def
+	! python3 scripts/check_pin_table.py $(PIN_NOTES) $(PINS_BAD)/rst_n_moved.def > $(PINS_BAD)/rst_n_moved.log 2>&1
+	grep -q "^FAIL rst_n: x = 201.372 in the DEF, 201.324 in the notes$$" $(PINS_BAD)/rst_n_moved.log
+	grep -q "^PIN TABLE FAIL: 1 of [0-9]* rows$$" $(PINS_BAD)/rst_n_moved.log
+	rm $(PINS_BAD)/rst_n_moved.def
+	sed 's/x = 168.684/x = 168.732/' $(PIN_NOTES) > $(PINS_BAD)/scan_en.rst
+	! python3 scripts/check_pin_table.py $(PINS_BAD)/scan_en.rst $(FINAL_DEF) > $(PINS_BAD)/scan_en.log 2>&1
+	grep -q "^FAIL scan_en: x = 168.684 in the DEF, 168.732 in the notes$$" $(PINS_BAD)/scan_en.log
+	grep -q "^PIN TABLE FAIL: 1 of [0-9]* rows$$" $(PINS_BAD)/scan_en.log
+	sed 's/in the order 1, 5, 0,/in the order 5, 1, 0,/' $(PIN_NOTES) > $(PINS_BAD)/out_order.rst
+	! python3 scripts/check_pin_table.py $(PINS_BAD)/out_order.rst $(FINAL_DEF) > $(PINS_BAD)/out_order.log 2>&1
+	grep -q "^FAIL out_data\[9:0\]: order from the south 1, 5, 0, .* in the DEF, 5, 1, 0, .* in the notes$$" $(PINS_BAD)/out_order.log
+	grep -q "^PIN TABLE FAIL: 1 of [0-9]* rows$$" $(PINS_BAD)/out_order.log
+	sed 's/x = 180.876/x = about 180.9/' $(PIN_NOTES) > $(PINS_BAD)/core_clk_words.rst
+	! python3 scripts/check_pin_table.py $(PINS_BAD)/core_clk_words.rst $(FINAL_DEF) > $(PINS_BAD)/core_clk_words.log 2>&1
+	grep -q '^FAIL core_clk: cannot read the position "x = about 180.9"$$' $(PINS_BAD)/core_clk_words.log
+	grep -q "^PIN TABLE FAIL: 1 of [0-9]* rows$$" $(PINS_BAD)/core_clk_words.log
+	sed -e 's/, ``out_err``$$//' -e 's/y = 90.828, 90.924 and 92.268/y = 90.828 and 90.924/' $(PIN_NOTES) > $(PINS_BAD)/no_out_err.rst
+	! python3 scripts/check_pin_table.py $(PINS_BAD)/no_out_err.rst $(FINAL_DEF) > $(PINS_BAD)/no_out_err.log 2>&1
+	grep -q "^FAIL pins in no row: out_err$$" $(PINS_BAD)/no_out_err.log
+	grep -q "^PIN TABLE FAIL: 0 of [0-9]* rows, 1 DEF pin in no row$$" $(PINS_BAD)/no_out_err.log
+	@echo "check-pins-bad: the pin table check failed on each bad input for its reason"

@@ -225,3 +225,23 @@ have, and open that none has.
        equal release 1.1's.
      - reading of the final DEF against the notes (run record release-1.2)
      - covered
+   * - G4
+     - The pin table of the integration notes (section Outline and pins)
+       was held to the final DEF only by reading, which is how
+       ``core_clk``'s move in release 1.1 went unseen (H6). A mistyped
+       figure, or a pin that the flow places again, would reach the top
+       in the same way.
+     - minor
+     - A script reads each row of the table and compares it with the pins
+       of the final DEF: edge, layer, exact position, span, pitch, order
+       and the count of each group. Every pin of the DEF must be in some
+       row, and the supply pins must equal their straps in SPECIALNETS.
+       The table gave the M9 straps over the full height, but they end
+       1.071 um inside the north and south edges, so the row now says
+       over the core. Whether each scan chain's pins stand near its flops
+       is not checked.
+     - ``make check-pins`` on the final DEF of release 1.2, failing on a
+       copy with ``rst_n`` one track east and on notes with one wrong
+       position, a reordered bus, a position in words or a pin left out
+       (``make check-pins-bad``)
+     - covered

@@ -108,7 +108,7 @@ release 1.1's pins.
      - top
      - M9, M8
      - 15 vertical M9 straps each, 1.6 um wide at a 21.6 um pitch over the
-       full height, and 8 horizontal M8 straps each over the core
+       core, and 8 horizontal M8 straps each over the core
 
 Signals route on M2 to M7 inside the block, and M8 and M9 carry only the
 supply. The top can route over the block on M8 and M9 between the
