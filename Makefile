@@ -50,7 +50,7 @@ $(BUILD)/$(1)/inputs.sha: $(2) FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-.PHONY: FORCE synth synth-units unit-breakdown power-breakdown ram-use floorplan scan gplace stitch place cts route eco final handoff check-handoff check-handoff-bad signoff check check-bad check-layout equiv check-floorplan early picture picture-final report-paths ci-flow ci clean-layout spares extraction-compare
+.PHONY: FORCE synth synth-units unit-breakdown power-breakdown ram-use floorplan scan gplace stitch place cts route eco final handoff check-handoff check-handoff-bad signoff check check-bad check-layout equiv check-floorplan early picture picture-final report-paths slack-classes ci-flow ci clean-layout spares extraction-compare
 
 # Synthesis
 synth: $(BUILD)/synth/dnr.v
@@ -79,7 +79,7 @@ ram-use:
 
 # Floorplan: outline, SRAMs, taps, power grid, pins
 floorplan: $(BUILD)/floorplan/dnr.odb
-$(eval $(call stamp,floorplan,$(BUILD)/synth/dnr.v $(LAYOUT_COMMON) flow/floorplan.tcl flow/pdn.tcl flow/pins.tcl $(TOOL_FILES)))
+$(eval $(call stamp,floorplan,$(BUILD)/synth/dnr.v $(LAYOUT_COMMON) flow/floorplan.tcl flow/pdn.tcl flow/pins.tcl flow/pin_places.txt $(TOOL_FILES)))
 $(BUILD)/floorplan/dnr.odb: $(BUILD)/floorplan/inputs.sha
 	$(call layout_run,$(BUILD)/synth/dnr.v,$(@D),flow/floorplan.tcl)
 
@@ -97,7 +97,7 @@ $(BUILD)/gplace/dnr.odb: $(BUILD)/gplace/inputs.sha
 
 # Scan chains by place
 stitch: $(BUILD)/stitch/dnr.odb
-$(eval $(call stamp,stitch,$(BUILD)/gplace/dnr.odb $(LAYOUT_COMMON) flow/stitch.tcl flow/pins.tcl $(TOOL_FILES)))
+$(eval $(call stamp,stitch,$(BUILD)/gplace/dnr.odb $(LAYOUT_COMMON) flow/stitch.tcl flow/pins.tcl flow/pin_places.txt $(TOOL_FILES)))
 $(BUILD)/stitch/dnr.odb: $(BUILD)/stitch/inputs.sha
 	$(call layout_run,$(BUILD)/gplace/dnr.odb,$(@D),flow/stitch.tcl)
 
@@ -121,7 +121,7 @@ $(BUILD)/route/dnr.odb: $(BUILD)/route/inputs.sha
 
 # Timing ECO on the routed design
 eco: $(BUILD)/eco/dnr.odb
-$(eval $(call stamp,eco,$(BUILD)/route/dnr.odb $(LAYOUT_COMMON) flow/eco.tcl $(TOOL_FILES)))
+$(eval $(call stamp,eco,$(BUILD)/route/dnr.odb $(LAYOUT_COMMON) flow/eco.tcl flow/vt_recovery.tcl $(TOOL_FILES)))
 $(BUILD)/eco/dnr.odb: $(BUILD)/eco/inputs.sha
 	$(call layout_run,$(BUILD)/route/dnr.odb,$(@D),flow/eco.tcl)
 
@@ -229,6 +229,12 @@ report-paths: $(FINAL)/dnr.gds
 	! $(call layout_try,$(FINAL)/dnr.odb,$(BAD)/paths,scripts/report_paths.tcl,REPORT_CORNER=SS SIGNOFF_DIR=$(BAD)/paths_signoff)
 	grep -q "report differs from the sign-off" $(BAD)/paths/report_paths.log
 
+# Endpoint slack by unit and the worst setup paths by class at SS, on the
+# parasitics of a sign-off run (SIGNOFF_RUN), for a grade's limits
+slack-classes: $(FINAL)/dnr.gds
+	@mkdir -p $(BUILD)/paths/classes
+	REPORT_CORNER=SS SIGNOFF_DIR=$(SIGNOFF_RUN) $(call layout_run,$(FINAL)/dnr.odb,$(BUILD)/paths/classes,scripts/slack_classes.tcl)
+
 # Hand-off views: GDS, abstract LEF, a Liberty view for each corner, each
 # written in a session of its own, netlist, parasitics and the constraints
 # of each mode with their budgets as numbers. The views and the delivered
@@ -324,7 +330,7 @@ signoff:
 	$(MAKE) BUILD=$(GRADE_BUILD) final
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(GRADE_BUILD)/signoff/full
 	$(MAKE) BUILD=$(GRADE_BUILD) handoff check-layout check-own check-final
-	$(MAKE) BUILD=$(GRADE_BUILD) check-handoff check-handoff-bad report-paths extraction-compare
+	$(MAKE) BUILD=$(GRADE_BUILD) check-handoff check-handoff-bad check-pins check-pins-bad report-paths extraction-compare
 
 # CI: the flow through global placement and its checks
 ci-flow: check check-bad equiv check-floorplan early

@@ -169,7 +169,7 @@ check-pins: $(FINAL_DEF)
 # out. The DEF copy is removed once its check has failed as expected.
 check-pins-bad: $(FINAL_DEF)
 	@mkdir -p $(PINS_BAD)
-	awk '/^PINS / { pins = 1 } /^END PINS/ { pins = 0 } pins && $$2 == "rst_n" { pin = 1 } pin && $$2 == "PLACED" { $$4 += 48; pin = 0 } { print }' \
+	awk '/^PINS / { pins = 1 } /^END PINS/ { pins = 0 } pins && $$2 == "rst_n" { pin = 1 } pin && ($$2 == "PLACED" || $$2 == "FIXED") { $$4 += 48; pin = 0 } { print }' \
 		$(FINAL_DEF) > $(PINS_BAD)/rst_n_moved.def
 	! python3 scripts/check_pin_table.py $(PIN_NOTES) $(PINS_BAD)/rst_n_moved.def > $(PINS_BAD)/rst_n_moved.log 2>&1
 	grep -q "^FAIL rst_n: x = 201.372 in the DEF, 201.324 in the notes$$" $(PINS_BAD)/rst_n_moved.log

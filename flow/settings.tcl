@@ -51,7 +51,16 @@ set sum_channel 30.0
 set sum_pair_gap 20.0
 set tap_distance 25
 
+# Speed grade, from the period that the build gives the constraints
+set period_ps 889
+if {[info exists ::env(DNR_PERIOD_PS)]} { set period_ps $::env(DNR_PERIOD_PS) }
+set fast_grade [expr {$period_ps == 800}]
+
 # Pins
+# The 1.25 GHz grade is a drop-in for the default grade's slot. Its own
+# netlist would draw its pins elsewhere, so it takes release 1.2's pins from
+# the table; the default grade places them as release 1.2 did.
+set pin_places [expr {$fast_grade ? "flow/pin_places.txt" : ""}]
 set pin_layer_west_east M4
 set pin_layer_north M5
 set west_pins {in_valid in_ctrl in_data[*]}
@@ -87,6 +96,9 @@ set timing_density 0.62
 set setup_margin 0
 set hold_margin 5
 set max_utilization 75
+# Setup slack that the 1.25 GHz grade keeps at every cell whose SLVT flavor
+# goes back to LVT after routing
+set vt_recovery_margin 15
 
 # Clock tree
 # Low-Vt buffers keep the insertion delay short, so that hold at the RAMs
