@@ -623,6 +623,20 @@ derate. Every input is registered at the west edge and every output comes
 straight from a register at the east edge, because the 400 ps input delay
 leaves under 490 ps and the 356 ps output delay leaves about 530 ps.
 
+The block also comes in a 1.25 GHz grade (``make GRADE=1250``), built from
+the same RTL, constraints and layout scripts with ``core_clk`` at 800 ps.
+A stage then has about 610 ps, the inputs under 400 ps and the outputs
+about 440 ps. The port delays stay the same in picoseconds, and the north
+budgets stay at 40% of the period. The grade synthesizes at its own period
+and takes release 1.2's pins from a table, so that it fits the same slot.
+After routing, each SLVT logic cell with 15 ps or more of setup slack goes
+back to its LVT twin if the worst path through it keeps 15 ps in the
+flow's own timing. That margin is about 2% of the period. The recovery
+brings many paths close to it, and single nets still differ from the
+sign-off's extraction by up to 20% (section Extraction), so the sign-off
+reads the grade's worst setup path some 6 ps below the flow (run record
+speed-01).
+
 Transform core
 --------------
 

@@ -26,3 +26,8 @@ sdc = ["constraints/dnr_shift.sdc"]
 [[goal]]
 figure = "period_ns"
 max = 0.800
+
+# The workload runs at the grade's period, so that power and the IR drop
+# are those of 1.25 GHz
+[power]
+workload = "case=workload +period_ns=0.8"
