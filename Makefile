@@ -50,7 +50,7 @@ $(BUILD)/$(1)/inputs.sha: $(2) FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-.PHONY: FORCE synth synth-units unit-breakdown power-breakdown ram-use floorplan scan gplace stitch place cts route eco final handoff check-handoff check-handoff-bad signoff check check-bad check-layout equiv check-floorplan early picture picture-final report-paths slack-classes ci-flow ci clean-layout spares extraction-compare
+.PHONY: FORCE synth synth-units unit-breakdown power-breakdown ir-hotspots vt-by-unit ram-use floorplan scan gplace stitch place cts route eco final handoff check-handoff check-handoff-bad signoff check check-bad check-layout equiv check-floorplan early picture picture-final report-paths slack-classes ci-flow ci clean-layout spares extraction-compare
 
 # Synthesis
 synth: $(BUILD)/synth/dnr.v
@@ -72,6 +72,16 @@ unit-breakdown: $(BUILD)/synth_units/dnr.v
 power-breakdown:
 	python3 scripts/power_breakdown.py $(SIGNOFF_RUN)/power/instances.tsv --netlist $(FINAL)/dnr.v \
 		--limits signoff/dnr.limits.toml
+
+# Worst IR drop nodes of a sign-off run with the cells and rails around
+# them, and the threshold voltage share and leakage by unit
+ir-hotspots:
+	for net in VDD VSS; do \
+		python3 scripts/ir_hotspot.py $(SIGNOFF_RUN)/ir/$$net.voltage.csv $(FINAL)/dnr.def \
+			--power $(SIGNOFF_RUN)/power/instances.tsv || exit 1; \
+	done
+vt-by-unit:
+	python3 scripts/vt_by_unit.py $(FINAL)/dnr.def --power $(SIGNOFF_RUN)/power/instances.tsv
 
 # RAM accesses against capture loads in the workload run
 ram-use:

@@ -6,10 +6,12 @@ and who had only the requirements and the plan. Each finding below has a
 failing case worked through the plan, its severity, the fix that is now
 part of the specification, and the test or run that covers it. A second
 round of cases (S1 to S3) came from a later reading of the plan and the
-requirements, and a third (H1 to H6) from reading release 1.1 and its
-hand-off views as a top-level integrator would. The column "Status" says what has run so far: covered means
-that every test in the row has run and passed, in part that some of them
-have, and open that none has.
+requirements, a third (H1 to H6) from reading release 1.1 and its
+hand-off views as a top-level integrator would, and a fourth (G1, G2) from
+comparing the sign-off figures of releases 1.1 and 1.2. The column
+"Status" says what has run so far: covered means that every test in the
+row has run and passed, in part that some of them have, and open that none
+has.
 
 .. list-table::
    :header-rows: 1
@@ -225,6 +227,36 @@ have, and open that none has.
        equal release 1.1's.
      - reading of the final DEF against the notes (run record release-1.2)
      - covered
+   * - G1
+     - The static IR drop rose from 0.59% in release 1.1 to 0.87% in
+       release 1.2 on the same grid. Rows and rails stop at each RAM's
+       halo, the M5 straps repeat every 5.4 um regardless, and up to 5.4 um
+       of rail past the last via stack is fed from one side. In both
+       releases the clock tree's level-1 buffer stands 3 um past the last
+       stack beside ``u_agg1.u_ram0``, and in 1.2 it draws 40.5 uA against
+       32.3 uA.
+     - minor
+     - Proposed: an M5 strap pair 0.3 um inside every row end beside a RAM
+       that lies more than 1.5 um from a strap (``flow/pdn.tcl``). On
+       release 1.2's placement the drop falls to 0.40%. Not yet in the
+       flow.
+     - run record ir-slvt-01; ``scripts/ir_hotspot.py`` (``make
+       ir-hotspots``) on the sign-off run's voltage files
+     - open
+   * - G2
+     - The SLVT share rose from 7.9% to 10.6% of the cells, although the
+       routed ECO repaired no setup. The setup repair of the clock tree
+       stage ended in a step that sizes every cell of the block together
+       and moved 4,647 cells to SLVT, most in ``u_agg1``, ``u_agg2`` and
+       ``u_core.u_gain``. Cell leakage rose from 131 to 172 uW at TT.
+     - minor
+     - Proposed: every setup repair after placement changes single cells
+       of failing paths only, through a hook of the layout tool. A trial
+       from release 1.2's placement ended at 6.9% SLVT and 124 uW with the
+       flow's setup at +21.1 ps. Not yet in the flow.
+     - run record ir-slvt-01; ``scripts/vt_by_unit.py`` (``make
+       vt-by-unit``) on each stage's DEF
+     - open
    * - G4
      - The pin table of the integration notes (section Outline and pins)
        was held to the final DEF only by reading, which is how

@@ -207,3 +207,15 @@ the stage that gives the figure.
      - --
      - --
      - --
+   * - ir-slvt-01
+     - ``84371f0``
+     - IR hot spots and SLVT by stage of releases 1.1 and 1.2; trials of a
+       grid fix and of the clock stage's repair on release 1.2, judged by
+       the sign-off's IR and power steps
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
