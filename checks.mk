@@ -125,6 +125,7 @@ check-proofs:
 	scripts/prove.sh staging_reads
 	scripts/prove.sh step_hits
 	scripts/prove.sh lane_range
+	scripts/prove.sh inverse_range
 
 check-proofs-bad:
 	@mkdir -p $(OWN_BAD)
@@ -151,7 +152,21 @@ check-proofs-bad:
 	patch -s -p1 -d $(OWN_BAD)/c4_1456 < tests/proofs/c4_1456.patch
 	! python3 scripts/lane_range.py --rtl $(OWN_BAD)/c4_1456/rtl > $(OWN_BAD)/c4_1456_range.log 2>&1
 	grep -q "^LANE RANGE FAIL: coefficient 4 of column 4 reaches -4138 .. 4138, outside -4096 .. 4095" $(OWN_BAD)/c4_1456_range.log
-	@echo "check-proofs-bad: every proof and the range script failed on their bad inputs"
+	! scripts/prove.sh inverse_range tests/proofs/c6_792.patch > $(OWN_BAD)/c6_792_proof.log 2>&1
+	grep -q "failed assertion inverse_range.*\.unsaturated" $(OWN_BAD)/c6_792_proof.log
+	! scripts/prove.sh inverse_range tests/proofs/saturate_low_only.patch > $(OWN_BAD)/saturate_low_only_proof.log 2>&1
+	grep -q "failed assertion inverse_range.*\.saturated" $(OWN_BAD)/saturate_low_only_proof.log
+	rm -rf $(OWN_BAD)/c6_792 && mkdir -p $(OWN_BAD)/c6_792
+	cp -r rtl $(OWN_BAD)/c6_792/
+	patch -s -p1 -d $(OWN_BAD)/c6_792 < tests/proofs/c6_792.patch
+	! python3 scripts/inverse_range.py --rtl $(OWN_BAD)/c6_792/rtl > $(OWN_BAD)/c6_792_range.log 2>&1
+	grep -q "^INVERSE RANGE FAIL: output 0 takes operand 6 times 792, the model C(6, 0) = 784" $(OWN_BAD)/c6_792_range.log
+	rm -rf $(OWN_BAD)/saturate_low_only && mkdir -p $(OWN_BAD)/saturate_low_only
+	cp -r rtl $(OWN_BAD)/saturate_low_only/
+	patch -s -p1 -d $(OWN_BAD)/saturate_low_only < tests/proofs/saturate_low_only.patch
+	! python3 scripts/inverse_range.py --rtl $(OWN_BAD)/saturate_low_only/rtl > $(OWN_BAD)/saturate_low_only_range.log 2>&1
+	grep -q "^INVERSE RANGE FAIL: the saturation takes 8192 to -8192, the model's clamp to 8191" $(OWN_BAD)/saturate_low_only_range.log
+	@echo "check-proofs-bad: every proof and both range scripts failed on their bad inputs"
 
 # The pin table of the integration notes against the final DEF. The target
 # reads the DEF as it stands and does not start the layout flow, so a build

@@ -7,11 +7,11 @@ failing case worked through the plan, its severity, the fix that is now
 part of the specification, and the test or run that covers it. A second
 round of cases (S1 to S3) came from a later reading of the plan and the
 requirements, a third (H1 to H6) from reading release 1.1 and its
-hand-off views as a top-level integrator would, and a fourth (G1, G2) from
-comparing the sign-off figures of releases 1.1 and 1.2. The column
-"Status" says what has run so far: covered means that every test in the
-row has run and passed, in part that some of them have, and open that none
-has.
+hand-off views as a top-level integrator would, and a fourth (G1 to G4 and
+T4) from reading release 1.2's figures, hand-off and path report ahead of
+a faster speed grade. The column "Status" says what has run so far:
+covered means that every test in the row has run and passed, in part that
+some of them have, and open that none has.
 
 .. list-table::
    :header-rows: 1
@@ -257,6 +257,22 @@ has.
      - run record ir-slvt-01; ``scripts/vt_by_unit.py`` (``make
        vt-by-unit``) on each stage's DEF
      - open
+   * - G3
+     - The bench never takes the saturation arms of the lane's 14-bit
+       rounding, and no proof covered an inverse transform. An inverse sum
+       that wrapped in one of the lane's words, or a clamp that differed
+       from the model's, would have gone unseen.
+     - major
+     - The inverse ranges are derived in the specification (section
+       Inverse range) from the RTL's constants and roundings and the gain
+       unit's rules. No word of the inverse can overflow, the saturation
+       clamps as the model does. From a column-pass range that the script
+       computes but no proof covers, a real patch stays within -6,401 to
+       6,912 before the clamp. The design is unchanged.
+     - proof ``inverse_range`` and the inverse range script, each failing
+       on ``c6_792.patch`` and on ``saturate_low_only.patch`` (``make
+       check-proofs``, ``make check-proofs-bad``)
+     - covered
    * - G4
      - The pin table of the integration notes (section Outline and pins)
        was held to the final DEF only by reading, which is how
@@ -276,4 +292,22 @@ has.
        copy with ``rst_n`` one track east and on notes with one wrong
        position, a reordered bus, a position in words or a pin left out
        (``make check-pins-bad``)
+     - covered
+   * - T4
+     - Release 1.2's path report put the capture clock of the lanes' worst
+       paths about 40 ps before the launch clock, inside one lane's gated
+       tree. At 800 ps a skew of that size would take 5% of the period
+       from the lanes' deepest stages.
+     - minor
+     - No change. The 40 ps is counted before the reconvergence credit,
+       and is mostly the 5% derate on the 300 ps of insertion delay that
+       launch and capture share. Under each lane's clock gate the late
+       arrivals at the 905 registers spread by 4.0 to 10.7 ps at SS, and
+       the lanes' worst paths keep -8 to -15 ps after the credit. The tree
+       builder keeps its 40 ps bound: a bound of 20 ps added 3,203 cells
+       and 334 um2 and gave no slack. The gain unit's paths from a staging
+       gate to ``product_stage`` keep -28 to -40 ps between two gated
+       branches and met with +25.7 ps at 800 ps.
+     - run record speed-01 (``make slack-classes`` on the sign-off's
+       parasitics, with the spread under each clock gate)
      - covered

@@ -207,6 +207,43 @@ word by word with the RTL's widths, and fails when a word would overflow or
 a coefficient leaves its field. The proof ``lane_range`` (Verification,
 section Proofs) shows the lane's results within them.
 
+Inverse range
+~~~~~~~~~~~~~
+
+The inverse takes back what the gain unit leaves of each coefficient. The
+threshold keeps a coefficient or sets it to 0, and a Wiener product is
+never larger than its noisy coefficient, because g + (g >> 7) is at most
+256 and the product is rounded after a shift by 8. Every operand of the
+column pass therefore lies between 0 and its forward coefficient. For any
+14-bit operands none of the inverse's words overflows, so the lane forms
+exactly the model's sum of C(k, n) X(k) and rounds and saturates it as the
+model does.
+
+Taken over the forward ranges coefficient by coefficient, the way the
+forward ranges are found, the column pass reaches -10,117 to 11,561 before
+saturation. The saturation can then act, every row-pass operand spans the
+whole 14-bit field, and the row pass reaches -21,644 to 21,643. A patch
+stays far inside these ends, because the eight coefficients of a column
+come from the same eight pass-1 values. We therefore also bound the column
+pass from the pass-1 ranges: each forward result lies within half a unit
+of its exact sum, and each operand is any value between 0 and its forward
+result, which covers both the threshold and every gain. Over all 256 ways
+of keeping or zeroing the eight operands, the column pass stays within
+-2,590 to 4,035 and the row pass, on those ranges, within -6,401 to 6,912.
+Neither pass reaches the saturation on a legal input, and the saturation
+arms stay unused.
+
+``scripts/inverse_range.py`` computes both sets of ranges from
+``rtl/dnr_lane.v`` and ``rtl/dnr_gain.v``. It checks the lane's sums
+against the model's constants, its rounding and saturation against the
+model's for every 16-bit value, and the gain unit's product for every gain
+and coefficient. It fails when a word can overflow or a rule differs from
+the model. The proof ``inverse_range`` shows on one lane that each value
+before saturation stays within these ranges, for the column pass and for
+both row-pass ranges, and that the saturated result equals the model's
+rounding and clamp of the lane's sum. The bound of the column pass from the
+pass-1 ranges is computed by the script and not proved on the RTL.
+
 Pass 1
 ~~~~~~
 

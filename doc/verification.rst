@@ -245,13 +245,13 @@ signoff-03, on the RTL of release 1.0:
 
 The two branches not taken are the saturation arms of the 14-bit rounding
 in ``dnr_lane``. The gain unit's product stage no longer saturates, because
-a gained coefficient is never larger than its noisy one. We found no input
-that reaches them, and for a forward transform the proof ``lane_range``
-(subsection Proofs) shows that none can. The transform is orthonormal and
-every Wiener gain is at most 1, so a coefficient or an intermediate sample
-stays near the patch's energy bound of 8 x 1,023 = 8,184, below the limit
-of 8,191. The DC of a flat patch at 1,023, the largest coefficient, is
-8,182. No coverage exclusion is used.
+a gained coefficient is never larger than its noisy one. For a forward
+transform the proof ``lane_range`` (subsection Proofs) shows that no input
+reaches them. For an inverse the range script bounds a patch's column pass
+within -2,590 to 4,035 and its row pass within -6,401 to 6,912 (Muntin-DNR
+specification, section Inverse range), and the proof ``inverse_range``
+shows that where the arms do act they give the model's clamp. No coverage
+exclusion is used.
 
 Surviving mutants
 ~~~~~~~~~~~~~~~~~
@@ -521,6 +521,14 @@ property, so that PDR can use them.
      - ``dnr_lane`` with free issues, each forward issue in range followed
        through the lane's five registers with its pass
      - 1 to 2 min
+   * - ``inverse_range``
+     - an inverse value of one lane before saturation lies within its range
+       (Muntin-DNR specification, section Inverse range) whenever the eight
+       operands of its issue lie within the ranges of its pass, and the
+       saturated result equals the model's rounding and clamp of that value
+     - ``dnr_lane`` with free issues, each inverse issue in range followed
+       through the lane's five registers with its pass
+     - 12 to 15 min
 
 The phase of ``job_decision`` and ``pass2_jobs`` is constrained. In
 ``dnr.v`` the line buffer takes ``phase`` from the schedule's
@@ -566,7 +574,7 @@ estimates come after the discard. Without the steps, PDR had reached frame
 1 at step 80 and one after a job of patches A and B in pass 2 at step 94,
 so the constraints leave both aggregations working.
 
-``make check-proofs`` runs the eight proofs, all of which pass.
+``make check-proofs`` runs the nine proofs, all of which pass.
 ``make check-proofs-bad`` runs each proof on a bad input and passes only
 when it fails with a failed assertion: ``decide_phase_29.patch`` (a decision
 in phase 29) fails ``job_decision`` at step 32, ``discard_reset_128.patch``
@@ -599,6 +607,31 @@ on the patched RTL, with coefficient 4 of column 4 at up to 4,138. A cover
 run of the same harness with the two ends of every range as cover
 statements (SymbiYosys, 7 steps), which is not one of the checks, reached
 all 144 ends at step 5 in 9 minutes, so the RTL meets each range exactly.
+
+The ranges of ``inverse_range`` are written the same way by
+``scripts/inverse_range.py``. The pass of an issue is a free mode: the
+column pass on column k with each operand within the range of its forward
+coefficient, the row pass on row n with each operand within the saturated
+range of the column pass, or the row pass on row n with each operand
+within the column-pass range of a patch. Forward issues and issues out of
+range stay free. The harness reads the value before rounding and the
+value before saturation inside the lane (``gen_round[n].value`` and
+``gen_round[n].shifted``), because no port carries them. The assertion
+``unsaturated`` holds the second to its range, and ``saturated`` compares
+the lane's result with the model's rounding and clamp of the first. Each
+of the two bad inputs fails one of them. ``c6_792.patch`` raises the c6
+constant of ``product_r`` from 784 to 792, and the proof fails
+``unsaturated`` at step 4, where one output leaves its range by a few
+units: output 7 of a column pass on column 7 at 9,169 against 9,168 in one
+run, output 4 of a row pass on row 5 at -21,650 against -21,643 in
+another (the solver's trace differs between runs).
+``saturate_low_only.patch`` takes out the clamp of results above 8,191,
+and the proof fails ``saturated`` at step 5, where output 0 of a row pass
+on row 1 lies above 8,191 before saturation and the lane's result wraps
+instead of giving 8,191. The range script fails on both patched RTLs, on
+the weight of operand 6 in output 0 and on the saturation of 8,192. A proof of the column pass of a patch, with a forward lane whose
+results are shrunk into an inverse lane, had no answer after 50 minutes
+(SymbiYosys, not one of the checks), so that bound is left to the script.
 
 What the proofs leave open
 ^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -647,12 +680,17 @@ frames and of the frames after them matched the model, on the RTL and on
 both netlists (run record abort-01). For pass 1 the invariant is checked in
 simulation only.
 
-``lane_range`` proves one lane. That the four lanes are the same module,
-that a pass-1 forward takes its operands from the window's 10-bit pixels,
-and that a pass-2 forward takes the pass-1 results from the register file
-unchanged, is read from the RTL (``dnr_core``). The inverse transforms are
-not covered, and their saturation arms remain the branches that no run
-takes.
+``lane_range`` and ``inverse_range`` prove one lane. That the four lanes
+are the same module, that a pass-1 forward takes its operands from the
+window's 10-bit pixels, that a pass-2 forward takes the pass-1 results from
+the register file unchanged, and that an inverse takes the thresholded or
+gained coefficients and then its column results from the register file
+unchanged, is read from the RTL (``dnr_core``, ``dnr_coef_rf``). The bound
+of a patch's column pass, from the pass-1 ranges through the forward column
+pass and the gain unit, is computed by ``scripts/inverse_range.py`` and is
+not proved on the RTL. The proof holds the row pass to its bound only with
+that bound taken for its operands. Without it the proof still shows that
+every inverse result is the model's, saturation included.
 
 Own checks
 ----------

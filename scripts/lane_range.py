@@ -78,6 +78,8 @@ def signed_range(bits):
 class Lane:
     """The forward path of dnr_lane.v, step by step, with the RTL's widths."""
 
+    check = "LANE RANGE"
+
     def __init__(self, path):
         self.path = path
         self.text = open(path).read()
@@ -87,11 +89,14 @@ class Lane:
             for name in names.split(","):
                 self.widths[name.strip()] = int(high) + 1
 
+    def fail(self, message):
+        sys.exit(f"{self.check} FAIL: {message}")
+
     def find(self, pattern, what, flags=re.M):
         match = re.search(pattern, self.text, flags)
         if not match:
-            sys.exit(f"LANE RANGE FAIL: {os.path.basename(self.path)} has no {what}, "
-                     f"so this script no longer follows the lane")
+            self.fail(f"{os.path.basename(self.path)} has no {what}, "
+                      f"so this script no longer follows the lane")
         return match
 
     def wire(self, name):
@@ -109,34 +114,20 @@ class Lane:
         try:
             form = eval(text, {"__builtins__": {}}, names)
         except Exception as error:
-            sys.exit(f"LANE RANGE FAIL: cannot evaluate {label} = {expression} ({error})")
+            self.fail(f"cannot evaluate {label} = {expression} ({error})")
         if isinstance(form, int):
             form = Form({}, form)
         low, high = signed_range(width)
         for partial in PARTIALS + [form]:
             reach = partial.range(box)
             if reach[0] < low or reach[1] > high:
-                sys.exit(f"LANE RANGE FAIL: {label} reaches {reach[0]} .. {reach[1]}, "
-                         f"outside its {width} bits")
+                self.fail(f"{label} reaches {reach[0]} .. {reach[1]}, outside its {width} bits")
         words.append((label, width, form.range(box)))
         return form
 
-    def forward(self, box):
-        """Returns the exact range of the eight rounded outputs for operands
-        within box, and the range of every word on the way."""
-        words = []
-        operands = {f"x{index}": Form({f"x{index}": 1}) for index in range(8)}
-        names = dict(operands)
-
-        # Stage 1: butterflies, and the forward choice of each register
-        for name in ("sum0", "sum1", "sum2", "sum3", "diff0", "diff1", "diff2", "diff3",
-                     "outer_sum", "inner_sum", "outer_diff", "inner_diff", "forward_a", "forward_b"):
-            width, expression = self.wire(name)
-            names[name] = self.evaluate(name, expression, width, names, box, words)
-        for register in ("even_a", "even_b", "even_c", "even_d", "odd0", "odd1", "odd2", "odd3"):
-            match = self.find(rf"^\s*{register}\s*<= inverse0\[\d\] \? [^;]* : (\w+);", f"register {register}")
-            names[register] = self.evaluate(register, match.group(1), self.widths[register], names, box, words)
-
+    def products(self, names, box, words):
+        """Adds the constant products of stage 2, which both directions share,
+        to names, and returns the eight odd halves."""
         # Stage 2: even products
         for name in ("product_p", "product_q", "product_r", "product_t"):
             width, expression = self.wire(name)
@@ -170,9 +161,28 @@ class Lane:
             halves.append((int(slot), self.evaluate(f"odd_halves[{slot}]", name, int(high) + 1, names, box, words)))
         halves = [form for slot, form in sorted(halves)]
         if len(halves) != 8:
-            sys.exit("LANE RANGE FAIL: the lane no longer keeps eight odd halves")
+            self.fail("the lane no longer keeps eight odd halves")
         for register, source in re.findall(r"^\s*(term_\w)\s*<= (product_\w);", self.text, re.M):
             names[register] = self.evaluate(register, source, self.widths[register], names, box, words)
+        return halves
+
+    def forward(self, box):
+        """Returns the exact range of the eight rounded outputs for operands
+        within box, and the range of every word on the way."""
+        words = []
+        operands = {f"x{index}": Form({f"x{index}": 1}) for index in range(8)}
+        names = dict(operands)
+
+        # Stage 1: butterflies, and the forward choice of each register
+        for name in ("sum0", "sum1", "sum2", "sum3", "diff0", "diff1", "diff2", "diff3",
+                     "outer_sum", "inner_sum", "outer_diff", "inner_diff", "forward_a", "forward_b"):
+            width, expression = self.wire(name)
+            names[name] = self.evaluate(name, expression, width, names, box, words)
+        for register in ("even_a", "even_b", "even_c", "even_d", "odd0", "odd1", "odd2", "odd3"):
+            match = self.find(rf"^\s*{register}\s*<= inverse0\[\d\] \? [^;]* : (\w+);", f"register {register}")
+            names[register] = self.evaluate(register, match.group(1), self.widths[register], names, box, words)
+
+        halves = self.products(names, box, words)
 
         # Stage 3: even terms in units of 4, odd sums of a head and a tail
         for name in ("quarter_p", "quarter_q"):
@@ -209,11 +219,13 @@ class Lane:
         # The bias changes with the sign, so the rounding is monotone only
         # while -1 does not round above 0.
         if round_value(-1) > round_value(0):
-            sys.exit("LANE RANGE FAIL: the rounding is not monotone at zero")
+            self.fail("the rounding is not monotone at zero")
         results = []
+        self.values = []
         for index in range(8):
             form = even[index // 2] << 2 if index % 2 == 0 else odd[index // 2]
             value = self.evaluate(f"value[{index}]", "form", 28, {"form": form}, box, words)
+            self.values.append(value)
             low, high = value.range(box)
             self.evaluate(f"biased[{index}]", f"form + {negative_bias}", 28, {"form": value}, box, words)
             self.evaluate(f"biased[{index}]", f"form + {positive_bias}", 28, {"form": value}, box, words)

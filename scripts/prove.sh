@@ -1,9 +1,9 @@
 #!/usr/bin/env bash
 # Unbounded proofs behind the surviving mutants, the window adders and the
-# lane's coefficient range, with the open formal tools
+# lane's forward and inverse ranges, with the open formal tools
 #   scripts/prove.sh PROOF           job_decision, estimate_discard, wiener_staging,
 #                                    pass2_jobs, pass2_estimates, staging_reads,
-#                                    step_hits or lane_range
+#                                    step_hits, lane_range or inverse_range
 #   scripts/prove.sh PROOF PATCH     PATCH as the mutant of a two-copy proof, or on
 #                                    the RTL of the other proofs
 set -euo pipefail
@@ -13,7 +13,7 @@ proof=${1:-}
 patch=${2:-}
 mutant=
 fault=
-ranges=
+ranges=()
 case $proof in
     job_decision)
         sources=(dnr_sram.v dnr_line_buffer.v)
@@ -54,8 +54,14 @@ case $proof in
     lane_range)
         sources=(dnr_lane.v)
         fault=$patch
-        ranges=lane_bounds.vh
+        ranges=(scripts/lane_range.py lane_bounds.vh)
         harness=(tests/proofs/lane_range.sv)
+        ;;
+    inverse_range)
+        sources=(dnr_lane.v)
+        fault=$patch
+        ranges=(scripts/inverse_range.py inverse_bounds.vh)
+        harness=(tests/proofs/inverse_range.sv)
         ;;
     *)
         echo "PROOF FAIL: no proof named '$proof'"
@@ -79,11 +85,11 @@ python3 scripts/clock_gates.py "$work/original/rtl" "$work/src" "${sources[@]}"
 cp rtl/*.vh "$work/src/"
 files=("${sources[@]}")
 
-# Coefficient ranges of the lane, computed from the RTL as it is checked in,
-# so that a fault is held to the ranges of the design and not to its own
-if [[ -n $ranges ]]; then
-    python3 scripts/lane_range.py --bounds "$work/src/$ranges" > "$work/lane_range.log" 2>&1 ||
-        { echo "PROOF FAIL: no coefficient ranges, see $work/lane_range.log"; exit 1; }
+# Ranges of the lane, computed from the RTL as it is checked in, so that a
+# fault is held to the ranges of the design and not to its own
+if [[ ${#ranges[@]} -gt 0 ]]; then
+    python3 "${ranges[0]}" --bounds "$work/src/${ranges[1]}" > "$work/ranges.log" 2>&1 ||
+        { echo "PROOF FAIL: no ranges from ${ranges[0]}, see $work/ranges.log"; exit 1; }
 fi
 
 # The mutant: the one file that the patch changes, with its module renamed
