@@ -17,6 +17,66 @@ foreach layer {M5 M6 M7 M8 M9} {
         -spacing [dict get $strap spacing] -pitch [dict get $strap pitch] \
         -offset [dict get $strap offset]
 }
+
+# Straps at the row ends
+# Rows stop at each RAM's halo, and the regular M5 pitch can leave up to
+# 5.4 um of rail past its last via, fed from one side only. The level-1
+# clock buffer stood on such a rail end beside u_agg1.u_ram0 in releases
+# 1.1 and 1.2 and set the worst IR drop there. So a row end beside a RAM
+# that lies more than row_end_feed from the nearest strap of either net gets
+# a strap pair of its own just inside the row.
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set core [$block getCoreArea]
+set core_left [expr {double([$core xMin]) / $dbu}]
+set core_right [expr {double([$core xMax]) / $dbu}]
+set m5_width [dict get $m5_strap width]
+set m5_spacing [dict get $m5_strap spacing]
+set m5_pitch [dict get $m5_strap pitch]
+set m5_step [expr {$m5_width + $m5_spacing}]
+set m5_first [expr {$core_left + [dict get $m5_strap offset]}]
+set strap_centers {}
+for {set x $m5_first} {$x < $core_right} {set x [expr {$x + $m5_pitch}]} {
+    lappend strap_centers $x [expr {$x + $m5_step}]
+}
+set row_ends {}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    lappend row_ends [list [expr {double([$box xMin]) / $dbu}] 1] [list [expr {double([$box xMax]) / $dbu}] -1]
+}
+foreach end [lsort -unique $row_ends] {
+    lassign $end x inward
+    if {abs($x - $core_left) < 0.01 || abs($x - $core_right) < 0.01} continue
+    set feed 0.0
+    foreach first [list $m5_first [expr {$m5_first + $m5_step}]] {
+        if {$inward > 0} {
+            set index [expr {ceil(($x + $m5_width - $first) / $m5_pitch)}]
+        } else {
+            set index [expr {floor(($x - $m5_width - $first) / $m5_pitch)}]
+        }
+        set feed [expr {max($feed, abs($first + $index * $m5_pitch - $x))}]
+    }
+    if {$feed <= $row_end_feed} continue
+
+    # The pair's VSS strap, moved inward until the pair clears the others
+    set center [expr {$inward > 0 ? $x + $row_end_inset : $x - $row_end_inset - $m5_step}]
+    set crowded 1
+    while {$crowded} {
+        set crowded 0
+        foreach other $strap_centers {
+            if {$other > $center - $m5_step + 0.001 && $other < $center + 2 * $m5_step - 0.001} {
+                set center [expr {$center + $inward * $m5_step}]
+                set crowded 1
+                break
+            }
+        }
+    }
+    lappend strap_centers $center [expr {$center + $m5_step}]
+    puts [format "row end %.3f, %.3f um from a strap: pair from %.3f" $x $feed $center]
+    add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $m5_spacing -pitch $m5_pitch \
+        -offset [expr {$center - $core_left}] -number_of_straps 1
+}
+
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

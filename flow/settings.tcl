@@ -81,6 +81,10 @@ set m8_strap {width 1.6 spacing 1.6 pitch 21.6 offset 4.0}
 set m9_strap {width 1.6 spacing 1.6 pitch 21.6 offset 4.0}
 set m6_m7_cut_pitch 0.078
 set m8_m9_cut_pitch 0.114
+# A strap pair just inside every row end beside a RAM that lies farther than
+# this from a regular M5 strap
+set row_end_feed 1.5
+set row_end_inset 0.3
 
 # Scan
 set scan_chains 16
