@@ -57,10 +57,11 @@ if {[info exists ::env(DNR_PERIOD_PS)]} { set period_ps $::env(DNR_PERIOD_PS) }
 set fast_grade [expr {$period_ps == 800}]
 
 # Pins
-# The 1.25 GHz grade is a drop-in for the default grade's slot. Its own
-# netlist would draw its pins elsewhere, so it takes release 1.2's pins from
-# the table; the default grade places them as release 1.2 did.
-set pin_places [expr {$fast_grade ? "flow/pin_places.txt" : ""}]
+# The pins are frozen at release 1.2's, which the top's floorplan holds,
+# and both grades take them from the table. Placed by the pin placer, they
+# follow the first placement: the 1.25 GHz grade's own netlist moved 48 of
+# them, and the default grade's moved again with the grid's row-end straps.
+set pin_places flow/pin_places.txt
 set pin_layer_west_east M4
 set pin_layer_north M5
 set west_pins {in_valid in_ctrl in_data[*]}
@@ -112,7 +113,11 @@ set clock_root_buffer BUFx16f_ASAP7_75t_L
 # A RAM's own clock gate drives the macro's clock pin in place of a leaf
 # buffer, and the tree builder does not size it
 set ram_clock_gate ICGx4_ASAP7_75t_L
-set clock_max_skew 40
+# With the pins from the table and the grid's row-end straps, a bound of
+# 40 ps left the default grade at 61.8 ps over registers and RAMs, a spare
+# flop in the south-west corner the latest; 30 ps (and 20 ps alike) gave
+# 38.9 ps. The 1.25 GHz grade meets its skew with 40 ps.
+set clock_max_skew [expr {$fast_grade ? 40 : 30}]
 set clock_cluster_size 24
 
 # Routing and fill
