@@ -236,13 +236,13 @@ some of them have, and open that none has.
        stack beside ``u_agg1.u_ram0``, and in 1.2 it draws 40.5 uA against
        32.3 uA.
      - minor
-     - Proposed: an M5 strap pair 0.3 um inside every row end beside a RAM
-       that lies more than 1.5 um from a strap (``flow/pdn.tcl``). On
-       release 1.2's placement the drop falls to 0.40%. Not yet in the
-       flow.
-     - run record ir-slvt-01; ``scripts/ir_hotspot.py`` (``make
-       ir-hotspots``) on the sign-off run's voltage files
-     - open
+     - An M5 strap pair 0.3 um inside every row end beside a RAM that
+       lies more than 1.5 um from a strap (``flow/pdn.tcl``), eight pairs
+       on this floorplan. Whole sign-off runs of release 1.3 read 0.39% at
+       1.125 GHz and 0.40% at 1.25 GHz.
+     - run records ir-slvt-01 and release-1.3; ``scripts/ir_hotspot.py``
+       (``make ir-hotspots``) on the sign-off run's voltage files
+     - covered
    * - G2
      - The SLVT share rose from 7.9% to 10.6% of the cells, although the
        routed ECO repaired no setup. The setup repair of the clock tree
@@ -250,13 +250,17 @@ some of them have, and open that none has.
        and moved 4,647 cells to SLVT, most in ``u_agg1``, ``u_agg2`` and
        ``u_core.u_gain``. Cell leakage rose from 131 to 172 uW at TT.
      - minor
-     - Proposed: every setup repair after placement changes single cells
-       of failing paths only, through a hook of the layout tool. A trial
-       from release 1.2's placement ended at 6.9% SLVT and 124 uW with the
-       flow's setup at +21.1 ps. Not yet in the flow.
-     - run record ir-slvt-01; ``scripts/vt_by_unit.py`` (``make
-       vt-by-unit``) on each stage's DEF
-     - open
+     - In the 1.25 GHz grade, each SLVT logic cell with 15 ps or more of
+       setup slack after routing goes back to its LVT twin
+       (``flow/vt_recovery.tcl``): 3.9% SLVT and 130 uW of cell leakage at
+       TT. The 1.125 GHz grade keeps release 1.2's repair and ends at
+       10.3% SLVT and 163.8 uW. A trial that repaired single cells of failing
+       paths only ended at 6.9% SLVT on release 1.2's placement, but left
+       a -71 ps scan enable path in a rebuilt layout, and was not taken.
+     - run records ir-slvt-01, speed-01 and release-1.3;
+       ``scripts/vt_by_unit.py`` (``make vt-by-unit``) on each stage's DEF
+       and on both grades' final DEF
+     - covered
    * - G3
      - The bench never takes the saturation arms of the lane's 14-bit
        rounding, and no proof covered an inverse transform. An inverse sum

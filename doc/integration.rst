@@ -3,20 +3,22 @@ Muntin-DNR integration notes
 
 The ``dnr`` block is a hard macro of 329.40 x 164.70 um in ASAP7, one per
 camera pipe, so the ISP holds four instances. Each instance has its own
-``core_clk`` at 1.125 GHz, its own reset, its own 16 scan chains and its own
-stream ports, and the instances share nothing. This page gives what the top
-level needs to place, supply, clock, time and test an instance. The
-figures come from the whole sign-off of release 1.2, commit ``e65dcbc``,
-from a clean checkout (run record release-1.2), and from its path report
-(``make report-paths``).
+``core_clk`` at 1.125 GHz, or at 1.25 GHz in the faster speed grade, its
+own reset, its own 16 scan chains and its own stream ports, and the
+instances share nothing. This page gives what the top level needs to place,
+supply, clock, time and test an instance. The figures come from the whole
+sign-off of release 1.3, commit ``7ab67d5``, in both grades from clean
+checkouts (run record release-1.3), and from their path reports (``make
+report-paths``).
 
 Views
 -----
 
 ``make signoff`` builds the block from a clean checkout and signs it off,
-and ``make handoff`` writes the views below into ``build/handoff``.
-``make check-handoff`` reads each one back in plain tools (run record
-handoff-03).
+and ``make handoff`` writes the views below into ``build/handoff``, or
+into ``build/g1250/handoff`` with ``GRADE=1250``. ``make check-handoff``
+reads each one back in plain tools (run records handoff-03 and
+handoff-04).
 
 .. list-table::
    :header-rows: 1
@@ -53,6 +55,62 @@ input and a short wire. The top's clock tree should take the view's
 ``core_clk`` capacitance, about 3 fF. There is no typical-corner view and
 no view of mode ``shift``.
 
+Speed grades
+------------
+
+The block comes in two speed grades, built from the same RTL, constraints
+and layout scripts. Each is a drop-in for the same slot of the floorplan:
+the outline, the pins and their order, the supply pins, the macro places
+and the spare cells are the same, and so is the abstract LEF, byte for
+byte (run record handoff-04). Both grades carry the cell name ``dnr``, so
+a top takes one grade for all four instances. It picks the grade by the
+build it takes the views from, ``make signoff`` for 1.125 GHz or ``make
+signoff GRADE=1250`` for 1.25 GHz, and clocks ``core_clk`` at that grade's
+period. Both keep the 16-cycle pixel interval and the 15-line latency, so
+the 1.25 GHz grade takes 78.1 Mpixel/s against 70.3.
+
+Each grade has its own netlist, layout, GDS, SPEF, timing views and
+constraints. For the top they differ in the figures below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - 1.125 GHz
+     - 1.25 GHz
+   * - ``core_clk`` period
+     - 889 ps
+     - 800 ps
+   * - north budget (``rst_n``, ``scan_*``), 40% of the period
+     - 355.6 ps
+     - 320.0 ps
+   * - setup slack at SS, hold slack at FF
+     - +22.0 ps, +8.9 ps
+     - +12.0 ps, +8.5 ps
+   * - clock insertion at the registers, SS
+     - 273 to 312 ps
+     - 261 to 307 ps
+   * - clock insertion at the registers, FF
+     - 165 to 199 ps
+     - 156 to 187 ps
+   * - ``core_clk`` pin in the views, SS and FF
+     - 2.70 fF, 3.16 fF
+     - 2.94 fF, 3.40 fF
+   * - power at the workload, typical corner
+     - 42.4 mW
+     - 44.6 mW
+   * - static IR drop inside the block
+     - 0.39%
+     - 0.40%
+   * - SLVT cells
+     - 10.3%
+     - 3.9%
+
+The west input delay of 400 ps and the east output delay of 356 ps are the
+same in both grades, in picoseconds, so the block's own part of an input
+or output path is 89 ps shorter at 1.25 GHz.
+
 Outline and pins
 ----------------
 
@@ -62,10 +120,11 @@ timed unturned (orientation R0). It can be placed mirrored, but its pin
 edges then move with it, and the data flow of the ISP runs west to east
 through it as drawn. Signal pins are on the tracks of their layer and 24 nm
 wide. The table gives each group's edge, layer and span, in um from the
-die's lower left corner. The layout flow places the pins again after the
-first placement, near the registers that they serve, so release 1.1's pins
-on the east and north edges differ from release 1.0's. Release 1.2 keeps
-release 1.1's pins.
+die's lower left corner. Release 1.1's pins on the east and north edges
+differ from release 1.0's, and release 1.2 kept release 1.1's. From
+release 1.3 the layout flow places every pin of both grades from a table
+of release 1.2's pins, and ``make check-pins`` compares each grade's final
+layout with the table below.
 
 .. list-table::
    :header-rows: 1
@@ -125,26 +184,31 @@ that connects the top's straps to the block's M8 and M9 pins, both serve.
 
 .. list-table::
    :header-rows: 1
-   :widths: 45 55
+   :widths: 46 27 27
 
    * - Figure
-     - Value
+     - 1.125 GHz
+     - 1.25 GHz
    * - static IR drop inside the block
-     - 0.87% of VDD (6.1 mV), with the supply held at every M9 strap
+     - 0.39% of VDD (2.7 mV)
+     - 0.40% of VDD (2.8 mV)
    * - share of the 2% limit left to the levels above
-     - 1.13%
+     - 1.61%
+     - 1.60%
    * - power at the workload, typical corner
-     - 41.6 mW, of which 20.3 mW in the six RAMs
+     - 42.4 mW, 20.3 mW of it in the six RAMs
+     - 44.6 mW, 20.5 mW of it in the six RAMs
 
-Both figures are estimates. The RAMs have a typical Liberty view only, and
-the drop takes each RAM as 3 mW spread over its footprint. Release 1.0
-drew 70.5 mW at the same workload. Release 1.1 clocks each RAM through a
-gate that opens only in the cycles that access it, which took most of the
-difference from the RAMs' clock pins, and its other clock gates and
-smaller logic took the rest. The 3 mW a RAM that the limits charge is
-counted in every release. Release 1.2 draws 0.1 mW less than release 1.1,
-and its drop rose from 0.59% to 0.87% for a reason that was not looked
-into. The power
+Both figures are estimates. The RAMs have a typical Liberty view only, and the drop takes
+each RAM as 3 mW spread over its footprint. Release 1.0 drew 70.5 mW at
+the same workload. Release 1.1 clocks each RAM through a gate that opens
+only in the cycles that access it, which took most of the difference from
+the RAMs' clock pins, and its other clock gates and smaller logic took the
+rest. The 3 mW a RAM that the limits charge is counted in every release.
+Release 1.2's drop rose from 0.59% to 0.87%, because rails that end at a
+RAM's halo were fed from one side only, and the clock tree's first buffer
+stood on such an end. Release 1.3 adds an M5 strap pair at each such row
+end (run record ir-slvt-01). The power
 figure is the sign-off's, at the switching activity of the workload run
 (a 64-pixel stripe of two frames at the rated pixel interval), so a wider
 stripe or a busier image will draw somewhat more. The drop assumes that
@@ -154,34 +218,42 @@ only some of them, the top must add the drop across its own grid.
 Clock and reset
 ---------------
 
-``core_clk`` has a period of 889 ps. One balanced tree inside the block
-drives every flop and the clock gates, including the six that clock the
-RAMs only in cycles that access them, so the top sees one clock pin with a
-fixed insertion delay.
+``core_clk`` has a period of 889 ps, or 800 ps in the 1.25 GHz grade. One
+balanced tree inside the block drives every flop and the clock gates,
+including the six that clock the RAMs only in cycles that access them, so
+the top sees one clock pin with a fixed insertion delay.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 34 16 16 17 17
 
    * - Insertion delay from ``core_clk`` (ps)
-     - SS
-     - FF
+     - 1.125 GHz, SS
+     - 1.125 GHz, FF
+     - 1.25 GHz, SS
+     - 1.25 GHz, FF
    * - registers, earliest to latest
-     - 271 to 308
-     - 161 to 190
+     - 273 to 312
+     - 165 to 199
+     - 261 to 307
+     - 156 to 187
    * - RAM clock pins, earliest to latest
-     - 268 to 306
-     - 157 to 179
+     - 272 to 292
+     - 169 to 182
+     - 279 to 296
+     - 166 to 176
    * - skew over registers and RAMs
-     - 40.4
-     - 32.4
+     - 39.7
+     - 34.0
+     - 45.4
+     - 30.8
 
 The port budgets below count from the mean clock arrival at the block's
 registers. The top must therefore balance the flops that face the block
-against that insertion delay, about 290 ps at SS and 175 ps at FF, or take
-it from the timing views, which carry it. The ``core_clk`` pin is the input
-of the tree's root buffer, a ``BUFx16f_ASAP7_75t_L`` beside the pin, and
-reads 2.9 fF at SS and 3.4 fF at FF in the views.
+against that insertion delay, or take it from the timing views, which
+carry it. The ``core_clk`` pin is the input of the tree's root buffer, a
+``BUFx16f_ASAP7_75t_L`` beside the pin, and reads 2.7 to 2.9 fF at SS and
+3.2 to 3.4 fF at FF in the views, the table above giving each grade's.
 
 ``rst_n`` is active low and synchronous to ``core_clk``. It enters a two-flop
 synchronizer inside the block, and every register resets through D, so the
@@ -202,32 +274,37 @@ edge, so the block uses little of the cycle at its ports.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 12 20 20 20
+   :widths: 28 10 18 12 16 16
 
    * - Ports
      - Mode
      - Outside, setup (ps)
      - Outside, hold (ps)
-     - Slack left at SS (ps)
+     - Slack at SS, 1.125 GHz (ps)
+     - Slack at SS, 1.25 GHz (ps)
    * - ``in_valid``, ``in_ctrl``, ``in_data``
      - func
      - 400
      - 0
-     - 138
+     - 147.6
+     - 86.8
    * - ``out_valid``, ``out_ctrl``, ``out_data``, ``out_err``
      - func
      - 356
      - 0
-     - 265
+     - 227.1
+     - 180.0
    * - ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
      - func
-     - 355.6 (40%)
+     - 40% of the period: 355.6 or 320.0
      - 0
+     -
      -
    * - every port
      - shift
      - 2,000 (40% of 5 ns)
      - 0
+     -
      -
 
 Each input is driven by a ``BUFx4_ASAP7_75t_R`` and each output carries
@@ -285,8 +362,9 @@ fills have none. Each group holds the cells below, all RVT.
      - drive the nets ``spare_xCCyRR_high`` and ``spare_xCCyRR_low``
 
 The block thus holds 1,392 spare cells and 232 tie cells, 216.5 um2 or
-1.25% of its 17,277 um2 of standard cells, counted in the cell area that
-the sign-off measures. No spare output drives a net. The cells are placed
+1.26% of the 1.125 GHz grade's 17,209 um2 of standard cells and 1.25% of
+the 1.25 GHz grade's 17,271 um2, counted in the cell area that the
+sign-off measures. Both grades have them at the same places. No spare output drives a net. The cells are placed
 and fixed before the first global placement and kept out of every repair,
 so the later stages place and route around them. The spare flops are the
 exception to the repair rule, because the clock tree builder must connect
@@ -294,8 +372,9 @@ them. They are timed registers like the others, but plain flops, so a fix
 that uses one adds a register outside the scan chains.
 
 The spare flops add 232 of the tree's 23,582 clock pins at registers and
-RAMs. The clock check of ``make check-layout`` reads 40.5 ps of skew over
-them and 263.9 to 304.3 ps of insertion delay at SS.
+RAMs. The clock check of ``make check-layout`` reads 38.9 ps of skew over
+them and 269.8 to 308.7 ps of insertion delay at SS in the 1.125 GHz grade, and
+45.1 ps and 260.1 to 305.2 ps in the 1.25 GHz grade.
 
 A spare is named ``spare_xCCyRR_KIND_N``, where ``CC`` counts tiles from the
 west and ``RR`` from the south, for example ``spare_x05y03_nand_0`` at
@@ -332,7 +411,8 @@ output word in its cycle.
 Not signed off or not checked
 -----------------------------
 
-The whole sign-off ended in SIGNOFF PASS, with nothing in the pending list.
+The whole sign-off of each grade ended in SIGNOFF PASS, with nothing in the
+pending list.
 These points are open or rest on estimates:
 
 * The RAMs have a typical Liberty view only. Their arcs take a 10% derate
@@ -347,7 +427,8 @@ These points are open or rest on estimates:
   on 20,000 random cycles.
 * The clock tree's targets of 60 ps of skew and 400 ps of insertion are
   the specification's own. The requirements ask for a balanced tree only.
-* Timing at the top was not run. The block's hold slack at FF is 7.1 ps, and
+* Timing at the top was not run. The block's hold slack at FF is +8.9 ps
+  at 1.125 GHz and 8.5 ps at 1.25 GHz, and
   flat timing at a top can read hold inside a block a few ps worse than the
   block alone, so the top should time the instances flat with the
   delivered netlist and parasitics.

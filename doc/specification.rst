@@ -439,7 +439,10 @@ flops and the clock gates, including the six in front of the RAMs. Signals route
 M7. The grid has rails on M1 and M2, straps on M5 and M6 over the core and
 the macros, and the block's supply pins on an M8 and M9 mesh. The static
 drop must stay within 2% of each rail with each RAM taken as 3 mW over its
-footprint.
+footprint. Rows stop at each RAM's halo while the M5 straps keep their
+5.4 um pitch, so a rail could end up to 5.4 um past its last via stack.
+Each such row end that lies more than 1.5 um from a strap gets an M5
+strap pair of its own 0.3 um inside the row.
 
 The tree is held to its own targets, measured over the registers and the
 six RAM clock pins together at the slow corner: at most 60 ps of skew and
@@ -664,8 +667,9 @@ The block also comes in a 1.25 GHz grade (``make GRADE=1250``), built from
 the same RTL, constraints and layout scripts with ``core_clk`` at 800 ps.
 A stage then has about 610 ps, the inputs under 400 ps and the outputs
 about 440 ps. The port delays stay the same in picoseconds, and the north
-budgets stay at 40% of the period. The grade synthesizes at its own period
-and takes release 1.2's pins from a table, so that it fits the same slot.
+budgets stay at 40% of the period. The grade synthesizes at its own period,
+and like the default grade it takes release 1.2's pins from a table, so
+that it fits the same slot.
 After routing, each SLVT logic cell with 15 ps or more of setup slack goes
 back to its LVT twin if the worst path through it keeps 15 ps in the
 flow's own timing. That margin is about 2% of the period. The recovery

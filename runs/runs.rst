@@ -219,3 +219,46 @@ the stage that gives the figure.
      - --
      - --
      - --
+   * - speed-01
+     - ``84371f0``
+     - release 1.2's netlist laid out at 800 ps, sign-off slack and clock
+       checks; the 1.25 GHz grade's layout steps judged on the flow's
+       reports
+     - 104,536
+     - +20.6
+     - 0
+     - +8.3
+     - --
+     - --
+     - --
+   * - release-1.3, 1.125 GHz
+     - ``84371f0``
+     - clean checkout of ``7ab67d5``: ``make signoff`` and ``--release``
+     - 104,536
+     - +22.0
+     - 0
+     - +8.9
+     - --
+     - 0
+     - 17,209
+   * - release-1.3, 1.25 GHz
+     - ``84371f0``
+     - clean checkout of ``7ab67d5``: ``make signoff GRADE=1250`` and
+       ``--release``
+     - 103,806
+     - +12.0
+     - 0
+     - +8.5
+     - --
+     - 0
+     - 17,271
+   * - handoff-04
+     - ``84371f0``
+     - hand-off views of both grades of release 1.3 read back
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --

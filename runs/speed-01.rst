@@ -92,7 +92,9 @@ Synthesis at 800 ps, release 1.2's pins      +22.3   118,102  18.6%  25,897
 The same, tree skew bound 20 ps              +14.2   121,305   4.1%  26,231
   and Vt recovery
 The same, tree skew bound 40 ps              +14.8   118,102   3.9%  25,897
-  and Vt recovery (the grade)
+  and Vt recovery
+The same with the row-end straps of the      +14.4   118,391   3.9%  25,884
+  grid (the grade as released)
 ==========================================  =======  =======  =====  ======
 
 Synthesis. At 800 ps synthesis gives 103,812 cells against 104,542 at
@@ -104,6 +106,8 @@ Pins. Its own netlist placed 48 of the 60 signal pins elsewhere, by up to
 ``flow/pin_places.txt``, a table that ``scripts/pin_places.py`` wrote from
 release 1.2's final DEF, and ``make check-pins`` compares each grade's
 final DEF with the integration notes' pin table. Slack moved by +0.3 ps.
+The grid's row-end straps below moved the default grade's pins too
+(``core_clk`` by 1.3 um), so both grades now take them from the table.
 
 Clock tree. The tree builder is given a skew bound of 40 ps, clusters of
 24 and LVT buffers, and it kept the spread under each lane's gate below
@@ -117,10 +121,19 @@ has 15 ps (``flow/vt_recovery.tcl``). The twins have the same footprint
 and pins, so no wire changes. 17,288 of 20,338 candidates changed, SLVT
 fell from 18.6% to 3.9% of cells, and the worst slack from +22.3 to
 +14.8 ps; hold moved from +7.86 to +7.80 ps. Registers, clock tree cells
-and spare cells keep their flavor. The 1.125 GHz grade has no such step
-and builds release 1.2's layout unchanged.
+and spare cells keep their flavor. The sign-off read that layout at
++9.2 ps, 5.6 ps below the flow: the recovery brings many paths to the
+margin, and single nets still differ between the two extractions by up to
+20%. Its worst path runs in ``u_agg2`` (``est_q_data`` to
+``mac_product``), not in a lane. The 1.125 GHz grade has no such step.
 
-RTL. No path asked for a change: the limits sit at +15 to +22 ps, and the
+Grid. The row-end straps that the IR drop asked for (run record
+ir-slvt-01) changed both grades' layouts. The whole sign-off of the grade
+as released reads setup +12.0 ps at SS and +219.2 ps at FF, hold +8.5 ps
+at FF and +23.8 ps at SS, 44.59 mW at 1.25 GHz and a static drop of 0.40%
+(SIGNOFF PASS, recorded in ``runs/signoff.csv`` as ``dnr-1250``).
+
+RTL. No path asked for a change: the limits sit at +12 to +22 ps, and the
 lanes' constant multipliers were left as they are.
 
 Not checked
