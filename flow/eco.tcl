@@ -39,15 +39,13 @@ report_wns
 report_tns
 report_worst_slack -min
 
-# Threshold voltage recovery on the routed wires, 1.25 GHz grade
-if {$fast_grade} {
-    source flow/vt_recovery.tcl
-    recover_vt $vt_recovery_margin
-    puts "after the Vt recovery, function mode:"
-    report_wns
-    report_tns
-    report_worst_slack -max
-    report_worst_slack -min
-}
+# Threshold voltage recovery on the routed wires, in every build
+source flow/vt_recovery.tcl
+recover_vt $vt_recovery_margin
+puts "after the Vt recovery, function mode:"
+report_wns
+report_tns
+report_worst_slack -max
+report_worst_slack -min
 
 source flow/save.tcl
