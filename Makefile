@@ -8,24 +8,38 @@ SHELL := /bin/bash
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 export PLATFORM_DIR
 
-# Speed grade: GRADE=1125, core_clk at 889 ps and the default, or
-# GRADE=1250, core_clk at 800 ps. Both build from the same RTL, constraints
-# and layout scripts; each has a build folder and a sign-off configuration
-# of its own, and the period reaches the constraints as DNR_PERIOD_PS.
+# Build: GRADE=1125, core_clk at 889 ps on the standard outline and the
+# default, GRADE=1250, core_clk at 800 ps on the same outline, or
+# GRADE=compact, the derivative at 889 ps on the compact outline. All three
+# build from the same RTL, constraints and layout scripts; each has a build
+# folder and a sign-off configuration of its own. The period reaches the
+# constraints as DNR_PERIOD_PS, and the outline the layout scripts as
+# DNR_OUTLINE.
 GRADE ?= 1125
 ifeq ($(GRADE),1125)
 PERIOD_PS := 889
+OUTLINE := standard
 GRADE_BUILD := build
 SIGNOFF_CONFIG := signoff/dnr.toml
+LIMITS := signoff/dnr.limits.toml
 else ifeq ($(GRADE),1250)
 PERIOD_PS := 800
+OUTLINE := standard
 GRADE_BUILD := build/g1250
 SIGNOFF_CONFIG := signoff/dnr-1250.toml
+LIMITS := signoff/dnr.limits.toml
+else ifeq ($(GRADE),compact)
+PERIOD_PS := 889
+OUTLINE := compact
+GRADE_BUILD := build/compact
+SIGNOFF_CONFIG := signoff/dnr-compact.toml
+LIMITS := signoff/dnr-compact.limits.toml
 else
-$(error GRADE is 1125 or 1250, not '$(GRADE)')
+$(error GRADE is 1125, 1250 or compact, not '$(GRADE)')
 endif
 export DNR_PERIOD_PS := $(PERIOD_PS)
-# A stage's stamp holds the grade when it is not the default one
+export DNR_OUTLINE := $(OUTLINE)
+# A stage's stamp holds the build when it is not the default one
 GRADE_STAMP := $(if $(filter-out 1125,$(GRADE)), grade $(GRADE))
 
 BUILD := $(GRADE_BUILD)
@@ -71,7 +85,7 @@ unit-breakdown: $(BUILD)/synth_units/dnr.v
 # Power of a sign-off run by part and unit, from its instance table
 power-breakdown:
 	python3 scripts/power_breakdown.py $(SIGNOFF_RUN)/power/instances.tsv --netlist $(FINAL)/dnr.v \
-		--limits signoff/dnr.limits.toml
+		--limits $(LIMITS)
 
 # Worst IR drop nodes of a sign-off run with the cells and rails around
 # them, and the threshold voltage share and leakage by unit
@@ -101,7 +115,7 @@ $(BUILD)/scan/dnr.odb: $(BUILD)/scan/inputs.sha
 
 # First global placement
 gplace: $(BUILD)/gplace/dnr.odb
-$(eval $(call stamp,gplace,$(BUILD)/scan/dnr.odb $(LAYOUT_COMMON) flow/place.tcl flow/spares.tcl $(TOOL_FILES)))
+$(eval $(call stamp,gplace,$(BUILD)/scan/dnr.odb $(LAYOUT_COMMON) flow/place.tcl flow/spares.tcl flow/pocket.tcl $(TOOL_FILES)))
 $(BUILD)/gplace/dnr.odb: $(BUILD)/gplace/inputs.sha
 	$(call layout_run,$(BUILD)/scan/dnr.odb,$(@D),flow/place.tcl)
 
@@ -113,7 +127,7 @@ $(BUILD)/stitch/dnr.odb: $(BUILD)/stitch/inputs.sha
 
 # Timing-driven placement and repair
 place: $(BUILD)/place/dnr.odb
-$(eval $(call stamp,place,$(BUILD)/stitch/dnr.odb $(LAYOUT_COMMON) flow/place_timing.tcl $(TOOL_FILES)))
+$(eval $(call stamp,place,$(BUILD)/stitch/dnr.odb $(LAYOUT_COMMON) flow/place_timing.tcl flow/pocket.tcl $(TOOL_FILES)))
 $(BUILD)/place/dnr.odb: $(BUILD)/place/inputs.sha
 	$(call layout_run,$(BUILD)/stitch/dnr.odb,$(@D),flow/place_timing.tcl)
 

@@ -7,6 +7,8 @@ remove_buffers
 
 source flow/spares.tcl
 
+source flow/pocket.tcl
+if {$pocket_empty} { block_pocket }
 global_placement -density $place_density
 report_design_area
 

@@ -10,6 +10,8 @@ buffer_ports -inputs -buffer_cell BUFx4_ASAP7_75t_R -max_utilization $max_utiliz
 
 # Placement from the stitched places
 global_placement -skip_initial_place -timing_driven -density $timing_density
+source flow/pocket.tcl
+if {$pocket_empty} { unblock_pocket }
 
 # Input buffers back at their pins, where placement pulled them toward
 # their loads

@@ -35,21 +35,38 @@ set tap_master TAPCELL_ASAP7_75t_R
 set dont_use {*x1p*_ASAP7* HB*_ASAP7* DFFHQx4* DFFL* DFFASRHQN* DHL* DLL*}
 set sdc constraints/dnr_func.sdc
 
+# Outline, from the build's DNR_OUTLINE: standard for both speed grades,
+# compact for the derivative
+set outline standard
+if {[info exists ::env(DNR_OUTLINE)]} { set outline $::env(DNR_OUTLINE) }
+if {$outline ni {standard compact}} { error "DNR_OUTLINE is standard or compact, not '$outline'" }
+set compact [expr {$outline eq "compact"}]
+
 # Floorplan
-# The outline is 2:1, long axis west to east, sized for 50% utilization of
-# cells and macros over the core. It was fixed at RTL freeze from the frozen
-# netlist (17,607 um2 of cells, 8,427 um2 of RAMs and room for the taps). With
-# die_size empty the floorplan sizes it from the netlist again.
-set utilization 0.50
-set aspect_ratio 2.0
-set die_size {329.40 164.70}
+# The standard outline is 2:1, long axis west to east, sized for 50%
+# utilization of cells and macros over the core. It was fixed at RTL freeze
+# from the frozen netlist (17,607 um2 of cells, 8,427 um2 of RAMs and room
+# for the taps). The compact outline is 2:1 as well, sized for 70% of the
+# same. With die_size empty the floorplan sizes it from the netlist again.
+set tap_distance 25
 set core_margin 1.08
 set macro_halo_x 3.0
 set macro_halo_y 2.0
-set line_buffer_channel 20.0
-set sum_channel 30.0
-set sum_pair_gap 20.0
-set tap_distance 25
+if {$compact} {
+    set utilization 0.70
+    set aspect_ratio 2.0
+    set die_size {278.64 139.32}
+    set line_buffer_channel 6.0
+    set sum_channel 24.0
+    set sum_pair_gap 6.0
+} else {
+    set utilization 0.50
+    set aspect_ratio 2.0
+    set die_size {329.40 164.70}
+    set line_buffer_channel 20.0
+    set sum_channel 30.0
+    set sum_pair_gap 20.0
+}
 
 # Speed grade, from the period that the build gives the constraints
 set period_ps 889
@@ -61,7 +78,9 @@ set fast_grade [expr {$period_ps == 800}]
 # and both grades take them from the table. Placed by the pin placer, they
 # follow the first placement: the 1.25 GHz grade's own netlist moved 48 of
 # them, and the default grade's moved again with the grid's row-end straps.
-set pin_places flow/pin_places.txt
+# The derivative's table keeps release 1.3's order on each edge at places
+# of its own.
+set pin_places [expr {$compact ? "flow/pin_places_compact.txt" : "flow/pin_places.txt"}]
 set pin_layer_west_east M4
 set pin_layer_north M5
 set west_pins {in_valid in_ctrl in_data[*]}
@@ -94,15 +113,24 @@ set scan_exclude {u_rst?stage1* u_rst?stage2*}
 set scan_end_cells {BUFx2_ASAP7_75t_R INVx2_ASAP7_75t_R}
 
 # Placement
-set place_density 0.60
-set timing_density 0.62
+# Whether global placement keeps the west pocket empty (flow/pocket.tcl):
+# on the compact outline only
+if {$compact} {
+    set place_density 0.72
+    set timing_density 0.74
+    set pocket_empty 1
+} else {
+    set place_density 0.60
+    set timing_density 0.62
+    set pocket_empty 0
+}
 
 # Repair
 set setup_margin 0
 set hold_margin 5
 set max_utilization 75
-# Setup slack that the 1.25 GHz grade keeps at every cell whose SLVT flavor
-# goes back to LVT after routing
+# Setup slack that every build keeps at each cell whose SLVT flavor goes
+# back to LVT after routing
 set vt_recovery_margin 15
 
 # Clock tree

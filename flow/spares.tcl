@@ -25,8 +25,15 @@ set spare_clock_pin CLK
 set core [$block getCoreArea]
 set core_width [expr {[$core xMax] - [$core xMin]}]
 set core_height [expr {[$core yMax] - [$core yMin]}]
-set columns [expr {max(1, round($core_width / ($spare_pitch * $dbu)))}]
-set tile_rows [expr {max(1, round($core_height / ($spare_pitch * $dbu)))}]
+# The grid is release 1.1's: 16 columns and 8 rows of groups, which a pitch
+# of spare_pitch gives on the standard outline. The compact outline keeps the
+# same groups on a tighter pitch, so that every build has the same spares.
+set columns 16
+set tile_rows 8
+if {!$compact && ($columns != max(1, round($core_width / ($spare_pitch * $dbu)))
+                  || $tile_rows != max(1, round($core_height / ($spare_pitch * $dbu))))} {
+    error "the spare grid of $columns x $tile_rows no longer follows the pitch on the standard outline"
+}
 set tile_width [expr {$core_width / $columns}]
 set tile_height [expr {$core_height / $tile_rows}]
 

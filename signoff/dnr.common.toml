@@ -1,4 +1,4 @@
-# Sign-off entries that both speed grades share. Each grade's configuration
+# Sign-off entries that all three builds share. Each build's configuration
 # includes this file beside the specification's limits, and adds its build
 # folder, its period and its own goals.
 
