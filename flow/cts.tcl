@@ -57,11 +57,10 @@ proc from_source {net source} {
     return 0
 }
 
-proc nearest_leaf {pin source} {
+proc nearest_leaves {pin source count} {
     global block
     lassign [$pin getAvgXY] found x y
-    set best ""
-    set best_distance 1e30
+    set leaves {}
     foreach net [$block getNets] {
         set driver [$net getFirstOutput]
         if {$driver eq "NULL"} continue
@@ -72,13 +71,18 @@ proc nearest_leaf {pin source} {
         }
         if {$sinks == 0} continue
         lassign [$driver getAvgXY] found driver_x driver_y
-        set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
-        if {$distance < $best_distance && [from_source $net $source]} {
-            set best $net
-            set best_distance $distance
-        }
+        lappend leaves [list $net [expr {abs($driver_x - $x) + abs($driver_y - $y)}]]
     }
-    return $best
+    set found {}
+    foreach entry [lsort -integer -index 1 $leaves] {
+        if {[llength $found] == $count} break
+        if {[from_source [lindex $entry 0] $source]} { lappend found [lindex $entry 0] }
+    }
+    return $found
+}
+
+proc nearest_leaf {pin source} {
+    return [lindex [nearest_leaves $pin $source 1] 0]
 }
 
 foreach entry $ram_pins {
@@ -106,7 +110,7 @@ foreach entry $ram_pins {
                 if {[$iterm isInputSignal]} { set grandparent [$iterm getNet] }
             }
         }
-        lappend ram_taps [list $pin [list $leaf $parent $grandparent]]
+        lappend ram_taps [list $pin [list $leaf $parent $grandparent] $source]
         puts "$name clocks its RAM from [$parent getName] beside [$leaf_buffer getName]"
         continue
     }
@@ -155,7 +159,7 @@ foreach inst [$block getInsts] {
 set register_mean [expr {$arrival_sum / $arrival_count}]
 puts [format "register clock arrival, mean %.1f ps over %d pins" $register_mean $arrival_count]
 foreach entry $ram_taps {
-    lassign $entry pin taps
+    lassign $entry pin taps source
     set gate [$pin getInst]
     set ram_pin ""
     foreach iterm [$gate getITerms] {
@@ -177,6 +181,24 @@ foreach entry $ram_taps {
         if {abs($offset) < abs($best_offset)} {
             set best $tap
             set best_offset $offset
+        }
+    }
+
+    # On the compact outline the nearest leaf of u_agg2.u_ram0 hung from a
+    # level-2 net, and all three taps put the RAM 66 ps or more before the
+    # mean. A gate left that far out tries the leaf nets of the next nearest
+    # leaf buffers as well.
+    if {abs($best_offset) > $ram_tap_window} {
+        foreach tap [lrange [nearest_leaves $pin $source [expr {$ram_tap_leaves + 1}]] 1 end] {
+            $pin disconnect
+            $pin connect $tap
+            estimate_parasitics -placement
+            set offset [expr {[get_property [get_pins $ram_pin] arrival_max_rise] - $register_mean}]
+            puts [format "%s on %s: %+.1f ps from the mean" $ram_pin [$tap getName] $offset]
+            if {abs($offset) < abs($best_offset)} {
+                set best $tap
+                set best_offset $offset
+            }
         }
     }
     $pin disconnect

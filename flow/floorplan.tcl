@@ -95,7 +95,7 @@ place_sram u_lb u_ram1 $x $south_row MY
 # channel of its window
 set x $east_column
 place_sram u_agg2 u_ram1 $x $south_row R0
-set x [expr {$x - $sum_channel - $sram_width}]
+set x [expr {$x - $pass2_channel - $sram_width}]
 place_sram u_agg2 u_ram0 $x $south_row MY
 
 # Pass-1 sums toward the north-east, west of the pass-2 pair, because the

@@ -58,6 +58,7 @@ if {$compact} {
     set die_size {278.64 139.32}
     set line_buffer_channel 6.0
     set sum_channel 24.0
+    set pass2_channel 40.0
     set sum_pair_gap 6.0
 } else {
     set utilization 0.50
@@ -65,6 +66,7 @@ if {$compact} {
     set die_size {329.40 164.70}
     set line_buffer_channel 20.0
     set sum_channel 30.0
+    set pass2_channel 30.0
     set sum_pair_gap 20.0
 }
 
@@ -147,6 +149,11 @@ set ram_clock_gate ICGx4_ASAP7_75t_L
 # 38.9 ps. The 1.25 GHz grade meets its skew with 40 ps.
 set clock_max_skew [expr {$fast_grade ? 40 : 30}]
 set clock_cluster_size 24
+# A RAM's clock gate whose three taps all land farther than this from the
+# registers' mean arrival also tries the leaf nets of this many more of the
+# nearest leaf buffers. Both grades' gates landed within 25 ps.
+set ram_tap_window 30
+set ram_tap_leaves 8
 
 # Routing and fill
 set fill_cells {DECAP*_ASAP7_75t_* FILLER*_ASAP7_75t_*}
