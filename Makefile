@@ -64,7 +64,7 @@ $(BUILD)/$(1)/inputs.sha: $(2) FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-.PHONY: FORCE synth synth-units unit-breakdown power-breakdown ir-hotspots vt-by-unit ram-use floorplan scan gplace stitch place cts route eco final handoff check-handoff check-handoff-bad signoff check check-bad check-layout equiv check-floorplan early picture picture-final report-paths slack-classes ci-flow ci clean-layout spares extraction-compare
+.PHONY: FORCE synth synth-units unit-breakdown power-breakdown ir-hotspots vt-by-unit ram-use floorplan scan gplace stitch place cts route eco final handoff check-handoff check-handoff-bad signoff check check-bad check-layout equiv check-floorplan early picture picture-final report-paths slack-classes slack-classes-placed ci-flow ci clean-layout spares extraction-compare
 
 # Synthesis
 synth: $(BUILD)/synth/dnr.v
@@ -258,6 +258,12 @@ report-paths: $(FINAL)/dnr.gds
 slack-classes: $(FINAL)/dnr.gds
 	@mkdir -p $(BUILD)/paths/classes
 	REPORT_CORNER=SS SIGNOFF_DIR=$(SIGNOFF_RUN) $(call layout_run,$(FINAL)/dnr.odb,$(BUILD)/paths/classes,scripts/slack_classes.tcl)
+
+# The same on the timing-driven placement, with the ideal clock and the
+# wires of its global route
+slack-classes-placed: $(BUILD)/place/dnr.odb
+	@mkdir -p $(BUILD)/paths/placed
+	REPORT_CORNER=SS SIGNOFF_DIR=placement $(call layout_run,$(BUILD)/place/dnr.odb,$(BUILD)/paths/placed,scripts/slack_classes.tcl)
 
 # Hand-off views: GDS, abstract LEF, a Liberty view for each corner, each
 # written in a session of its own, netlist, parasitics and the constraints

@@ -2,32 +2,41 @@
 # one corner (REPORT_CORNER SS, TT or FF), with path procedures shared by the
 # path reports
 
-set ::clock_tree_built 1
 set report_corner $::env(REPORT_CORNER)
 set signoff_dir $::env(SIGNOFF_DIR)
+if {$signoff_dir ne "placement"} { set ::clock_tree_built 1 }
 array set role {SS slow TT typical FF fast}
 if {![info exists role($report_corner)]} { error "unknown corner $report_corner" }
 set timing_corners $role($report_corner)
 
-# Liberty as the sign-off read it
-# The sign-off times the sequential cells from copies of its own, so each
-# stock file with a copy under the run's liberty folder is replaced by it.
-source flow/settings.tcl
-foreach lib [set $role($report_corner)_libs] {
-    set copy $signoff_dir/liberty[file rootname $lib]
-    if {[file extension $lib] ne ".gz"} { set copy $signoff_dir/liberty$lib }
-    read_liberty [expr {[file exists $copy] ? $copy : $lib}]
-}
-read_db $::env(STAGE_INPUT)
-set block [ord::get_db_block]
-set stage_output $::env(STAGE_OUTPUT)
-file mkdir $stage_output
+# A placed layout (SIGNOFF_DIR=placement) is timed as the layout flow times
+# it, with the ideal clock and wires from its own global route
+if {$signoff_dir eq "placement"} {
+    source flow/load.tcl
+    set block [ord::get_db_block]
+    global_route -allow_congestion
+    estimate_parasitics -global_routing
+} else {
+    # Liberty as the sign-off read it
+    # The sign-off times the sequential cells from copies of its own, so each
+    # stock file with a copy under the run's liberty folder is replaced by it.
+    source flow/settings.tcl
+    foreach lib [set $role($report_corner)_libs] {
+        set copy $signoff_dir/liberty[file rootname $lib]
+        if {[file extension $lib] ne ".gz"} { set copy $signoff_dir/liberty$lib }
+        read_liberty [expr {[file exists $copy] ? $copy : $lib}]
+    }
+    read_db $::env(STAGE_INPUT)
+    set block [ord::get_db_block]
+    set stage_output $::env(STAGE_OUTPUT)
+    file mkdir $stage_output
 
-set spef $signoff_dir/parasitics/$report_corner.spef
-if {![file exists $spef]} { error "no parasitics at $spef" }
-read_spef $spef
-read_sdc $sdc
-set_propagated_clock [all_clocks]
+    set spef $signoff_dir/parasitics/$report_corner.spef
+    if {![file exists $spef]} { error "no parasitics at $spef" }
+    read_spef $spef
+    read_sdc $sdc
+    set_propagated_clock [all_clocks]
+}
 
 # Path-end methods give seconds and point properties the SDC's picoseconds
 proc ps {seconds} { format %.1f [expr {$seconds * 1e12}] }
@@ -67,7 +76,9 @@ proc describe {path_end side} {
     set wire 0.0
     set depth 0
     set skew "--"
-    if {[string match */* $start]} {
+    if {[string match */* $start] && $::signoff_dir eq "placement"} {
+        set cell $previous
+    } elseif {[string match */* $start]} {
         set instance [lindex [split $start /] 0]
         set clock_pin [get_pins -quiet "$instance/CLK $instance/clk"]
         set latency [expr {[get_property $clock_pin arrival_${side}_rise] * 1e-12}]
