@@ -204,9 +204,11 @@ check-floorplan: $(CHECKED)/dnr.odb $(BUILD)/floorplan/dnr.odb
 	@mkdir -p $(BUILD)/check
 	! python3 scripts/check_floorplan.py tests/cases/floorplan_turned_ram.def tests/cases/floorplan_turned_ram.def > $(BUILD)/check/floorplan_bad.log
 	grep -q "u_agg1.u_ram1.u_macro is turned" $(BUILD)/check/floorplan_bad.log
-	sed 's/^set utilization .*/set utilization 0.40/' flow/settings.tcl > $(BUILD)/check/settings_small_plan.tcl
+	! python3 scripts/check_floorplan.py tests/cases/floorplan_pairs_swapped.def tests/cases/floorplan_pairs_swapped.def > $(BUILD)/check/floorplan_order.log
+	grep -q "not in the order line buffer, pass 1, pass 2 from west to east" $(BUILD)/check/floorplan_order.log
+	sed 's/^\(\s*\)set utilization .*/\1set utilization 0.30/' flow/settings.tcl > $(BUILD)/check/settings_small_plan.tcl
 	! python3 scripts/check_floorplan.py $(BUILD)/floorplan/dnr.def $(CHECKED)/dnr.def $(BUILD)/check/settings_small_plan.tcl > $(BUILD)/check/floorplan_small_plan.log
-	grep -q "above the 40% that the frozen outline was sized for" $(BUILD)/check/floorplan_small_plan.log
+	grep -q "above the 30% that the frozen outline was sized for" $(BUILD)/check/floorplan_small_plan.log
 
 early: $(CHECKED)/dnr.odb
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(CHECKED)/dnr.def --out $(BUILD)/signoff/early

@@ -2,11 +2,15 @@
 """Holds a placed dnr to its floorplan and scan targets.
 
 Usage: check_floorplan.py FLOORPLAN_DEF PLACED_DEF [SETTINGS]
+
+SETTINGS (flow/settings.tcl) is evaluated for the outline in DNR_OUTLINE,
+standard when unset, as the layout flow evaluates it.
 """
 
 import glob
 import os
 import re
+import subprocess
 import sys
 
 # Orientation of an unturned RAM, and the edge its pins then face. The
@@ -20,7 +24,10 @@ RAMS = {
     "u_agg2.u_ram0": {"edge": "south", "faces": "east"},
     "u_agg2.u_ram1": {"edge": "south", "faces": "west"},
 }
-PASS_THROUGH = re.compile(r"^(BUF|INV|HB)")
+# Cells a scan chain may pass through. Timing repair on the compact layout
+# drove a flop output that feeds the next scan input with a clock inverter
+# (CKINVDCx20), so those count too.
+PASS_THROUGH = re.compile(r"^(BUF|INV|CKINV|HB)")
 failures = []
 
 
@@ -29,16 +36,34 @@ def fail(text):
     print("FAIL " + text)
 
 
-def read_settings(path):
+# Settings differ by outline inside if/else blocks, so the file is run in
+# tclsh with the build's DNR_OUTLINE rather than read line by line
+SETTINGS_DUMP = r"""
+source [lindex $argv 0]
+foreach name [lsort [info globals]] {
+    if {![array exists ::$name]} { puts -nonewline "$name\0[set ::$name]\0" }
+}
+"""
+
+
+def read_settings(path, platform):
+    environment = dict(os.environ, PLATFORM_DIR=platform)
+    environment.setdefault("DNR_OUTLINE", "standard")
+    try:
+        run = subprocess.run(["tclsh", "/dev/stdin", path], input=SETTINGS_DUMP, env=environment,
+                             capture_output=True, text=True)
+    except OSError as problem:
+        sys.exit("FLOORPLAN FAIL: cannot run tclsh on %s (%s)" % (path, problem))
+    if run.returncode != 0:
+        reason = (run.stderr.strip().splitlines() or ["exit %d" % run.returncode])[0]
+        sys.exit("FLOORPLAN FAIL: %s does not evaluate: %s" % (path, reason))
+    words = run.stdout.split("\0")
     settings = {}
-    for line in open(path):
-        found = re.match(r"\s*set\s+(\w+)\s+(.*?)\s*$", line)
-        if found:
-            value = found.group(2).strip("{}")
-            try:
-                settings[found.group(1)] = float(value)
-            except ValueError:
-                settings[found.group(1)] = value
+    for name, value in zip(words[0::2], words[1::2]):
+        try:
+            settings[name] = float(value)
+        except ValueError:
+            settings[name] = value
     return settings
 
 
@@ -131,7 +156,7 @@ def check_outline(design, settings):
     frozen = str(settings.get("die_size", "")).split()
     if len(frozen) == 2 and (abs(width - float(frozen[0])) > 0.01 or abs(height - float(frozen[1])) > 0.01):
         fail("outline %.2f x %.2f um differs from the frozen %s x %s" % (width, height, frozen[0], frozen[1]))
-    print("outline: %.2f x %.2f um" % (width, height))
+    print("outline: %.2f x %.2f um (%s)" % (width, height, settings["outline"]))
     return (lx + settings["core_margin"], ly + settings["core_margin"],
             ux - settings["core_margin"], uy - settings["core_margin"])
 
@@ -140,8 +165,9 @@ def check_utilization(design, sizes, settings, core):
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     used = sum(sizes[c[0]][0] * sizes[c[0]][1] for c in design["components"].values())
     share = 100.0 * used / core_area
-    print("utilization at the floorplan: %.1f%% (cells and macros %.0f um2, core %.0f um2)" % (share, used, core_area))
     target = 100.0 * settings["utilization"]
+    print("utilization at the floorplan: %.1f%% (cells and macros %.0f um2 over the core's %.0f um2), sized for %.0f%%" % (
+        share, used, core_area, target))
     # A frozen outline was sized for the plan from release 1.0's netlist, and
     # a smaller netlist may only fill less of it
     frozen = len(str(settings.get("die_size", "")).split()) == 2
@@ -183,19 +209,34 @@ def check_rams(design, sizes, settings, core):
     if len(boxes) < len(RAMS):
         return boxes
 
+    # Line buffer at the west end, the pass-2 pair in the east end, and the
+    # pass-1 pair between them. On the compact outline the pass-1 pair may
+    # reach west of the core's middle, so the rule is the order.
     middle = (core[0] + core[2]) / 2
     if boxes["u_lb.u_ram0"][0] > middle / 2 or boxes["u_lb.u_ram1"][0] > middle / 2:
         fail("the line-buffer RAMs are not at the west end")
+    if abs(boxes["u_agg2.u_ram1"][2] - core[2]) > 0.5:
+        fail("u_agg2.u_ram1 is not against the east edge")
+    line_buffer_east = max(boxes["u_lb.u_ram0"][2], boxes["u_lb.u_ram1"][2])
+    in_order = line_buffer_east < boxes["u_agg1.u_ram0"][0] < boxes["u_agg1.u_ram1"][2] < boxes["u_agg2.u_ram0"][0]
+    if not in_order:
+        fail("the RAMs are not in the order line buffer, pass 1, pass 2 from west to east")
+
+    # Each pair faces its pins across its own channel
     channel = boxes["u_lb.u_ram1"][0] - boxes["u_lb.u_ram0"][2]
     if abs(channel - settings["line_buffer_channel"]) > 3.0:
-        fail("line-buffer channel is %.1f um, planned %.0f" % (channel, settings["line_buffer_channel"]))
+        fail("line-buffer channel is %.1f um, planned %g" % (channel, settings["line_buffer_channel"]))
     for unit in ("u_agg1", "u_agg2"):
         west, east = boxes[unit + ".u_ram0"], boxes[unit + ".u_ram1"]
-        if west[0] < middle:
-            fail("%s RAMs are not in the east half" % unit)
         channel = east[0] - west[2]
-        if abs(channel - settings["sum_channel"]) > 3.0:
-            fail("%s channel is %.1f um, planned %.0f" % (unit, channel, settings["sum_channel"]))
+        if channel <= 0:
+            fail("%s RAMs do not face each other across a channel (ram0 at x %.1f, ram1 at x %.1f)" % (
+                unit, west[0], east[0]))
+        elif abs(channel - settings["sum_channel"]) > 3.0:
+            fail("%s channel is %.1f um, planned %g" % (unit, channel, settings["sum_channel"]))
+    gap = boxes["u_agg2.u_ram0"][0] - boxes["u_agg1.u_ram1"][2]
+    if in_order and abs(gap - settings["sum_pair_gap"]) > 3.0:
+        fail("gap between the pass-1 and pass-2 pairs is %.1f um, planned %g" % (gap, settings["sum_pair_gap"]))
     print("SRAMs: %s" % ", ".join("%s %s (%.1f, %.1f)" % (u, components[find_ram(components, u)][3], b[0], b[1])
                                   for u, b in sorted(boxes.items())))
     return boxes
@@ -326,8 +367,8 @@ def check_layers(design, settings):
 def main(arguments):
     if len(arguments) not in (2, 3):
         sys.exit(__doc__)
-    settings = read_settings(arguments[2] if len(arguments) == 3 else "flow/settings.tcl")
     platform = os.environ.get("PLATFORM_DIR", os.path.join(os.environ.get("FLOW_HOME", ""), "platforms/asap7"))
+    settings = read_settings(arguments[2] if len(arguments) == 3 else "flow/settings.tcl", platform)
     sizes = read_lef_sizes(glob.glob(os.path.join(platform, "lef/asap7sc7p5t_28_*_1x_220121a.lef"))
                            + [os.path.join(platform, "lef/fakeram_256x128.lef")])
     floorplan, placed = read_def(arguments[0]), read_def(arguments[1])
