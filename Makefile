@@ -319,11 +319,14 @@ extraction-compare: $(FINAL)/dnr.gds
 	python3 scripts/compare_extraction.py $(FINAL)/dnr.def $(FINAL)/dnr.spef $(SIGNOFF_RUN)/parasitics/SS.spef \
 		--json $(BUILD)/check/extraction.json | tee $(BUILD)/check/extraction.txt
 
-# Each read-back must fail on a broken copy of its view, for its own reason
+# Each read-back must fail on a broken copy of its view, for its own reason.
+# The abstract's in_ctrl moves to the east edge at the LEF's own width.
 HANDOFF_BAD := $(HANDOFF_CHECK)/bad
 check-handoff-bad: handoff
 	@mkdir -p $(HANDOFF_BAD)
-	sed '/PIN in_ctrl/,/END in_ctrl/ s/RECT  0 \([0-9.]*\) 0.084 /RECT  329.316 \1 329.4 /' $(HANDOFF)/dnr.lef > $(HANDOFF_BAD)/moved_pin.lef
+	awk '$$1 == "SIZE" { width = $$2 } $$1 == "PIN" && $$2 == "in_ctrl" { pin = 1 } \
+		pin && $$1 == "RECT" && $$2 == 0 { $$2 = width - $$4; $$4 = width } $$1 == "END" && $$2 == "in_ctrl" { pin = 0 } { print }' \
+		$(HANDOFF)/dnr.lef > $(HANDOFF_BAD)/moved_pin.lef
 	! python3 scripts/check_abstract.py $(HANDOFF_BAD)/moved_pin.lef $(BUILD)/floorplan/dnr.def $(HANDOFF)/dnr.gds \
 		> $(HANDOFF_BAD)/abstract.log
 	grep -q "pin in_ctrl on the east edge in the LEF, west in the floorplan" $(HANDOFF_BAD)/abstract.log
