@@ -168,42 +168,57 @@ check-proofs-bad:
 	grep -q "^INVERSE RANGE FAIL: the saturation takes 8192 to -8192, the model's clamp to 8191" $(OWN_BAD)/saturate_low_only_range.log
 	@echo "check-proofs-bad: every proof and both range scripts failed on their bad inputs"
 
-# The pin table of the integration notes against the final DEF. The target
-# reads the DEF as it stands and does not start the layout flow, so a build
-# without a final stage stops here with no rule for the DEF.
+# The pin table of the integration notes against the final DEF: section
+# Derivative for the compact build, Outline and pins for the others. The
+# target reads the DEF as it stands and does not start the layout flow, so a
+# build without a final stage stops here with no rule for the DEF.
 .PHONY: check-pins check-pins-bad
 PIN_NOTES := doc/integration.rst
+PIN_SECTION := $(if $(filter compact,$(GRADE)),Derivative,Outline and pins)
+OTHER_PIN_SECTION := $(if $(filter compact,$(GRADE)),Outline and pins,Derivative)
 FINAL_DEF := $(BUILD)/final/dnr.def
 PINS_BAD := $(OWN_BAD)/pins
 
 check-pins: $(FINAL_DEF)
-	python3 scripts/check_pin_table.py $(PIN_NOTES) $(FINAL_DEF)
+	python3 scripts/check_pin_table.py $(PIN_NOTES) $(FINAL_DEF) "$(PIN_SECTION)"
+
+# A signal pin's place in um in the final DEF, moved by an offset in DEF units
+# $(call def_pin,name,x or y[,offset])
+def_pin = $(shell awk -v name='$(1)' -v axis='$(2)' -v offset='$(or $(3),0)' \
+	'/^UNITS DISTANCE MICRONS / { units = $$4 } /^PINS / { pins = 1 } /^END PINS/ { exit } \
+	pins && $$1 == "-" { pin = ($$2 == name) } \
+	pin && ($$2 == "PLACED" || $$2 == "FIXED") { printf "%.3f", ($$(axis == "x" ? 4 : 5) + offset) / units; exit }' $(FINAL_DEF))
 
 # rst_n one M5 track east in a copy of the DEF, and notes with scan_en one
-# track off, two out_data bits swapped, a position in words or out_err left
-# out. The DEF copy is removed once its check has failed as expected.
+# track off, the first two out_data bits swapped, a position in words or
+# out_err left out, each at the build's own places, and the other outline's
+# table. The DEF copy is removed once its check has failed as expected.
 check-pins-bad: $(FINAL_DEF)
 	@mkdir -p $(PINS_BAD)
 	awk '/^PINS / { pins = 1 } /^END PINS/ { pins = 0 } pins && $$2 == "rst_n" { pin = 1 } pin && ($$2 == "PLACED" || $$2 == "FIXED") { $$4 += 48; pin = 0 } { print }' \
 		$(FINAL_DEF) > $(PINS_BAD)/rst_n_moved.def
-	! python3 scripts/check_pin_table.py $(PIN_NOTES) $(PINS_BAD)/rst_n_moved.def > $(PINS_BAD)/rst_n_moved.log 2>&1
-	grep -q "^FAIL rst_n: x = 201.372 in the DEF, 201.324 in the notes$$" $(PINS_BAD)/rst_n_moved.log
+	! python3 scripts/check_pin_table.py $(PIN_NOTES) $(PINS_BAD)/rst_n_moved.def "$(PIN_SECTION)" > $(PINS_BAD)/rst_n_moved.log 2>&1
+	grep -q "^FAIL rst_n: x = $(call def_pin,rst_n,x,48) in the DEF, $(call def_pin,rst_n,x) in the notes$$" $(PINS_BAD)/rst_n_moved.log
 	grep -q "^PIN TABLE FAIL: 1 of [0-9]* rows$$" $(PINS_BAD)/rst_n_moved.log
 	rm $(PINS_BAD)/rst_n_moved.def
-	sed 's/x = 168.684/x = 168.732/' $(PIN_NOTES) > $(PINS_BAD)/scan_en.rst
-	! python3 scripts/check_pin_table.py $(PINS_BAD)/scan_en.rst $(FINAL_DEF) > $(PINS_BAD)/scan_en.log 2>&1
-	grep -q "^FAIL scan_en: x = 168.684 in the DEF, 168.732 in the notes$$" $(PINS_BAD)/scan_en.log
+	sed 's/x = $(call def_pin,scan_en,x)$$/x = $(call def_pin,scan_en,x,48)/' $(PIN_NOTES) > $(PINS_BAD)/scan_en.rst
+	! python3 scripts/check_pin_table.py $(PINS_BAD)/scan_en.rst $(FINAL_DEF) "$(PIN_SECTION)" > $(PINS_BAD)/scan_en.log 2>&1
+	grep -q "^FAIL scan_en: x = $(call def_pin,scan_en,x) in the DEF, $(call def_pin,scan_en,x,48) in the notes$$" $(PINS_BAD)/scan_en.log
 	grep -q "^PIN TABLE FAIL: 1 of [0-9]* rows$$" $(PINS_BAD)/scan_en.log
-	sed 's/in the order 1, 5, 0,/in the order 5, 1, 0,/' $(PIN_NOTES) > $(PINS_BAD)/out_order.rst
-	! python3 scripts/check_pin_table.py $(PINS_BAD)/out_order.rst $(FINAL_DEF) > $(PINS_BAD)/out_order.log 2>&1
-	grep -q "^FAIL out_data\[9:0\]: order from the south 1, 5, 0, .* in the DEF, 5, 1, 0, .* in the notes$$" $(PINS_BAD)/out_order.log
+	sed 's/in the order \([0-9]*\), \([0-9]*\),/in the order \2, \1,/' $(PIN_NOTES) > $(PINS_BAD)/out_order.rst
+	! python3 scripts/check_pin_table.py $(PINS_BAD)/out_order.rst $(FINAL_DEF) "$(PIN_SECTION)" > $(PINS_BAD)/out_order.log 2>&1
+	grep -q "^FAIL out_data\[9:0\]: order from the south \([0-9]*\), \([0-9]*\), .* in the DEF, \2, \1, .* in the notes$$" $(PINS_BAD)/out_order.log
 	grep -q "^PIN TABLE FAIL: 1 of [0-9]* rows$$" $(PINS_BAD)/out_order.log
-	sed 's/x = 180.876/x = about 180.9/' $(PIN_NOTES) > $(PINS_BAD)/core_clk_words.rst
-	! python3 scripts/check_pin_table.py $(PINS_BAD)/core_clk_words.rst $(FINAL_DEF) > $(PINS_BAD)/core_clk_words.log 2>&1
-	grep -q '^FAIL core_clk: cannot read the position "x = about 180.9"$$' $(PINS_BAD)/core_clk_words.log
+	sed 's/x = $(call def_pin,core_clk,x)$$/x = about $(call def_pin,core_clk,x)/' $(PIN_NOTES) > $(PINS_BAD)/core_clk_words.rst
+	! python3 scripts/check_pin_table.py $(PINS_BAD)/core_clk_words.rst $(FINAL_DEF) "$(PIN_SECTION)" > $(PINS_BAD)/core_clk_words.log 2>&1
+	grep -q '^FAIL core_clk: cannot read the position "x = about $(call def_pin,core_clk,x)"$$' $(PINS_BAD)/core_clk_words.log
 	grep -q "^PIN TABLE FAIL: 1 of [0-9]* rows$$" $(PINS_BAD)/core_clk_words.log
-	sed -e 's/, ``out_err``$$//' -e 's/y = 90.828, 90.924 and 92.268/y = 90.828 and 90.924/' $(PIN_NOTES) > $(PINS_BAD)/no_out_err.rst
-	! python3 scripts/check_pin_table.py $(PINS_BAD)/no_out_err.rst $(FINAL_DEF) > $(PINS_BAD)/no_out_err.log 2>&1
+	sed -e 's/, ``out_err``$$//' \
+		-e 's/y = $(call def_pin,out_valid,y), $(call def_pin,out_ctrl,y) and $(call def_pin,out_err,y)/y = $(call def_pin,out_valid,y) and $(call def_pin,out_ctrl,y)/' \
+		$(PIN_NOTES) > $(PINS_BAD)/no_out_err.rst
+	! python3 scripts/check_pin_table.py $(PINS_BAD)/no_out_err.rst $(FINAL_DEF) "$(PIN_SECTION)" > $(PINS_BAD)/no_out_err.log 2>&1
 	grep -q "^FAIL pins in no row: out_err$$" $(PINS_BAD)/no_out_err.log
 	grep -q "^PIN TABLE FAIL: 0 of [0-9]* rows, 1 DEF pin in no row$$" $(PINS_BAD)/no_out_err.log
+	! python3 scripts/check_pin_table.py $(PIN_NOTES) $(FINAL_DEF) "$(OTHER_PIN_SECTION)" > $(PINS_BAD)/other_table.log 2>&1
+	grep -q "^FAIL in_valid, in_ctrl, in_data\[9:0\]: y from [0-9.]* to [0-9.]* in the DEF, [0-9.]* to [0-9.]* in the notes$$" $(PINS_BAD)/other_table.log
 	@echo "check-pins-bad: the pin table check failed on each bad input for its reason"

@@ -9,14 +9,16 @@ instances share nothing. This page gives what the top level needs to place,
 supply, clock, time and test an instance. The figures come from the whole
 sign-off of release 1.3, commit ``7ab67d5``, in both grades from clean
 checkouts (run record release-1.3), and from their path reports (``make
-report-paths``).
+report-paths``). A compact derivative of the default grade, on a smaller
+outline, has a section of its own.
 
 Views
 -----
 
 ``make signoff`` builds the block from a clean checkout and signs it off,
-and ``make handoff`` writes the views below into ``build/handoff``, or
-into ``build/g1250/handoff`` with ``GRADE=1250``. ``make check-handoff``
+and ``make handoff`` writes the views below into ``build/handoff``, into
+``build/g1250/handoff`` with ``GRADE=1250``, or into
+``build/compact/handoff`` with ``GRADE=compact``. ``make check-handoff``
 reads each one back in plain tools (run records handoff-03 and
 handoff-04).
 
@@ -172,6 +174,87 @@ layout with the table below.
 Signals route on M2 to M7 inside the block, and M8 and M9 carry only the
 supply. The top can route over the block on M8 and M9 between the
 straps.
+
+Derivative
+----------
+
+The compact derivative is the 1.125 GHz block on a smaller outline. It is
+built from the same RTL, constraints and layout scripts by ``make signoff
+GRADE=compact``, in ``build/compact``, with ``core_clk`` at 889 ps. Its die
+is 278.64 um west to east and 139.32 um south to north, 2:1 like the
+standard one, and the core sits 1.08 um inside it on every side. The
+abstract and the GDS carry the cell name ``dnr`` here too, so a top takes
+one outline for all four instances.
+
+For the top level, the derivative keeps these from the default grade:
+
+* the ports, their layers and the order of the pins along each edge
+* the ``core_clk`` period, the port budgets and the 16 scan chains of the
+  sections Port budgets and Scan
+* the supply pins on the M8 and M9 straps, at the same width and pitch,
+  which the top joins as the section Power describes
+* the spare cells, in groups of the same cells and connections, one group
+  near the centre of each tile of a 16 x 8 grid over the core
+
+The tiles of that grid are 17.28 x 17.15 um here, and the RAMs with their
+halos leave no room in 19 of them, so the derivative holds 109 groups with
+1,308 spare cells and 218 tie cells, against 116 groups in the standard
+outline.
+
+What differs for the top is the size, the pin positions and every view.
+The west pins moved down about 25.4 um with the north line-buffer RAM and
+the east pins kept their y, while the north pins kept their share of the
+core's width. Each pin stands on a track of its layer. The derivative has
+its own abstract LEF, GDS, netlist, SPEF, timing views and constraints,
+because it is placed and routed on its own. Its slack,
+clock insertion delay, ``core_clk`` pin load, power and IR drop therefore
+come from its own sign-off, and the figures of the other sections, which
+are the standard outline's, do not apply to it. ``make check-pins
+GRADE=compact`` compares the derivative's final layout with the table
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 10 10 54
+
+   * - Pins
+     - Edge
+     - Layer
+     - Position
+   * - ``in_valid``, ``in_ctrl``, ``in_data[9:0]``
+     - west
+     - M4
+     - y from 51.132 to 52.188, 0.096 apart
+   * - ``out_data[9:0]``
+     - east
+     - M4
+     - y from 87.276 to 88.812, in the order 1, 5, 0, 8, 6, 2, 9, 4, 3, 7
+       from the south
+   * - ``out_valid``, ``out_ctrl``, ``out_err``
+     - east
+     - M4
+     - y = 90.828, 90.924 and 92.268
+   * - ``core_clk``
+     - north
+     - M5
+     - x = 152.988
+   * - ``rst_n``
+     - north
+     - M5
+     - x = 170.268
+   * - ``scan_en``
+     - north
+     - M5
+     - x = 142.668
+   * - ``scan_in[15:0]``, ``scan_out[15:0]``
+     - north
+     - M5
+     - x from 18.204 to 256.716, each chain's pair near its flops
+   * - ``VDD``, ``VSS``
+     - top
+     - M9, M8
+     - 13 vertical M9 straps each, 1.6 um wide at a 21.6 um pitch over the
+       core, and 7 horizontal M8 straps each over the core
 
 Power
 -----

@@ -1,7 +1,10 @@
 #!/usr/bin/env python3
 """Holds the pin table of the integration notes to the pins of a DEF.
 
-Usage: check_pin_table.py NOTES_RST DEF
+Usage: check_pin_table.py NOTES_RST DEF [SECTION]
+
+SECTION is the title of the notes' section that holds the table, "Outline
+and pins" when left out.
 """
 
 import re
@@ -9,7 +12,7 @@ import sys
 from decimal import Decimal
 from fractions import Fraction
 
-SECTION = "Outline and pins"
+DEFAULT_SECTION = "Outline and pins"
 COLUMNS = ["Pins", "Edge", "Layer", "Position"]
 AXIS = {"west": "y", "east": "y", "north": "x", "south": "x"}
 ASCENDING = {"south": ("y", True), "north": ("y", False), "west": ("x", True), "east": ("x", False)}
@@ -37,14 +40,14 @@ def headings(lines):
     return found
 
 
-def section_lines(lines):
+def section_lines(lines, section):
     marks = headings(lines)
     levels = []
     for _, _, mark in marks:
         if mark not in levels:
             levels.append(mark)
     for position, (index, title, mark) in enumerate(marks):
-        if title != SECTION:
+        if title != section:
             continue
         end = len(lines)
         for later, _, later_mark in marks[position + 1:]:
@@ -52,16 +55,16 @@ def section_lines(lines):
                 end = later
                 break
         return index + 2, end
-    raise Unreadable("no section %s in the notes" % SECTION)
+    raise Unreadable("no section %s in the notes" % section)
 
 
 def indent(line):
     return len(line) - len(line.lstrip())
 
 
-def read_table(path):
+def read_table(path, section):
     lines = open(path).read().splitlines()
-    start, end = section_lines(lines)
+    start, end = section_lines(lines, section)
     tables = []
     index = start
     while index < end:
@@ -80,7 +83,7 @@ def read_table(path):
         table = parse_list_table(body)
         if table["rows"][:1] and table["rows"][0]["cells"] == COLUMNS:
             return table
-    raise Unreadable("no list-table with the columns %s in section %s" % (", ".join(COLUMNS), SECTION))
+    raise Unreadable("no list-table with the columns %s in section %s" % (", ".join(COLUMNS), section))
 
 
 def parse_list_table(body):
@@ -602,10 +605,11 @@ def describe(pins, edge, layers, position):
 
 
 def main(arguments):
-    if len(arguments) != 2:
+    if len(arguments) not in (2, 3):
         sys.exit(__doc__)
+    section = arguments[2] if len(arguments) == 3 else DEFAULT_SECTION
     try:
-        table = read_table(arguments[0])
+        table = read_table(arguments[0], section)
         design = read_def(arguments[1])
     except (Unreadable, OSError) as problem:
         print("PIN TABLE FAIL: %s" % problem)
@@ -677,7 +681,7 @@ def main(arguments):
             extra.append("%d table lines unread" % len(table["stray"]))
         print("PIN TABLE FAIL: %d of %d rows%s" % (failed, len(rows), "".join(", " + text for text in extra)))
         return 1
-    print("PIN TABLE PASS: %d rows, %d pins" % (len(rows), len(listed)))
+    print("PIN TABLE PASS: %d rows, %d pins, section %s" % (len(rows), len(listed), section))
     return 0
 
 
