@@ -320,7 +320,8 @@ extraction-compare: $(FINAL)/dnr.gds
 		--json $(BUILD)/check/extraction.json | tee $(BUILD)/check/extraction.txt
 
 # Each read-back must fail on a broken copy of its view, for its own reason.
-# The abstract's in_ctrl moves to the east edge at the LEF's own width.
+# The abstract's in_ctrl moves to the east edge at the LEF's own width, and
+# then one M4 track north along its own edge.
 HANDOFF_BAD := $(HANDOFF_CHECK)/bad
 check-handoff-bad: handoff
 	@mkdir -p $(HANDOFF_BAD)
@@ -330,6 +331,11 @@ check-handoff-bad: handoff
 	! python3 scripts/check_abstract.py $(HANDOFF_BAD)/moved_pin.lef $(BUILD)/floorplan/dnr.def $(HANDOFF)/dnr.gds \
 		> $(HANDOFF_BAD)/abstract.log
 	grep -q "pin in_ctrl on the east edge in the LEF, west in the floorplan" $(HANDOFF_BAD)/abstract.log
+	awk '$$1 == "PIN" && $$2 == "in_ctrl" { pin = 1 } pin && $$1 == "RECT" { $$3 += 0.048; $$5 += 0.048 } \
+		$$1 == "END" && $$2 == "in_ctrl" { pin = 0 } { print }' $(HANDOFF)/dnr.lef > $(HANDOFF_BAD)/shifted_pin.lef
+	! python3 scripts/check_abstract.py $(HANDOFF_BAD)/shifted_pin.lef $(BUILD)/floorplan/dnr.def $(HANDOFF)/dnr.gds \
+		> $(HANDOFF_BAD)/abstract_shifted.log
+	grep -q "^FAIL pin in_ctrl on M4 at .* in the LEF, .* in the floorplan$$" $(HANDOFF_BAD)/abstract_shifted.log
 	sed 's/clkbuf_0_core_clk (.A(core_clk)/clkbuf_0_core_clk (.A(rst_n)/' $(HANDOFF)/dnr.v > $(HANDOFF_BAD)/rewired.v
 	! python3 scripts/check_netlist.py $(HANDOFF_BAD)/rewired.v $(SIGNOFF_RUN) $(HANDOFF)/dnr.def > $(HANDOFF_BAD)/netlist.log
 	grep -q "clkbuf_0_core_clk pin A: rst_n, signed off core_clk" $(HANDOFF_BAD)/netlist.log

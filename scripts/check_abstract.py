@@ -121,6 +121,10 @@ def side(box, width, height):
     return edge if edges[edge] < 0.01 else "inside"
 
 
+def describe_boxes(boxes):
+    return ", ".join("(%.3f %.3f %.3f %.3f)" % box for box in boxes)
+
+
 def to_region(boxes, dbu):
     region = kdb.Region()
     for x0, y0, x1, y1 in boxes:
@@ -161,7 +165,7 @@ def main():
     if box.left != 0 or box.bottom != 0 or abs(gds_size[0] - width) > 1e-3 or abs(gds_size[1] - height) > 1e-3:
         fail("LEF size %g x %g, GDS extent %s" % (width, height, box.to_dtype(dbu)))
 
-    # Pins: names, direction, use, layers and sides
+    # Pins: names, direction, use, layers, sides and shapes
     if set(lef["pins"]) != set(floorplan["pins"]):
         fail("pins only in the LEF: %s; only in the floorplan: %s" % (
             sorted(set(lef["pins"]) - set(floorplan["pins"])), sorted(set(floorplan["pins"]) - set(lef["pins"]))))
@@ -182,6 +186,10 @@ def main():
         if kind == "PIN" and index is not None:
             pin_shapes[layer] = kdb.Region(top.begin_shapes_rec(index)).merged()
 
+    for name, pin in sorted(lef["pins"].items()):
+        for layer, boxes in sorted(pin["layers"].items()):
+            if any(b[0] < -5e-4 or b[1] < -5e-4 or b[2] > width + 5e-4 or b[3] > height + 5e-4 for b in boxes):
+                fail("pin %s has a shape on %s outside the %g x %g outline" % (name, layer, width, height))
     for name in sorted(set(lef["pins"]) & set(floorplan["pins"])):
         ours, planned = lef["pins"][name], floorplan["pins"][name]
         if ours.get("direction") != planned["direction"] or ours.get("use", "SIGNAL") != planned["use"]:
@@ -203,6 +211,13 @@ def main():
         if our_sides != planned_sides or "inside" in our_sides:
             fail("pin %s on the %s edge in the LEF, %s in the floorplan" % (
                 name, "/".join(sorted(our_sides)), "/".join(sorted(planned_sides))))
+        for layer in sorted(set(ours["layers"]) & set(planned["layers"])):
+            lef_boxes, def_boxes = sorted(ours["layers"][layer]), sorted(planned["layers"][layer])
+            if len(lef_boxes) != len(def_boxes) or any(
+                    abs(a - b) > 5e-4 for lef_box, def_box in zip(lef_boxes, def_boxes)
+                    for a, b in zip(lef_box, def_box)):
+                fail("pin %s on %s at %s in the LEF, %s in the floorplan" % (
+                    name, layer, describe_boxes(lef_boxes), describe_boxes(def_boxes)))
         for layer, boxes in ours["layers"].items():
             region = to_region(boxes, dbu)
             drawn = pin_shapes.get(layer, kdb.Region())
