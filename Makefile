@@ -204,9 +204,11 @@ check-floorplan: $(CHECKED)/dnr.odb $(BUILD)/floorplan/dnr.odb
 	@mkdir -p $(BUILD)/check
 	! python3 scripts/check_floorplan.py tests/cases/floorplan_turned_ram.def tests/cases/floorplan_turned_ram.def > $(BUILD)/check/floorplan_bad.log
 	grep -q "u_agg1.u_ram1.u_macro is turned" $(BUILD)/check/floorplan_bad.log
-	sed 's/^set utilization .*/set utilization 0.40/' flow/settings.tcl > $(BUILD)/check/settings_small_plan.tcl
+	! python3 scripts/check_floorplan.py tests/cases/floorplan_pairs_swapped.def tests/cases/floorplan_pairs_swapped.def > $(BUILD)/check/floorplan_order.log
+	grep -q "not in the order line buffer, pass 1, pass 2 from west to east" $(BUILD)/check/floorplan_order.log
+	sed 's/^\(\s*\)set utilization .*/\1set utilization 0.30/' flow/settings.tcl > $(BUILD)/check/settings_small_plan.tcl
 	! python3 scripts/check_floorplan.py $(BUILD)/floorplan/dnr.def $(CHECKED)/dnr.def $(BUILD)/check/settings_small_plan.tcl > $(BUILD)/check/floorplan_small_plan.log
-	grep -q "above the 40% that the frozen outline was sized for" $(BUILD)/check/floorplan_small_plan.log
+	grep -q "above the 30% that the frozen outline was sized for" $(BUILD)/check/floorplan_small_plan.log
 
 early: $(CHECKED)/dnr.odb
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(CHECKED)/dnr.def --out $(BUILD)/signoff/early
@@ -323,14 +325,23 @@ extraction-compare: $(FINAL)/dnr.gds
 	python3 scripts/compare_extraction.py $(FINAL)/dnr.def $(FINAL)/dnr.spef $(SIGNOFF_RUN)/parasitics/SS.spef \
 		--json $(BUILD)/check/extraction.json | tee $(BUILD)/check/extraction.txt
 
-# Each read-back must fail on a broken copy of its view, for its own reason
+# Each read-back must fail on a broken copy of its view, for its own reason.
+# The abstract's in_ctrl moves to the east edge at the LEF's own width, and
+# then one M4 track north along its own edge.
 HANDOFF_BAD := $(HANDOFF_CHECK)/bad
 check-handoff-bad: handoff
 	@mkdir -p $(HANDOFF_BAD)
-	sed '/PIN in_ctrl/,/END in_ctrl/ s/RECT  0 \([0-9.]*\) 0.084 /RECT  329.316 \1 329.4 /' $(HANDOFF)/dnr.lef > $(HANDOFF_BAD)/moved_pin.lef
+	awk '$$1 == "SIZE" { width = $$2 } $$1 == "PIN" && $$2 == "in_ctrl" { pin = 1 } \
+		pin && $$1 == "RECT" && $$2 == 0 { $$2 = width - $$4; $$4 = width } $$1 == "END" && $$2 == "in_ctrl" { pin = 0 } { print }' \
+		$(HANDOFF)/dnr.lef > $(HANDOFF_BAD)/moved_pin.lef
 	! python3 scripts/check_abstract.py $(HANDOFF_BAD)/moved_pin.lef $(BUILD)/floorplan/dnr.def $(HANDOFF)/dnr.gds \
 		> $(HANDOFF_BAD)/abstract.log
 	grep -q "pin in_ctrl on the east edge in the LEF, west in the floorplan" $(HANDOFF_BAD)/abstract.log
+	awk '$$1 == "PIN" && $$2 == "in_ctrl" { pin = 1 } pin && $$1 == "RECT" { $$3 += 0.048; $$5 += 0.048 } \
+		$$1 == "END" && $$2 == "in_ctrl" { pin = 0 } { print }' $(HANDOFF)/dnr.lef > $(HANDOFF_BAD)/shifted_pin.lef
+	! python3 scripts/check_abstract.py $(HANDOFF_BAD)/shifted_pin.lef $(BUILD)/floorplan/dnr.def $(HANDOFF)/dnr.gds \
+		> $(HANDOFF_BAD)/abstract_shifted.log
+	grep -q "^FAIL pin in_ctrl on M4 at .* in the LEF, .* in the floorplan$$" $(HANDOFF_BAD)/abstract_shifted.log
 	sed 's/clkbuf_0_core_clk (.A(core_clk)/clkbuf_0_core_clk (.A(rst_n)/' $(HANDOFF)/dnr.v > $(HANDOFF_BAD)/rewired.v
 	! python3 scripts/check_netlist.py $(HANDOFF_BAD)/rewired.v $(SIGNOFF_RUN) $(HANDOFF)/dnr.def > $(HANDOFF_BAD)/netlist.log
 	grep -q "clkbuf_0_core_clk pin A: rst_n, signed off core_clk" $(HANDOFF_BAD)/netlist.log
