@@ -103,7 +103,7 @@ ram-use:
 
 # Floorplan: outline, SRAMs, taps, power grid, pins
 floorplan: $(BUILD)/floorplan/dnr.odb
-$(eval $(call stamp,floorplan,$(BUILD)/synth/dnr.v $(LAYOUT_COMMON) flow/floorplan.tcl flow/pdn.tcl flow/pins.tcl flow/pin_places.txt $(TOOL_FILES)))
+$(eval $(call stamp,floorplan,$(BUILD)/synth/dnr.v $(LAYOUT_COMMON) flow/floorplan.tcl flow/pdn.tcl flow/pins.tcl flow/pin_places.txt flow/pin_places_compact.txt $(TOOL_FILES)))
 $(BUILD)/floorplan/dnr.odb: $(BUILD)/floorplan/inputs.sha
 	$(call layout_run,$(BUILD)/synth/dnr.v,$(@D),flow/floorplan.tcl)
 
@@ -121,7 +121,7 @@ $(BUILD)/gplace/dnr.odb: $(BUILD)/gplace/inputs.sha
 
 # Scan chains by place
 stitch: $(BUILD)/stitch/dnr.odb
-$(eval $(call stamp,stitch,$(BUILD)/gplace/dnr.odb $(LAYOUT_COMMON) flow/stitch.tcl flow/pins.tcl flow/pin_places.txt $(TOOL_FILES)))
+$(eval $(call stamp,stitch,$(BUILD)/gplace/dnr.odb $(LAYOUT_COMMON) flow/stitch.tcl flow/pins.tcl flow/pin_places.txt flow/pin_places_compact.txt $(TOOL_FILES)))
 $(BUILD)/stitch/dnr.odb: $(BUILD)/stitch/inputs.sha
 	$(call layout_run,$(BUILD)/gplace/dnr.odb,$(@D),flow/stitch.tcl)
 

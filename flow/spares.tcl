@@ -193,9 +193,63 @@ set cell_order {}
 foreach {kind master count} $spare_cells {
     for {set number 0} {$number < $count} {incr number} { lappend cell_order $kind $master $number }
 }
+proc make_group {group tile_box} {
+    global rows db block tie_high tie_low cell_order high_kinds spare_clock_pin clock_net
+    global groups spare_count spare_area
+
+    # Room check before any cell is made
+    set saved $rows
+    set places {}
+    foreach {kind master number} [concat high $tie_high 0 low $tie_low 0 $cell_order] {
+        set place [nearest_place $tile_box [[$db findMaster $master] getWidth]]
+        if {$place eq ""} break
+        take_place $place
+        lappend places $place
+    }
+    if {[llength $places] != [llength $cell_order] / 3 + 2} {
+        set rows $saved
+        puts "$group: no room in [join $tile_box { }]"
+        return 0
+    }
+
+    set ties {}
+    foreach {value master} [list high $tie_high low $tie_low] place [lrange $places 0 1] {
+        set tie [odb::dbInst_create $block [$db findMaster $master] ${group}_tie_$value]
+        set net [odb::dbNet_create $block ${group}_$value]
+        foreach iterm [$tie getITerms] {
+            if {[$iterm isOutputSignal]} { $iterm connect $net }
+        }
+        place_spare $tie $place
+        $tie setDoNotTouch 1
+        dict set ties $value $net
+        incr spare_area [expr {[[$tie getMaster] getWidth] * [[$tie getMaster] getHeight]}]
+    }
+
+    foreach {kind master number} $cell_order place [lrange $places 2 end] {
+        set inst [odb::dbInst_create $block [$db findMaster $master] ${group}_${kind}_$number]
+        set value [expr {$kind in $high_kinds ? "high" : "low"}]
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal]} continue
+            if {[[$iterm getMTerm] getName] eq $spare_clock_pin} {
+                $iterm connect $clock_net
+            } else {
+                $iterm connect [dict get $ties $value]
+            }
+        }
+        place_spare $inst $place
+        if {![[$inst getMaster] isSequential]} { $inst setDoNotTouch 1 }
+        incr spare_count
+        incr spare_area [expr {[[$inst getMaster] getWidth] * [[$inst getMaster] getHeight]}]
+    }
+    dict for {value net} $ties { $net setDoNotTouch 1 }
+    incr groups
+    return 1
+}
+
 set groups 0
 set spare_count 0
 set spare_area 0
+set skipped {}
 for {set row_index 0} {$row_index < $tile_rows} {incr row_index} {
     for {set column 0} {$column < $columns} {incr column} {
         set tile_box [list [expr {[$core xMin] + round($column * $tile_width)}] \
@@ -203,55 +257,26 @@ for {set row_index 0} {$row_index < $tile_rows} {incr row_index} {
             [expr {[$core xMin] + round(($column + 1) * $tile_width)}] \
             [expr {[$core yMin] + round(($row_index + 1) * $tile_height)}]]
         set group [format "spare_x%02dy%02d" $column $row_index]
-
-        # Room check before any cell is made
-        set saved $rows
-        set places {}
-        foreach {kind master number} [concat high $tie_high 0 low $tie_low 0 $cell_order] {
-            set place [nearest_place $tile_box [[$db findMaster $master] getWidth]]
-            if {$place eq ""} break
-            take_place $place
-            lappend places $place
-        }
-        if {[llength $places] != [llength $cell_order] / 3 + 2} {
-            set rows $saved
-            puts "$group: no room, tile skipped"
-            continue
-        }
-
-        set ties {}
-        foreach {value master} [list high $tie_high low $tie_low] place [lrange $places 0 1] {
-            set tie [odb::dbInst_create $block [$db findMaster $master] ${group}_tie_$value]
-            set net [odb::dbNet_create $block ${group}_$value]
-            foreach iterm [$tie getITerms] {
-                if {[$iterm isOutputSignal]} { $iterm connect $net }
-            }
-            place_spare $tie $place
-            $tie setDoNotTouch 1
-            dict set ties $value $net
-            incr spare_area [expr {[[$tie getMaster] getWidth] * [[$tie getMaster] getHeight]}]
-        }
-
-        foreach {kind master number} $cell_order place [lrange $places 2 end] {
-            set inst [odb::dbInst_create $block [$db findMaster $master] ${group}_${kind}_$number]
-            set value [expr {$kind in $high_kinds ? "high" : "low"}]
-            foreach iterm [$inst getITerms] {
-                if {![$iterm isInputSignal]} continue
-                if {[[$iterm getMTerm] getName] eq $spare_clock_pin} {
-                    $iterm connect $clock_net
-                } else {
-                    $iterm connect [dict get $ties $value]
-                }
-            }
-            place_spare $inst $place
-            if {![[$inst getMaster] isSequential]} { $inst setDoNotTouch 1 }
-            incr spare_count
-            incr spare_area [expr {[[$inst getMaster] getWidth] * [[$inst getMaster] getHeight]}]
-        }
-        dict for {value net} $ties { $net setDoNotTouch 1 }
-        incr groups
+        if {![make_group $group $tile_box]} { lappend skipped $group $tile_box }
     }
 }
+
+# Release 1.1's count
+# Release 1.1 has 116 groups, which its RAMs leave room for on the standard
+# outline. On the compact outline the RAMs fill more tiles, so a skipped tile
+# takes its group from a box one tile larger on each side, in grid order,
+# until the count is release 1.1's.
+set spare_groups 116
+foreach {group tile_box} $skipped {
+    if {$groups >= $spare_groups} break
+    lassign $tile_box x0 y0 x1 y1
+    set grown [list [expr {max([$core xMin], $x0 - round($tile_width))}] \
+        [expr {max([$core yMin], $y0 - round($tile_height))}] \
+        [expr {min([$core xMax], $x1 + round($tile_width))}] \
+        [expr {min([$core yMax], $y1 + round($tile_height))}]]
+    make_group $group $grown
+}
+if {$groups != $spare_groups} { error "spares: $groups groups, release 1.1 has $spare_groups" }
 global_connect
 
 puts [format "spares: %d groups on a %d x %d grid of %.2f x %.2f um tiles, %d cells and %d tie cells, %.1f um2" \

@@ -226,14 +226,14 @@ def check_rams(design, sizes, settings, core):
     channel = boxes["u_lb.u_ram1"][0] - boxes["u_lb.u_ram0"][2]
     if abs(channel - settings["line_buffer_channel"]) > 3.0:
         fail("line-buffer channel is %.1f um, planned %g" % (channel, settings["line_buffer_channel"]))
-    for unit in ("u_agg1", "u_agg2"):
+    for unit, planned in (("u_agg1", "sum_channel"), ("u_agg2", "pass2_channel")):
         west, east = boxes[unit + ".u_ram0"], boxes[unit + ".u_ram1"]
         channel = east[0] - west[2]
         if channel <= 0:
             fail("%s RAMs do not face each other across a channel (ram0 at x %.1f, ram1 at x %.1f)" % (
                 unit, west[0], east[0]))
-        elif abs(channel - settings["sum_channel"]) > 3.0:
-            fail("%s channel is %.1f um, planned %g" % (unit, channel, settings["sum_channel"]))
+        elif abs(channel - settings[planned]) > 3.0:
+            fail("%s channel is %.1f um, planned %g" % (unit, channel, settings[planned]))
     gap = boxes["u_agg2.u_ram0"][0] - boxes["u_agg1.u_ram1"][2]
     if in_order and abs(gap - settings["sum_pair_gap"]) > 3.0:
         fail("gap between the pass-1 and pass-2 pairs is %.1f um, planned %g" % (gap, settings["sum_pair_gap"]))
