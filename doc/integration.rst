@@ -183,8 +183,8 @@ built from the same RTL, constraints and layout scripts by ``make signoff
 GRADE=compact``, in ``build/compact``, with ``core_clk`` at 889 ps. Its die
 is 278.64 um west to east and 139.32 um south to north, 2:1 like the
 standard one, and the core sits 1.08 um inside it on every side. The
-abstract and the GDS carry the cell name ``dnr`` here too, so a top takes
-one outline for all four instances.
+abstract and the GDS carry the cell name ``dnr`` here too, so a top uses
+either the standard or the compact block for all its instances, never both.
 
 For the top level, the derivative keeps these from the default grade:
 
@@ -193,13 +193,14 @@ For the top level, the derivative keeps these from the default grade:
   sections Port budgets and Scan
 * the supply pins on the M8 and M9 straps, at the same width and pitch,
   which the top joins as the section Power describes
-* the spare cells, in groups of the same cells and connections, one group
-  near the centre of each tile of a 16 x 8 grid over the core
+* the spare cells: release 1.1's 116 groups of the same cells and
+  connections, 1,392 spare cells and 232 tie cells, one group near the
+  centre of each tile of a 16 x 8 grid over the core
 
 The tiles of that grid are 17.28 x 17.15 um here, and the RAMs with their
-halos leave no room in 19 of them, so the derivative holds 109 groups with
-1,308 spare cells and 218 tie cells, against 116 groups in the standard
-outline.
+halos leave no room in 19 of them. Each of those, in grid order, takes its
+group from a box one tile larger on every side until the count is 116, so
+seven groups stand beside a RAM rather than at a tile's centre.
 
 What differs for the top is the size, the pin positions and every view.
 The west pins moved down about 25.4 um with the north line-buffer RAM and

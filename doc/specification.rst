@@ -417,6 +417,110 @@ edge of the pass-2 RAM ``u_agg2.u_ram0`` at the south edge of the die, and
 it routes without a violation. Spreading the cells would
 lengthen their wires and their power without shortening those paths.
 
+Compact derivative
+~~~~~~~~~~~~~~~~~~
+
+The compact derivative (``make GRADE=compact``) is the same netlist at
+889 ps on a 2:1 outline of 278.64 x 139.32 um (38,820 um2), with the core
+1.08 um inside it (276.48 x 137.16 um). The outline was sized for 70% of
+release 1.0's frozen netlist, its RAMs and tap room, the same sum that gave
+the standard outline at 50%. The frozen netlist of release 1.1 fills 60.0%
+of the core at the floorplan and 68% after routing. The pins keep their
+edges and release 1.3's order on each edge. The west pins sit below the
+north line-buffer RAM, the east pins above the south-east RAM at release
+1.3's height, and the north pins at release 1.3's share of the core's
+width (``scripts/fit_pin_places.py`` writes the table).
+
+The RAMs keep release 1.3's arrangement and orientations, and the north
+and south RAMs still overlap in height (84 um each in a 137.16 um core), so
+every RAM needs its own span of x. The places below are the RAMs' lower left
+corners in um from the die's lower left corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RAM
+     - Place
+     - Orientation
+     - Pins face
+   * - ``u_lb.u_ram0``
+     - 1.08, 54.24 (north-west corner)
+     - MY
+     - east
+   * - ``u_lb.u_ram1``
+     - 23.80, 1.08 (south edge)
+     - MY
+     - east
+   * - ``u_agg1.u_ram0``
+     - 140.68, 54.24 (north edge)
+     - MY
+     - east
+   * - ``u_agg1.u_ram1``
+     - 181.40, 54.24 (north edge)
+     - R0
+     - west
+   * - ``u_agg2.u_ram0``
+     - 204.12, 1.08 (south edge)
+     - MY
+     - east
+   * - ``u_agg2.u_ram1``
+     - 260.84, 1.08 (south-east corner)
+     - R0
+     - west
+
+Against release 1.3, three spans of x got narrower and one wider, so that
+the transform core has 94 um of width between the line buffer and the
+pass-1 pair, against 76 um with release 1.3's channels on this outline.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Span
+     - Release 1.3
+     - Compact
+     - Reason
+   * - line-buffer channel
+     - 20 um
+     - 6 um (the two halos)
+     - the west pocket is kept empty, and the channel only carries wires
+   * - pass-1 channel
+     - 30 um
+     - 24 um
+     - the pass-1 window fits, and its channel showed no hot spot
+   * - gap between the pairs
+     - 20 um
+     - 6 um (the two halos)
+     - the gap held no cells that needed it
+   * - pass-2 channel
+     - 30 um
+     - 40 um
+     - with 24 um the pass-2 window spilled west of ``u_agg2.u_ram0``, and
+       its reads crossed that RAM on M6, the one horizontal layer above
+       it, which left 56 shorts after detailed routing
+
+The corner south of ``u_lb.u_ram0`` and west of ``u_lb.u_ram1`` (the west
+pocket, 19.7 x 51.2 um) is closed by the two RAMs and the die's edges.
+Global placement put part of a lane in it, whose paths then crossed the
+south line-buffer RAM and missed by 90 to 170 ps at global route. Global
+placement therefore keeps the pocket empty behind a placement blockage,
+which is taken away before legalization, so that repair and the tree can
+use it. The configuration tables were tried in the pocket instead, and its
+mouth overflowed.
+
+The line-buffer logic, the register file and the gain unit fill the middle
+of the core (x from about 44 to 133 um, y from 40 to 100 um), with two
+lanes to the north-west of them and two to the south. The 240-bit column
+words leave ``u_lb.u_ram1`` at its east edge and ``u_lb.u_ram0`` through the
+6 um channel, and run 10 to 60 um east and north or south to the lanes,
+crossing no RAM. The pass-1 window sits in its channel and below its pair,
+which stands against the north edge, so the estimates enter the channel
+from the south. The pass-2 window fills its 40 um channel and the rows
+north of its pair, and the read-modify-writes of both pass-2 RAMs stay in
+that channel. The configuration registers spread along the north edge and
+the output logic stands near the east edge above the pass-2 pair. Run
+record compact-01 gives the trials, the congestion map and the slack at
+placement.
+
 RTL freeze
 ~~~~~~~~~~
 
