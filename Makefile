@@ -366,10 +366,12 @@ check-handoff-bad: handoff
 # checks, the read-back of the hand-off views and the path report. Memory
 # bounds the sign-off's parallel jobs at this size.
 SIGNOFF_JOBS ?= 2
+# SIGNOFF_FLAGS=--release holds the run to the release bars as well
+SIGNOFF_FLAGS ?=
 signoff:
 	rm -rf $(addprefix $(GRADE_BUILD)/,synth floorplan scan gplace stitch place cts route eco final check equiv handoff)
 	$(MAKE) BUILD=$(GRADE_BUILD) final
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(GRADE_BUILD)/signoff/full
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(GRADE_BUILD)/signoff/full
 	$(MAKE) BUILD=$(GRADE_BUILD) handoff check-layout check-own check-final
 	$(MAKE) BUILD=$(GRADE_BUILD) check-handoff check-handoff-bad check-pins check-pins-bad report-paths extraction-compare
 

@@ -177,6 +177,15 @@ def check_utilization(design, sizes, settings, core):
         fail("utilization at the floorplan is %.1f%%, planned %.0f%%" % (share, target))
 
 
+def report_placed_utilization(design, sizes, core):
+    # Cells and macros over the core, fillers and decaps left out
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    used = sum(sizes[c[0]][0] * sizes[c[0]][1] for c in design["components"].values()
+               if not c[0].startswith(("FILLER", "DECAP")))
+    print("utilization of the placed layout: %.1f%% (cells and macros %.0f um2, fillers and decaps left out)" % (
+        100.0 * used / core_area, used))
+
+
 def find_ram(components, unit):
     pattern = re.compile("^" + re.escape(unit).replace(r"\.", r"[./]") + r"[./]u_macro$")
     found = [name for name in components if pattern.match(name)]
@@ -375,6 +384,7 @@ def main(arguments):
 
     core = check_outline(floorplan, settings)
     check_utilization(floorplan, sizes, settings, core)
+    report_placed_utilization(placed, sizes, core)
     boxes = check_rams(placed, sizes, settings, core)
     check_halos(placed, sizes, settings, boxes)
     check_pins(placed, settings)
