@@ -64,7 +64,7 @@ $(BUILD)/$(1)/inputs.sha: $(2) FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-.PHONY: FORCE synth synth-units unit-breakdown power-breakdown ir-hotspots vt-by-unit ram-use floorplan scan gplace stitch place cts route eco final handoff check-handoff check-handoff-bad signoff check check-bad check-layout equiv check-floorplan early picture picture-final report-paths slack-classes ci-flow ci clean-layout spares extraction-compare
+.PHONY: FORCE synth synth-units unit-breakdown power-breakdown clock-tree ir-hotspots vt-by-unit ram-use floorplan scan gplace stitch place cts route eco final handoff check-handoff check-handoff-bad signoff check check-bad check-layout equiv check-floorplan early picture picture-final report-paths slack-classes ci-flow ci clean-layout spares extraction-compare
 
 # Synthesis
 synth: $(BUILD)/synth/dnr.v
@@ -86,6 +86,16 @@ unit-breakdown: $(BUILD)/synth_units/dnr.v
 power-breakdown:
 	python3 scripts/power_breakdown.py $(SIGNOFF_RUN)/power/instances.tsv --netlist $(FINAL)/dnr.v \
 		--limits $(LIMITS)
+
+# Clock tree of a sign-off run's layout (SIGNOFF_RUN) by buffer, level, layer
+# and load, with its power split the same way, from the run's own copy of the
+# DEF, typical parasitics and power table
+CLOCK_LIBERTY = $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*VT_TT_nldm_2*.lib*) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+clock-tree:
+	@mkdir -p $(BUILD)/check
+	python3 scripts/clock_tree.py $(SIGNOFF_RUN)/layout/final.def --spef $(SIGNOFF_RUN)/parasitics/TT.spef \
+		--power $(SIGNOFF_RUN)/power --liberty $(CLOCK_LIBERTY) --period-ps $(PERIOD_PS) \
+		--json $(BUILD)/check/clock_tree_$(notdir $(SIGNOFF_RUN)).json
 
 # Worst IR drop nodes of a sign-off run with the cells and rails around
 # them, and the threshold voltage share and leakage by unit
