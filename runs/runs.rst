@@ -262,3 +262,15 @@ the stage that gives the figure.
      - --
      - --
      - --
+   * - clock-01
+     - ``84371f0``
+     - release 1.2 rebuilt with the sign-off's power step; the default
+       grade's tree bound and cluster size tried to GDS, judged by the own
+       clock check and the sign-off's power and slack steps
+     - --
+     - +11.6
+     - 0
+     - +8.9
+     - --
+     - --
+     - --
