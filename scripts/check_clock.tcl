@@ -49,6 +49,20 @@ foreach entry $arrivals {
     if {$is_ram} { puts [format "RAM %s: %.1f ps (%+.1f from the mean)" $name $arrival [expr {$arrival - $mean}]] }
 }
 
+# Late pins by unit
+set late {}
+foreach entry $arrivals {
+    lassign $entry arrival name
+    if {$arrival - $earliest <= $clock_skew_limit} continue
+    set unit [lindex [split $name .] 0]
+    if {[string match spare_* $unit]} { set unit spares }
+    dict incr late $unit
+}
+if {[dict size $late]} {
+    set counts [lmap {unit number} $late { format "%s %d" $unit $number }]
+    puts "pins over $clock_skew_limit ps after the earliest: [join $counts {, }]"
+}
+
 # Verdict
 set failures 0
 if {$skew > $clock_skew_limit} {
