@@ -114,17 +114,25 @@ Bound (ps)    Cluster  Buffers   Own skew     Latest    Clock      Setup, SS  Ho
 
 The builder's own tree at 40 ps has a skew of 31.2 ps, so any bound from
 about 31.2 ps up leaves it unchanged. The 35 ps build gave a DEF
-byte-equal to the 40 ps one. Its own check fails by 1.8 ps at one spare
-flop::
+byte-equal to the 40 ps one. Its own check fails by 1.8 ps::
 
    clock pins: 23582, latency 271.3 to 333.1 ps, mean 306.2 ps, skew 61.8 ps
    earliest u_agg1.discard\[0\]$_DFFE_PP_, latest spare_x00y00_flop_0
 
-That flop sits in the south-west corner, six buffers from the port, behind
-a ``BUFx12`` whose net spans 140 um from south to north and a ``BUFx4``
-that drives a single ``BUFx8``. A bound of 31 ps already gives the tree of
-30 ps, with the same buffers, latency and wire in the builder's report and
-the same clock power as release 1.3. So the bound has two outcomes here,
+The latest pin is a spare flop, but the spares are not the whole of it.
+The check now counts the pins more than 60 ps after the earliest::
+
+   pins over 60 ps after the earliest: spares 11, u_lb 19
+
+The 19 are line-buffer registers (``u_lb.ram1_wdata``, up to 332.2 ps),
+and the 11 spare flops belong to the four south-west spare groups (up to
+333.1 ps). Without the spare flops the skew is still 60.9 ps. The spare flop at the corner hangs six buffers from the
+port, behind a ``BUFx12`` whose net spans 140 um from south to north and a
+``BUFx4`` that drives a single ``BUFx8``.
+
+A bound of 31 ps already gives the tree of 30 ps, with the same buffers,
+latency and wire in the builder's report and the same clock power as
+release 1.3. So the bound has two outcomes here,
 and only the tighter one meets 60 ps.
 
 Setup slack of the 31 ps build is +11.6 ps at SS against release 1.3's
@@ -151,11 +159,10 @@ The default grade keeps its 30 ps bound and clusters of 24, so
 ``flow/settings.tcl`` does not change. It is the only setting tried that
 meets 60 ps, at 38.9 ps with 4.564 mW of clock power, and the 31 ps bound
 gives the same tree. The 0.310 mW that the bound costs over the 40 ps tree
-would be saved only if the lighter tree met the own check, and its latest
-pin, a spare flop in the south-west corner, lies 1.8 ps beyond it. Whether
-other pins also lie beyond 60 ps there was not read. The other 0.317 mW
-came with release 1.3's pins and row-end straps and does not depend on the
-bound.
+would be saved only if the lighter tree met the own check, and it misses
+by 1.8 ps at 30 pins (19 line-buffer registers and 11 spare flops). The
+other 0.317 mW came with release 1.3's pins and row-end straps and does
+not depend on the bound.
 
 The clock power of the three builds is 3.937 mW (release 1.2), 4.564 mW
 (release 1.3, 889 ps) and 4.551 mW (release 1.3, 800 ps).
@@ -163,7 +170,9 @@ The clock power of the three builds is 3.937 mW (release 1.2), 4.564 mW
 Not checked
 -----------
 
-No whole sign-off ran on any trial. The 40 and 35 ps builds, which fail the
+No whole sign-off ran on any trial. The late pins' names and the skew
+without spare flops come from a one-off listing with the own check's
+arrivals, which the project does not keep. The 40 and 35 ps builds, which fail the
 own check, got no slack step. Release 1.2's own check and slack are its
 release figures, which were not run again. The cause of the smaller trunk
 leaves in release 1.3, either the pin table or the row-end straps, was not
