@@ -125,15 +125,16 @@ The check now counts the pins more than 60 ps after the earliest::
    pins over 60 ps after the earliest: spares 11, u_lb 19
 
 The 19 are line-buffer registers (``u_lb.ram1_wdata``, up to 332.2 ps),
-and the 11 spare flops belong to the four south-west spare groups (up to
-333.1 ps). Without the spare flops the skew is still 60.9 ps. The spare flop at the corner hangs six buffers from the
-port, behind a ``BUFx12`` whose net spans 140 um from south to north and a
-``BUFx4`` that drives a single ``BUFx8``.
+and the 11 spare flops belong to six spare groups in the south-west (up
+to 333.1 ps). Without the spare flops the skew is still 60.9 ps. The
+spare flop at the corner hangs six buffers from the port, behind a
+``BUFx12`` whose net spans 140 um from south to north and a ``BUFx4`` that
+drives a single ``BUFx8``.
 
 A bound of 31 ps already gives the tree of 30 ps, with the same buffers,
 latency and wire in the builder's report and the same clock power as
-release 1.3. So the bound has two outcomes here,
-and only the tighter one meets 60 ps.
+release 1.3. So the bound has two outcomes here, and only the tighter one
+meets 60 ps.
 
 Setup slack of the 31 ps build is +11.6 ps at SS against release 1.3's
 +22.0 ps, although its tree is the release's. The flow has since added the
