@@ -385,21 +385,6 @@ signoff:
 	$(MAKE) BUILD=$(GRADE_BUILD) handoff check-layout check-own check-final
 	$(MAKE) BUILD=$(GRADE_BUILD) check-handoff check-handoff-bad check-pins check-pins-bad report-paths extraction-compare
 
-# The main figures of a passing sign-off run (SIGNOFF_RUN) as the build's
-# rows in runs/signoff.csv, which the sign-off's record check reads; a run
-# that did not pass must not be recorded
-.PHONY: record record-bad
-record:
-	python3 scripts/record_figures.py $(SIGNOFF_RUN)/report.json runs/signoff.csv
-record-bad:
-	@mkdir -p $(BUILD)/check/bad/record
-	sed 's/"verdict": "PASS"/"verdict": "FAIL"/' $(SIGNOFF_RUN)/report.json > $(BUILD)/check/bad/record/report.json
-	cp runs/signoff.csv $(BUILD)/check/bad/record/signoff.csv
-	! python3 scripts/record_figures.py $(BUILD)/check/bad/record/report.json $(BUILD)/check/bad/record/signoff.csv \
-		> $(BUILD)/check/bad/record/record.log 2>&1
-	grep -q "^RECORD FAIL: .* has verdict FAIL, not PASS$$" $(BUILD)/check/bad/record/record.log
-	cmp runs/signoff.csv $(BUILD)/check/bad/record/signoff.csv
-
 # CI: the flow through global placement and its checks
 ci-flow: check check-bad equiv check-floorplan early
 

@@ -144,9 +144,11 @@ set clock_root_buffer BUFx16f_ASAP7_75t_L
 # buffer, and the tree builder does not size it
 set ram_clock_gate ICGx4_ASAP7_75t_L
 # With the pins from the table and the grid's row-end straps, a bound of
-# 40 ps left the default grade at 61.8 ps over registers and RAMs, a spare
-# flop in the south-west corner the latest; 30 ps (and 20 ps alike) gave
-# 38.9 ps. The 1.25 GHz grade meets its skew with 40 ps.
+# 40 ps left the default grade at 61.8 ps over registers and RAMs, with 30
+# pins late (19 line-buffer registers and 11 spare flops); 30 ps gave 38.9
+# ps. Any bound from about 31.2 ps up gives the same lighter tree, so no
+# bound between the two saves clock power (run record clock-01). The 1.25
+# GHz grade and the compact derivative meet their skew with 40 and 30 ps.
 set clock_max_skew [expr {$fast_grade ? 40 : 30}]
 set clock_cluster_size 24
 # A RAM's clock gate whose three taps all land farther than this from the
