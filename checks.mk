@@ -27,7 +27,9 @@ check-own: check-reset check-vt check-scan check-own-bad
 
 # The same checks on the routed netlist and DEF. The chains keep the order
 # that the clock tree stage gave them. The scan shift check must also fail
-# there on the netlist with one clock gate's test enable tied low.
+# there on the netlist with one clock gate's test enable tied low. The
+# registers behind that gate lie on one chain in the standard outline and on
+# two in the compact one.
 FINAL_NETLIST := $(BUILD)/final/dnr.v
 check-final: $(BUILD)/final/dnr.gds
 	scripts/xcheck.sh $(FINAL_NETLIST)
@@ -37,7 +39,7 @@ check-final: $(BUILD)/final/dnr.gds
 	python3 scripts/tie_test_enable.py $(FINAL_NETLIST) $(OWN_BAD)/test_enable_final/dnr.v
 	! scripts/scan_shift.sh $(OWN_BAD)/test_enable_final/dnr.v $(BUILD)/cts/scan_chains.txt > $(OWN_BAD)/test_enable_final.log 2>&1
 	grep -q "^chain [0-9]*: scan_out stays unknown through all" $(OWN_BAD)/test_enable_final.log
-	grep -q "^SCAN SHIFT FAIL: 1 of 16 chains" $(OWN_BAD)/test_enable_final.log
+	grep -q "^SCAN SHIFT FAIL: [0-9]* of 16 chains" $(OWN_BAD)/test_enable_final.log
 
 # Each check must fail on its bad input, and for the expected reason, so
 # that a check which cannot start does not count as a seen failure.
@@ -55,7 +57,7 @@ check-own-bad: $(BUILD)/stitch/dnr.odb
 	python3 scripts/tie_test_enable.py $(STITCH_NETLIST) $(OWN_BAD)/test_enable/dnr.v
 	! scripts/scan_shift.sh $(OWN_BAD)/test_enable/dnr.v $(SCAN_CHAINS) > $(OWN_BAD)/test_enable.log 2>&1
 	grep -q "^chain [0-9]*: scan_out stays unknown through all" $(OWN_BAD)/test_enable.log
-	grep -q "^SCAN SHIFT FAIL: 1 of 16 chains" $(OWN_BAD)/test_enable.log
+	grep -q "^SCAN SHIFT FAIL: [0-9]* of 16 chains" $(OWN_BAD)/test_enable.log
 	@echo "check-own-bad: every check failed on its bad input"
 
 # Design invariants on every bench run of the RTL, the proofs of the mutants
