@@ -774,13 +774,14 @@ about 440 ps. The port delays stay the same in picoseconds, and the north
 budgets stay at 40% of the period. The grade synthesizes at its own period,
 and like the default grade it takes release 1.2's pins from a table, so
 that it fits the same slot.
-After routing, each SLVT logic cell with 15 ps or more of setup slack goes
-back to its LVT twin if the worst path through it keeps 15 ps in the
-flow's own timing. That margin is about 2% of the period. The recovery
-brings many paths close to it, and single nets still differ from the
-sign-off's extraction by up to 20% (section Extraction), so the sign-off
-reads the grade's worst setup path some 6 ps below the flow (run record
-speed-01).
+After routing, in every build, each SLVT logic cell with 15 ps or more of
+setup slack goes back to its LVT twin if the worst path through it keeps
+15 ps in the flow's own timing. That margin is about 2% of the period at
+800 ps. The recovery brings many paths close to it, and single nets still
+differ from the sign-off's extraction by up to 20% (section Extraction),
+so the sign-off reads the worst setup path some 6 ps below the flow (run
+record speed-01). From release 1.4 the default grade and the compact
+derivative run the same recovery.
 
 Transform core
 --------------
