@@ -7,9 +7,10 @@ failing case worked through the plan, its severity, the fix that is now
 part of the specification, and the test or run that covers it. A second
 round of cases (S1 to S3) came from a later reading of the plan and the
 requirements, a third (H1 to H6) from reading release 1.1 and its
-hand-off views as a top-level integrator would, and a fourth (G1 to G4 and
+hand-off views as a top-level integrator would, a fourth (G1 to G4 and
 T4) from reading release 1.2's figures, hand-off and path report ahead of
-a faster speed grade. The column "Status" says what has run so far:
+a faster speed grade, and a fifth (J1 to J3) from reading release 1.3's
+records and figures ahead of the compact derivative. The column "Status" says what has run so far:
 covered means that every test in the row has run and passed, in part that
 some of them have, and open that none has.
 
@@ -314,4 +315,46 @@ some of them have, and open that none has.
        branches and met with +25.7 ps at 800 ps.
      - run record speed-01 (``make slack-classes`` on the sign-off's
        parasitics, with the spread under each clock gate)
+     - covered
+   * - J1
+     - The default grade's rows in ``runs/signoff.csv`` came from its
+       layout with the 40 ps tree bound, not from the released layout
+       bound at 30 ps, so the record check compared the release with
+       another layout (cell area 17,464 against 17,209 um2).
+     - minor
+     - Each build's rows are written by ``signoff run --record`` on the
+       final layout that is released, and the release record states that
+       each clean checkout's final DEF equals the recorded one, byte for
+       byte.
+     - run record release-1.4 (sha256 of each recorded and each released
+       DEF)
+     - covered
+   * - J2
+     - The default grade's clock power rose from 3.94 to 4.56 mW between
+       releases 1.2 and 1.3 at the same clock, while its cell area fell,
+       and per cycle its tree cost 11% more than the 1.25 GHz grade's.
+     - minor
+     - No change of the bound. The rise is in the ungated trunk, which
+       switches at every edge: its 1,556 registers hung on 154 leaves of
+       11 registers in the median, against 91 of 19 in release 1.2, after
+       the pin table and the row-end straps (+0.317 mW), and the 30 ps
+       bound then gave larger trunk buffers and 900 um more trunk wire
+       (+0.310 mW). Every bound from about 31.2 ps up builds the lighter
+       tree, which misses the own 60 ps check by 1.8 ps, so 30 ps stays
+       as the least clock power that meets it. The compact derivative's
+       tree takes 4.04 mW.
+     - run record clock-01 (``make clock-tree`` on the sign-off runs of
+       releases 1.2 and 1.3, four tree trials), run record release-1.4
+       (clock power of all three builds)
+     - covered
+   * - J3
+     - The default grade held 10.3% SLVT and 163.8 uW of cell leakage at
+       TT, against 3.9% and 130.4 uW in the faster grade, because the
+       post-route Vt recovery ran only in the faster grade.
+     - minor
+     - The recovery runs in every build. The default grade falls to 1.2%
+       SLVT and 80.5 uW, and the compact derivative holds 1.3% and
+       79.5 uW, with setup at SS +11.6 and +13.9 ps.
+     - run record release-1.4 (``make vt-by-unit`` on each build's final
+       DEF and sign-off power table)
      - covered
