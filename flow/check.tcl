@@ -65,6 +65,12 @@ if {[llength $macros] != 6} {
 }
 
 # Placement of the cells
+# Global placement keeps the compact outline's west pocket behind a
+# blockage up to the timing-driven placement, with the taps and spares that
+# the floorplan put there. The check judges the placement as legalization
+# later sees it, without that blockage.
+source flow/pocket.tcl
+if {$pocket_empty && [pocket_blocked]} { unblock_pocket }
 if {[catch { check_placement -verbose } message]} {
     lappend failures "placement: $message"
 }

@@ -34,6 +34,15 @@ proc block_pocket {} {
     puts "pocket: [join $box { }] (dbu) kept empty during global placement"
 }
 
+proc pocket_blocked {} {
+    set box [pocket_box]
+    foreach blockage [[ord::get_db_block] getBlockages] {
+        set b [$blockage getBBox]
+        if {[list [$b xMin] [$b yMin] [$b xMax] [$b yMax]] eq $box} { return 1 }
+    }
+    return 0
+}
+
 proc unblock_pocket {} {
     set box [pocket_box]
     set removed 0
