@@ -7,8 +7,8 @@ camera pipe, so the ISP holds four instances. Each instance has its own
 own reset, its own 16 scan chains and its own stream ports, and the
 instances share nothing. This page gives what the top level needs to place,
 supply, clock, time and test an instance. The figures come from the whole
-sign-off of release 1.3, commit ``7ab67d5``, in both grades from clean
-checkouts (run record release-1.3), and from their path reports (``make
+sign-off of release 1.4, commit ``d004dc7``, in each build from clean
+checkouts (run record release-1.4), and from their path reports (``make
 report-paths``). A compact derivative of the default grade, on a smaller
 outline, has a section of its own.
 
@@ -19,8 +19,8 @@ Views
 and ``make handoff`` writes the views below into ``build/handoff``, into
 ``build/g1250/handoff`` with ``GRADE=1250``, or into
 ``build/compact/handoff`` with ``GRADE=compact``. ``make check-handoff``
-reads each one back in plain tools (run records handoff-03 and
-handoff-04).
+reads each one back in plain tools (run records handoff-03 to
+handoff-05).
 
 .. list-table::
    :header-rows: 1
@@ -64,7 +64,7 @@ The block comes in two speed grades, built from the same RTL, constraints
 and layout scripts. Each is a drop-in for the same slot of the floorplan:
 the outline, the pins and their order, the supply pins, the macro places
 and the spare cells are the same, and so is the abstract LEF, byte for
-byte (run record handoff-04). Both grades carry the cell name ``dnr``, so
+byte (run records handoff-04 and handoff-05). Both grades carry the cell name ``dnr``, so
 a top takes one grade for all four instances. It picks the grade by the
 build it takes the views from, ``make signoff`` for 1.125 GHz or ``make
 signoff GRADE=1250`` for 1.25 GHz, and clocks ``core_clk`` at that grade's
@@ -88,7 +88,7 @@ constraints. For the top they differ in the figures below.
      - 355.6 ps
      - 320.0 ps
    * - setup slack at SS, hold slack at FF
-     - +22.0 ps, +8.9 ps
+     - +11.6 ps, +8.9 ps
      - +12.0 ps, +8.5 ps
    * - clock insertion at the registers, SS
      - 273 to 312 ps
@@ -100,13 +100,13 @@ constraints. For the top they differ in the figures below.
      - 2.70 fF, 3.16 fF
      - 2.94 fF, 3.40 fF
    * - power at the workload, typical corner
-     - 42.4 mW
+     - 42.1 mW
      - 44.6 mW
    * - static IR drop inside the block
      - 0.39%
      - 0.40%
    * - SLVT cells
-     - 10.3%
+     - 1.2%
      - 3.9%
 
 The west input delay of 400 ps and the east output delay of 356 ps are the
@@ -256,6 +256,32 @@ below.
      - M9, M8
      - 13 vertical M9 straps each, 1.6 um wide at a 21.6 um pitch over the
        core, and 7 horizontal M8 straps each over the core
+
+The derivative's own figures for the top, from its clean-checkout
+sign-off (run record release-1.4) and its views (run record handoff-05):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Figure
+     - compact
+   * - setup slack at SS, hold slack at FF
+     - +13.9 ps, +8.9 ps
+   * - clock insertion at the registers, SS
+     - 284 to 322 ps
+   * - ``core_clk`` pin capacitance at SS, FF
+     - 3.33 fF, 3.78 fF
+   * - west inputs' setup and hold slack at SS (view)
+     - +147.0 ps, +111.1 ps
+   * - clock to output, max at SS, min at FF (slack, view)
+     - +300.9 ps, +57.8 ps
+   * - power at the workload, typical corner
+     - 41.4 mW
+   * - static IR drop inside the block
+     - 0.43%
+   * - SLVT cells
+     - 1.3%
 
 Power
 -----

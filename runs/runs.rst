@@ -274,3 +274,57 @@ the stage that gives the figure.
      - --
      - --
      - --
+   * - compact-01
+     - ``84371f0``
+     - the derivative's floorplan trials, judged at placement and global
+       route (figures in the record)
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+   * - release-1.4, 1.125 GHz
+     - ``84371f0``
+     - clean checkout of ``d004dc7``: ``make signoff`` with ``--release``;
+       the path report's agreement check failed (listed)
+     - 104,536
+     - +11.6
+     - 0
+     - +8.9
+     - --
+     - 0
+     - 17,209
+   * - release-1.4, 1.25 GHz
+     - ``84371f0``
+     - clean checkout of ``d004dc7``: ``make signoff GRADE=1250`` with
+       ``--release``
+     - 103,806
+     - +12.0
+     - 0
+     - +8.5
+     - --
+     - 0
+     - 17,271
+   * - release-1.4, compact
+     - ``84371f0``
+     - clean checkout of ``d004dc7``: ``make signoff GRADE=compact``
+       with ``--release``
+     - 104,536
+     - +13.9
+     - 0
+     - +8.9
+     - --
+     - 0
+     - 17,259
+   * - handoff-05
+     - ``84371f0``
+     - hand-off views of the three builds of release 1.4 read back
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
