@@ -11,21 +11,21 @@ check-handoff``, ``make check-handoff-bad``, ``make check-pins`` and ``make
 check-pins-bad`` on them. Every read-back passed in all three builds, and
 each failed on its bad input.
 
-=========================  ==========================  ==========================  ==========================
-Check                      1.125 GHz                   1.25 GHz                    compact
-=========================  ==========================  ==========================  ==========================
-``check_abstract.py``      PASS, 329.4 x 164.7 um      PASS, the same LEF, byte    PASS, 278.64 x 139.32 um,
-                                                       for byte                    its own LEF
-``check_netlist.py``       PASS (DEF ``60d52a03f022``) PASS (DEF ``93639f82ba9f``) PASS (DEF ``95005298d1d8``)
-``check_parasitics.py``    PASS                        PASS                        PASS
-``check_handoff_sdc.py``   PASS, reference registers   PASS, 0.40 ps apart in      PASS, 0.00 ps apart in
-                           0.00 ps apart in function   function mode, 0.00 ps in   both modes
-                           mode, 1.96 ps in shift      shift mode
+=========================  ==============================  ==============================  ==============================
+Check                      1.125 GHz                       1.25 GHz                        compact
+=========================  ==============================  ==============================  ==============================
+``check_abstract.py``      PASS, 329.4 x 164.7 um          PASS, the same LEF, byte        PASS, 278.64 x 139.32 um,
+                                                           for byte                        its own LEF
+``check_netlist.py``       PASS (DEF ``60d52a03f022``)     PASS (DEF ``93639f82ba9f``)     PASS (DEF ``95005298d1d8``)
+``check_parasitics.py``    PASS                            PASS                            PASS
+``check_handoff_sdc.py``   PASS, reference registers       PASS, 0.40 ps apart in          PASS, 0.00 ps apart in
+                           0.00 ps apart in function       function mode, 0.00 ps in       both modes
+                           mode, 1.96 ps in shift          shift mode
                            mode (bound 2.0 ps)
-``check_timing_view.py``   PASS at SS and FF           PASS at SS and FF           PASS at SS and FF
-``check_pin_table.py``     PASS, 8 rows, 62 pins,      PASS, the same section      PASS, 8 rows, 62 pins,
-                           section Outline and pins                                section Derivative
-=========================  ==========================  ==========================  ==========================
+``check_timing_view.py``   PASS at SS and FF               PASS at SS and FF               PASS at SS and FF
+``check_pin_table.py``     PASS, 8 rows, 62 pins,          PASS, the same section          PASS, 8 rows, 62 pins,
+                           section Outline and pins                                        section Derivative
+=========================  ==============================  ==============================  ==============================
 
 The views against each build's sign-off (ps; sign-off, view, and the
 largest difference over the ports of each group, view minus sign-off). In
