@@ -121,6 +121,16 @@ In all three the worst paths are 16 to 22 gates deep with 40 to 50 ps of
 capture-early skew; after the Vt recovery many paths sit near its 15 ps
 margin, so the worst slack is set by the margin rather than by one unit.
 
+The path report's timing of the listed path, read with the report's own
+session on the clean build (``report_checks -format
+full_clock_expanded``): launch clock latency 294.3 ps through
+``clkbuf_2_0__f_core_clk`` (106.7 ps at 32.1 fF), capture latency 244.3 ps
+through ``clkbuf_2_3__f_core_clk``, a leaf buffer and a level-4 buffer,
+5.0 ps of reconvergence credit (the common point is the root buffer), 20.0
+ps of setup time and data arrival 1,081.1 ps, giving +10.2 ps. The
+sign-off's own breakdown of the path was not read, so which term differs
+by 11.3 ps is not known.
+
 Not checked
 -----------
 
