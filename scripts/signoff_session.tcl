@@ -36,6 +36,13 @@ if {$signoff_dir eq "placement"} {
     read_spef $spef
     read_sdc $sdc
     set_propagated_clock [all_clocks]
+
+    # The sign-off's timer times a gate's inputs one at a time. A tool that
+    # times them otherwise by default sets that in its hook signoff_timing
+    # (tools/README.rst); the agreement check of the path report stops if
+    # the two still read different worst slacks.
+    if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} { source $::env(LAYOUT_HOOKS) }
+    if {[llength [info procs ::hook_signoff_timing]]} { ::hook_signoff_timing }
 }
 
 # Path-end methods give seconds and point properties the SDC's picoseconds
