@@ -7,7 +7,7 @@ camera pipe, so the ISP holds four instances. Each instance has its own
 own reset, its own 16 scan chains and its own stream ports, and the
 instances share nothing. This page gives what the top level needs to place,
 supply, clock, time and test an instance. The figures come from the whole
-sign-off of release 1.4, commit ``d004dc7``, in each build from clean
+sign-off of release 1.4, commit ``8322c93``, in each build from clean
 checkouts (run record release-1.4), and from their path reports (``make
 report-paths``). A compact derivative of the default grade, on a smaller
 outline, has a section of its own.
@@ -396,7 +396,7 @@ edge, so the block uses little of the cycle at its ports.
      - func
      - 400
      - 0
-     - 147.6
+     - 142.8
      - 86.8
    * - ``out_valid``, ``out_ctrl``, ``out_data``, ``out_err``
      - func
@@ -419,7 +419,8 @@ edge, so the block uses little of the cycle at its ports.
 
 Each input is driven by a ``BUFx4_ASAP7_75t_R`` and each output carries
 10 fF in the block's own timing. The slack column is the block's worst at
-that group, from the path report of the run.
+that group, from the path reports of release 1.4's clean builds (run
+record release-1.4).
 
 Scan
 ----

@@ -10,6 +10,10 @@ commit ``d004dc7`` (run record release-1.4). That target then ran ``make
 check-handoff``, ``make check-handoff-bad``, ``make check-pins`` and ``make
 check-pins-bad`` on them. Every read-back passed in all three builds, and
 each failed on its bad input.
+The clean builds of release 1.4's commit ``8322c93``, whose final DEFs
+equal these byte for byte, wrote the views and ran the same read-backs
+and bad inputs again in ``make signoff``, and all passed; the tables
+below are from the ``d004dc7`` builds.
 
 =========================  ==============================  ==============================  ==============================
 Check                      1.125 GHz                       1.25 GHz                        compact

@@ -1,7 +1,8 @@
 release-1.4: a compact derivative beside both speed grades
 ==========================================================
 
-Release 1.4 is commit ``d004dc7``. It builds ``dnr`` three ways from the
+Release 1.4 is commit ``8322c93`` (its first candidate, ``d004dc7``, is
+described under Runs). It builds ``dnr`` three ways from the
 frozen RTL (``84371f0``) and the same committed files, picked by ``GRADE``:
 the 1.125 GHz grade on the standard outline (``make signoff``), the 1.25
 GHz grade on the same outline (``GRADE=1250``), and the compact derivative
@@ -12,12 +13,50 @@ compact-01). Every build now runs the post-route Vt recovery.
 Runs
 ----
 
-Three fresh clones of the commit ran ``make signoff THREADS=8
-SIGNOFF_FLAGS=--release`` (``SIGNOFF_JOBS=3`` for the 1.125 GHz grade and
-the derivative side by side, ``SIGNOFF_JOBS=6`` for the 1.25 GHz grade
-after them), each with ``build`` linked to a folder of its own. The
-sign-off therefore ran with ``--release`` inside ``make signoff``; no
-separate ``signoff run --release`` was made::
+Release 1.4's first candidate was commit ``d004dc7``. Three fresh clones
+of it ran ``make signoff THREADS=8 SIGNOFF_FLAGS=--release``
+(``SIGNOFF_JOBS=3`` for the 1.125 GHz grade and the derivative side by
+side, ``SIGNOFF_JOBS=6`` for the 1.25 GHz grade after them), each with
+``build`` linked to a folder of its own. All three sign-offs passed, and
+``make signoff`` returned 0 for the 1.25 GHz grade and the derivative.
+For the 1.125 GHz grade it returned 2: every own check, read-back and bad
+input had passed, and then the project's path report (``make
+report-paths``) stopped on its agreement check at SS. It read the worst
+setup path at +10.2 ps, ``u_core.u_gain.u_level.root_partial[0]`` to
+``sigma[0]``, where the sign-off reads that endpoint at +21.5 ps and its
+worst at +11.6 ps; the bound is 0.5 ps.
+
+A clean clone of ``28be296`` (the candidate and its run records) repeated
+the stop. On that build the path was timed twice with the same Liberty,
+database, parasitics and constraints: in OpenROAD's timer, which the
+sign-off runs, with the lines of the sign-off's timing script that load
+and constrain the design (it read the endpoint at +21.5 ps and the worst
+at +11.6 ps, as the sign-off did), and in the report's session.
+The clock paths, slews and loads agree to 0.4 ps, and the data paths part
+after ``_130083_``: the report's session takes a branch through
+``_130091_`` to ``_130175_`` that the sign-off's timer reads faster. Its
+delay calculation (``report_dcalc``) shows why: for cells such as
+``_130188_`` (OAI322xp33, B1 to Y, +8.5 ps), ``_130169_`` and
+``_130176_`` the layout tool adds a term for inputs that switch together,
+where one signal reaches a gate on several inputs. The sign-off's timer
+times a gate's inputs one at a time. Commit ``8322c93`` has the report's
+session time them as the sign-off does (the layout tool's hook
+``signoff_timing``; see ``tools/README.rst``); the layout stages keep the
+tool's default, which is the more pessimistic. On the ``28be296`` build
+the session then reads the path at +21.6 ps, and its worst setup and hold
+equal the sign-off's within 0.05 and 0.00 ps. The 0.5 ps bound is
+unchanged.
+
+Release 1.4 is therefore commit ``8322c93``. Against ``d004dc7`` it adds
+run records and docs, and changes the report's session and the layout
+tool's hook file (a new hook that only the report's sessions call); the
+RTL, constraints and layout scripts are unchanged. Three fresh clones of
+``8322c93`` ran the same ``make signoff THREADS=8
+SIGNOFF_FLAGS=--release`` with ``SIGNOFF_JOBS=3``, the 1.125 GHz grade
+and the derivative side by side, the 1.25 GHz grade over their last
+steps and beside a CI run. ``make signoff`` calls ``signoff run`` with
+``--release`` (``SIGNOFF_FLAGS``), so the release bars were applied in
+that run; no second ``signoff run --release`` was made::
 
    1.125 GHz:  PASS goals 9 of 9, PASS record 16 of 16
                SIGNOFF PASS dnr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
@@ -26,26 +65,24 @@ separate ``signoff run --release`` was made::
    compact:    PASS goals 9 of 9, PASS record 16 of 16
                SIGNOFF PASS dnr-compact: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-``make signoff`` returned 0 for the 1.25 GHz grade (50 minutes) and the
-derivative (68 minutes). For the 1.125 GHz grade it returned 2 (76
-minutes): every own check, every read-back and every bad input had
-passed, and then the project's path report (``make report-paths``) stopped
-on its agreement check at SS. It reads the worst setup path at +10.2 ps,
-``u_core.u_gain.u_level.root_partial[0]`` to ``sigma[0]`` (22 gates,
--50.0 ps of skew before the reconvergence credit), where the sign-off
-reads that endpoint at +21.5 ps and its worst at +11.6 ps; the bound is
-0.5 ps. This miss is listed: the path report's timing of that gain-unit
-path differs from the sign-off's by 11.3 ps, and the cause was not found
-in this run. The FF path report and ``make extraction-compare``, which
-the stop skipped, were run by hand on the same build: the FF report equals
-the sign-off's hold within 0.00 ps, and the extraction comparison passed.
-In the other two builds both corners' reports agreed within 0.09 ps.
+``make signoff`` returned 0 in all three builds: for the 1.125 GHz grade
+in 77 minutes, for the derivative in 69 and for the 1.25 GHz grade in
+78, with every own check, read-back and bad input passing. The path
+reports agree with the sign-off at both corners: within 0.05 ps (SS) and
+0.00 ps (FF) for the 1.125 GHz grade, 0.09 and 0.01 ps for the 1.25 GHz grade,
+and 0.08 and 0.01 ps for the derivative; the report's bad input (a worst
+slack of +40.6 ps in place of the sign-off's) still stops it. A first
+1.25 GHz run of ``8322c93``, started while the other two were signing
+off, was killed by the system for lack of memory during the sign-off; it
+was run again from a fresh clone when the other two were in their last
+sign-off steps, as above.
 
 Each final DEF equals, byte for byte, the one whose figures
 ``runs/signoff.csv`` records under the build's name (sha256 prefixes:
 ``60d52a03f022`` 1.125 GHz, ``93639f82ba9f`` 1.25 GHz, ``95005298d1d8``
-compact). The 1.25 GHz DEF also equals release 1.3's. Run record
-handoff-05 has the views read back.
+compact), in the clean builds of both commits. The 1.25 GHz DEF also
+equals release 1.3's. Run record handoff-05 has the views read back; the
+``8322c93`` builds wrote and read them back again in ``make signoff``.
 
 Release 1.3 and the three builds
 --------------------------------
@@ -99,42 +136,60 @@ as release 1.1.
 Worst paths
 -----------
 
-Setup at SS, from each build's path report (``make report-paths``; skew is
-capture minus launch latency before the reconvergence credit)::
+Setup at SS, from each build's path report in the clean builds of
+``8322c93`` (``make report-paths``; skew is capture minus launch latency
+before the reconvergence credit)::
 
-   1.125 GHz (the report reads this path 11.3 ps worse than the sign-off)
-   u_core.u_gain.u_level.root_partial[0] -> u_level.sigma[0]      10.2  22 gates  skew -50.0
-   u_core.gen_lane[0].u_lane.odd_terms[84] -> stage4_stored[58]   11.4  20 gates  skew -39.8
+   1.125 GHz
+   u_core.gen_lane[0].u_lane.odd_terms[84] -> stage4_stored[58]   11.6  20 gates  skew -39.8
    u_core.gen_lane[1].u_lane.odd_terms[0] -> stage4_stored[104]   11.6  19 gates  skew -43.8
+   u_core.gen_lane[0].u_lane.odd_terms[28] -> stage4_stored[93]   11.8  20 gates  skew -36.7
 
    1.25 GHz
    u_agg2.est_q_data[261] -> u_agg2.mac_product[448]              12.1  18 gates  skew -43.9
    u_agg2.mac_half[0] -> gen_window[0]...value[20]                12.2  17 gates  skew -39.9
-   u_core.gen_lane[3].u_lane.inverse3[0] -> stage4_stored[2]      12.9  16 gates  skew -40.6
+   u_agg2.mac_half[6] -> gen_window[0]...value[19]                12.8  18 gates  skew -32.3
 
    compact
-   u_core.gen_lane[0].u_lane.odd3[2] -> odd_halves[209]           14.0  18 gates  skew -41.3
    u_agg1.est_q_data[271] -> u_agg1.mac_product[446]              14.0  18 gates  skew -44.5
-   u_agg2.capture_line[1] -> u_agg2.u_reader_divider.remainder[10] 14.0 21 gates  skew -50.1
+   u_agg2.capture_line[1] -> u_agg2.u_reader_divider.remainder[10] 14.1 21 gates  skew -50.1
+   u_agg1.est_q_data[271] -> u_agg1.mac_product[447]              14.1  18 gates  skew -46.3
 
-In all three the worst paths are 16 to 22 gates deep with 40 to 50 ps of
+In all three the worst paths are 17 to 21 gates deep with 32 to 50 ps of
 capture-early skew; after the Vt recovery many paths sit near its 15 ps
 margin, so the worst slack is set by the margin rather than by one unit.
+The ``d004dc7`` reports, which timed a gate's inputs as switching
+together, had put the gain unit's ``root_partial[0]`` to ``sigma[0]``
+(1.125 GHz, +10.2 ps) and a lane's ``odd3[2]`` to ``odd_halves[209]``
+(compact, +14.0 ps) among these; the sign-off and the new reports read
+the first at +21.5 ps, and the second below the five worst (+14.4 ps or
+more).
 
-The path report's timing of the listed path, read with the report's own
-session on the clean build (``report_checks -format
-full_clock_expanded``): launch clock latency 294.3 ps through
-``clkbuf_2_0__f_core_clk`` (106.7 ps at 32.1 fF), capture latency 244.3 ps
-through ``clkbuf_2_3__f_core_clk``, a leaf buffer and a level-4 buffer,
-5.0 ps of reconvergence credit (the common point is the root buffer), 20.0
-ps of setup time and data arrival 1,081.1 ps, giving +10.2 ps. The
-sign-off's own breakdown of the path was not read, so which term differs
-by 11.3 ps is not known.
+The two timings of the gain-unit path on the ``28be296`` build (ps; the
+report's session before the change, and OpenROAD's timer with the
+sign-off's set-up)::
+
+                                          report session   sign-off timer
+   launch clock latency                        294.3           294.4
+   capture clock latency                       244.3           244.3
+   reconvergence credit                          5.0             5.0
+   setup time                                   20.0            20.0
+   branch after _130083_                   _130091_ ...    _130093_ ...
+   _130188_ B1 to Y (OAI322xp33)                49.6            40.7
+   data arrival at sigma[0]/D                 1,081.1         1,069.8
+   slack                                        +10.2           +21.5
+
+The report's session added 8.5 ps (before the 5% derate) to ``_130188_``
+for inputs that switch together, and similar terms on ``_130169_`` and
+``_130176_``; these also made the ``_130091_`` branch the latest. With
+the report's session set to time inputs one at a time it read +21.6 ps.
 
 Not checked
 -----------
 
 The power and the IR drop are estimates, because the RAMs have a typical
-view only. The three builds were not read into one top. The 1.125 GHz
-path report's 11.3 ps disagreement on the gain unit's ``sigma`` path was
-not explained. No separate ``signoff run --release`` was run.
+view only. The three builds were not read into one top. The release bars were
+applied by the ``signoff run --release`` inside each ``make signoff``; no
+second, separate ``signoff run --release`` was made. The path reports and
+slack classes of earlier run records (release-1.3, speed-01), made before ``8322c93``,
+timed a gate's inputs as switching together and were not made again.

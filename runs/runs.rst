@@ -287,8 +287,9 @@ the stage that gives the figure.
      - --
    * - release-1.4, 1.125 GHz
      - ``84371f0``
-     - clean checkout of ``d004dc7``: ``make signoff`` with ``--release``;
-       the path report's agreement check failed (listed)
+     - clean checkouts of ``d004dc7`` and ``8322c93``: ``make signoff``
+       with ``--release``; ``d004dc7``'s path report stopped on its
+       agreement check, ``8322c93``'s passed
      - 104,536
      - +11.6
      - 0
@@ -298,8 +299,8 @@ the stage that gives the figure.
      - 17,209
    * - release-1.4, 1.25 GHz
      - ``84371f0``
-     - clean checkout of ``d004dc7``: ``make signoff GRADE=1250`` with
-       ``--release``
+     - clean checkouts of ``d004dc7`` and ``8322c93``: ``make signoff
+       GRADE=1250`` with ``--release``
      - 103,806
      - +12.0
      - 0
@@ -309,8 +310,8 @@ the stage that gives the figure.
      - 17,271
    * - release-1.4, compact
      - ``84371f0``
-     - clean checkout of ``d004dc7``: ``make signoff GRADE=compact``
-       with ``--release``
+     - clean checkouts of ``d004dc7`` and ``8322c93``: ``make signoff
+       GRADE=compact`` with ``--release``
      - 104,536
      - +13.9
      - 0
