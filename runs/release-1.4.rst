@@ -161,9 +161,9 @@ margin, so the worst slack is set by the margin rather than by one unit.
 The ``d004dc7`` reports, which timed a gate's inputs as switching
 together, had put the gain unit's ``root_partial[0]`` to ``sigma[0]``
 (1.125 GHz, +10.2 ps) and a lane's ``odd3[2]`` to ``odd_halves[209]``
-(compact, +14.0 ps) among these; the sign-off and the new reports read
-the first at +21.5 ps, and the second below the five worst (+14.4 ps or
-more).
+(compact, +14.0 ps) among these; the sign-off reads the first at +21.5
+ps, and the new report has the second outside its five worst (+14.4 ps
+or more).
 
 The two timings of the gain-unit path on the ``28be296`` build (ps; the
 report's session before the change, and OpenROAD's timer with the
