@@ -10,7 +10,9 @@ requirements, a third (H1 to H6) from reading release 1.1 and its
 hand-off views as a top-level integrator would, a fourth (G1 to G4 and
 T4) from reading release 1.2's figures, hand-off and path report ahead of
 a faster speed grade, and a fifth (J1 to J3) from reading release 1.3's
-records and figures ahead of the compact derivative. The column "Status" says what has run so far:
+records and figures ahead of the compact derivative, and a sixth (K1 to
+K4) from reading release 1.4's README, integration notes and run
+records. The column "Status" says what has run so far:
 covered means that every test in the row has run and passed, in part that
 some of them have, and open that none has.
 
@@ -358,3 +360,74 @@ some of them have, and open that none has.
      - run record release-1.4 (``make vt-by-unit`` on each build's final
        DEF and sign-off power table)
      - covered
+   * - K1
+     - The integration notes said that their figures came from release
+       1.4, but the Power table gave release 1.3's 42.4 mW and 20.3 mW in
+       the RAMs, the Spare cells section's clock figures named no run, and
+       the README and the notes gave release 1.2's equivalence figure
+       (2,069 of 70,885 compare points left to random cycles) and DRC
+       marker count without a run.
+     - minor
+     - Every figure of the README's Status, open list and Targets table
+       and of the integration notes is release 1.4's, for each of the
+       three builds, and names its run: the sign-off's ``report.json`` of
+       each clean build, the path report, own checks and ``make
+       vt-by-unit`` of the same ``make signoff``, or the views' read-back.
+       Against the RTL, 2,056, 1,746 and 2,065 of 70,885 compare points
+       rest on random cycles in the three builds; against synthesis every
+       point is proved.
+     - run record release-1.4 (sections Clock figures and Equivalence,
+       DRC and extraction), run record handoff-05
+     - covered
+   * - K2
+     - The README's Targets table gave release 1.3's figures (setup +22.0
+       ps, SLVT 10.3%) and had no column for the derivative, and the
+       project's clock check was quoted at 38.9 ps (run record clock-01)
+       and 39.7 ps (run record release-1.4) for the same final DEF.
+     - minor
+     - The Targets table gives the three builds of release 1.4 against the
+       requirements, and release 1.3's figures stand in release 1.3's
+       section. The 39.7 ps was the path report's clock section, timed on
+       the sign-off's parasitics; the own clock check times the flow's
+       extraction and reads 38.9 ps. The check's figure stands against
+       the specification's target, since it is what ``make signoff``
+       judges; the integration notes give the path report's figures,
+       timed on the delivered parasitics. The derivative's 60.0%
+       utilization at the floorplan against the requirements' 50% is
+       written as such.
+     - run record release-1.4, section Clock figures (the check script run
+       on both extractions of the same build)
+     - covered
+   * - K3
+     - Every worst setup path of the three builds has 32 to 50 ps of
+       capture-early skew, and the Vt recovery spends setup slack down to
+       its 15 ps margin, so the worst slack (+11.6 to +13.9 ps) is set by
+       the margin across many paths rather than by one unit, and any later
+       change that adds delay meets a wall of near-critical paths.
+     - minor
+     - None yet. To be tried next: ``make slack-classes`` on the release
+       1.4 builds, to split the 32 to 50 ps into the derate on the shared
+       insertion delay, which the reconvergence credit returns, and real
+       spread under the lanes' and aggregation units' clock gates; then,
+       for the gates whose spread is real, delaying the capture branch by
+       a buffer on its leaf net after the tree is built, and a trial of
+       the recovery's margin at 20 and 25 ps, judged by setup slack
+       against cell leakage at TT.
+     - nothing has run for it
+     - open
+   * - K4
+     - The derivative was routed from a placement at -71 ps with 3.3% of
+       its die above 100% in global route, and its congestion peak at
+       about (181, 115) um lies at the west face of ``u_agg1.u_ram1``,
+       where that RAM's pins are. Spare cells near the peak may route
+       poorly, or not at all, in a later metal-only change.
+     - minor
+     - None yet. To be tried next: a scripted metal-only change on a copy
+       of the derivative's routed database that connects the spare
+       groups nearest the peak into a few nets, routed incrementally and
+       judged by router violations, detour and the sign-off's routing and
+       slack steps; if they route poorly, a floorplan with a wider
+       channel at that RAM's pin face, or the spare groups there moved
+       out of the peak.
+     - nothing has run for it
+     - open

@@ -6,11 +6,13 @@ camera pipe, so the ISP holds four instances. Each instance has its own
 ``core_clk`` at 1.125 GHz, or at 1.25 GHz in the faster speed grade, its
 own reset, its own 16 scan chains and its own stream ports, and the
 instances share nothing. This page gives what the top level needs to place,
-supply, clock, time and test an instance. The figures come from the whole
-sign-off of release 1.4, commit ``8322c93``, in each build from clean
-checkouts (run record release-1.4), and from their path reports (``make
-report-paths``). A compact derivative of the default grade, on a smaller
-outline, has a section of its own.
+supply, clock, time and test an instance. The figures are release 1.4's,
+commit ``8322c93``: each build's whole sign-off from a clean checkout
+(run record release-1.4), the path reports and own checks of the same
+``make signoff`` runs, and the read-back of its views (run record
+handoff-05). Each table says which of these its figures come from. A
+compact derivative of the default grade, on a smaller outline, has a
+section of its own.
 
 Views
 -----
@@ -90,12 +92,12 @@ constraints. For the top they differ in the figures below.
    * - setup slack at SS, hold slack at FF
      - +11.6 ps, +8.9 ps
      - +12.0 ps, +8.5 ps
-   * - clock insertion at the registers, SS
-     - 273 to 312 ps
-     - 261 to 307 ps
-   * - clock insertion at the registers, FF
-     - 165 to 199 ps
-     - 156 to 187 ps
+   * - clock insertion at the registers and RAMs, SS
+     - 272.2 to 311.8 ps
+     - 261.2 to 306.6 ps
+   * - clock insertion at the registers and RAMs, FF
+     - 165.1 to 199.1 ps
+     - 155.6 to 186.5 ps
    * - ``core_clk`` pin in the views, SS and FF
      - 2.70 fF, 3.16 fF
      - 2.94 fF, 3.40 fF
@@ -108,6 +110,12 @@ constraints. For the top they differ in the figures below.
    * - SLVT cells
      - 1.2%
      - 3.9%
+
+The slack, power and IR drop are the sign-off's, the insertion delay is
+timed on the sign-off's parasitics (run record release-1.4, section Clock
+figures), the pin capacitance is the views' (run record handoff-05), and
+the SLVT share comes from ``make vt-by-unit`` on each build (run record
+release-1.4).
 
 The west input delay of 400 ps and the east output delay of 356 ps are the
 same in both grades, in picoseconds, so the block's own part of an input
@@ -257,8 +265,10 @@ below.
      - 13 vertical M9 straps each, 1.6 um wide at a 21.6 um pitch over the
        core, and 7 horizontal M8 straps each over the core
 
-The derivative's own figures for the top, from its clean-checkout
-sign-off (run record release-1.4) and its views (run record handoff-05):
+The derivative's own figures for the top: slack, power and IR drop from
+its clean-checkout sign-off, insertion delay on the sign-off's parasitics
+and the SLVT share from the same build (run record release-1.4), and the
+pin capacitance and port figures from its views (run record handoff-05):
 
 .. list-table::
    :header-rows: 1
@@ -268,8 +278,10 @@ sign-off (run record release-1.4) and its views (run record handoff-05):
      - compact
    * - setup slack at SS, hold slack at FF
      - +13.9 ps, +8.9 ps
-   * - clock insertion at the registers, SS
-     - 284 to 322 ps
+   * - clock insertion at the registers and RAMs, SS
+     - 285.7 to 322.4 ps
+   * - clock insertion at the registers and RAMs, FF
+     - 171.8 to 196.8 ps
    * - ``core_clk`` pin capacitance at SS, FF
      - 3.33 fF, 3.78 fF
    * - west inputs' setup and hold slack at SS (view)
@@ -294,22 +306,27 @@ that connects the top's straps to the block's M8 and M9 pins, both serve.
 
 .. list-table::
    :header-rows: 1
-   :widths: 46 27 27
+   :widths: 34 22 22 22
 
    * - Figure
      - 1.125 GHz
      - 1.25 GHz
+     - compact
    * - static IR drop inside the block
      - 0.39% of VDD (2.7 mV)
      - 0.40% of VDD (2.8 mV)
+     - 0.43% of VDD (3.0 mV)
    * - share of the 2% limit left to the levels above
      - 1.61%
      - 1.60%
+     - 1.57%
    * - power at the workload, typical corner
-     - 42.4 mW, 20.3 mW of it in the six RAMs
-     - 44.6 mW, 20.5 mW of it in the six RAMs
+     - 42.15 mW, 20.33 mW of it in the six RAMs
+     - 44.59 mW, 20.50 mW of it in the six RAMs
+     - 41.37 mW, 20.33 mW of it in the six RAMs
 
-Both figures are estimates. The RAMs have a typical Liberty view only, and the drop takes
+The figures are the sign-off's, from each build's clean-checkout ``make
+signoff`` of release 1.4 (run record release-1.4), and all are estimates. The RAMs have a typical Liberty view only, and the drop takes
 each RAM as 3 mW spread over its footprint. Release 1.0 drew 70.5 mW at
 the same workload. Release 1.1 clocks each RAM through a gate that opens
 only in the cycles that access it, which took most of the difference from
@@ -335,28 +352,43 @@ the top sees one clock pin with a fixed insertion delay.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 16 16 17 17
+   :widths: 22 13 13 13 13 13 13
 
    * - Insertion delay from ``core_clk`` (ps)
      - 1.125 GHz, SS
      - 1.125 GHz, FF
      - 1.25 GHz, SS
      - 1.25 GHz, FF
-   * - registers, earliest to latest
-     - 273 to 312
-     - 165 to 199
-     - 261 to 307
-     - 156 to 187
+     - compact, SS
+     - compact, FF
+   * - registers and RAMs, earliest to latest
+     - 272.2 to 311.8
+     - 165.1 to 199.1
+     - 261.2 to 306.6
+     - 155.6 to 186.5
+     - 285.7 to 322.4
+     - 171.8 to 196.8
    * - RAM clock pins, earliest to latest
-     - 272 to 292
-     - 169 to 182
-     - 279 to 296
-     - 166 to 176
+     - 272.2 to 292.3
+     - 168.7 to 182.3
+     - 278.9 to 296.4
+     - 165.5 to 176.4
+     - 285.7 to 304.0
+     - 171.8 to 184.5
    * - skew over registers and RAMs
      - 39.7
      - 34.0
      - 45.4
      - 30.8
+     - 36.8
+     - 24.9
+
+The delays are timed on the sign-off's parasitics of each build, which are
+the delivered SPEF: at SS by the path report of release 1.4's clean
+``make signoff``, and at FF by the project's clock check at the fast
+corner on the same builds (run record release-1.4, section Clock
+figures). The project's own clock check, which judges the specification's
+60 ps, times the flow's extraction and reads 38.9, 45.1 and 37.6 ps at SS.
 
 The port budgets below count from the mean clock arrival at the block's
 registers. The top must therefore balance the flops that face the block
@@ -384,7 +416,7 @@ edge, so the block uses little of the cycle at its ports.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 10 18 12 16 16
+   :widths: 24 8 16 10 14 14 14
 
    * - Ports
      - Mode
@@ -392,22 +424,26 @@ edge, so the block uses little of the cycle at its ports.
      - Outside, hold (ps)
      - Slack at SS, 1.125 GHz (ps)
      - Slack at SS, 1.25 GHz (ps)
+     - Slack at SS, compact (ps)
    * - ``in_valid``, ``in_ctrl``, ``in_data``
      - func
      - 400
      - 0
      - 142.8
      - 86.8
+     - 148.3
    * - ``out_valid``, ``out_ctrl``, ``out_data``, ``out_err``
      - func
      - 356
      - 0
      - 227.1
      - 180.0
+     - 262.9
    * - ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
      - func
      - 40% of the period: 355.6 or 320.0
      - 0
+     -
      -
      -
    * - every port
@@ -416,11 +452,13 @@ edge, so the block uses little of the cycle at its ports.
      - 0
      -
      -
+     -
 
 Each input is driven by a ``BUFx4_ASAP7_75t_R`` and each output carries
 10 fF in the block's own timing. The slack column is the block's worst at
-that group, from the path reports of release 1.4's clean builds (run
-record release-1.4).
+that group, from the path reports of release 1.4's clean builds
+(``make report-paths`` in each build's ``make signoff``; run record
+release-1.4).
 
 Scan
 ----
@@ -473,9 +511,11 @@ fills have none. Each group holds the cells below, all RVT.
      - drive the nets ``spare_xCCyRR_high`` and ``spare_xCCyRR_low``
 
 The block thus holds 1,392 spare cells and 232 tie cells, 216.5 um2 or
-1.26% of the 1.125 GHz grade's 17,209 um2 of standard cells and 1.25% of
-the 1.25 GHz grade's 17,271 um2, counted in the cell area that the
-sign-off measures. Both grades have them at the same places. No spare output drives a net. The cells are placed
+1.26% of the 1.125 GHz grade's 17,209 um2 of standard cells, 1.25% of
+the 1.25 GHz grade's 17,271 um2 and 1.25% of the derivative's 17,259 um2,
+counted in the cell area that the sign-off measures (release 1.4's final
+layouts and sign-off runs). Both grades have them at the same places; the
+derivative's stand at places of its own (section Derivative). No spare output drives a net. The cells are placed
 and fixed before the first global placement and kept out of every repair,
 so the later stages place and route around them. The spare flops are the
 exception to the repair rule, because the clock tree builder must connect
@@ -483,9 +523,12 @@ them. They are timed registers like the others, but plain flops, so a fix
 that uses one adds a register outside the scan chains.
 
 The spare flops add 232 of the tree's 23,582 clock pins at registers and
-RAMs. The clock check of ``make check-layout`` reads 38.9 ps of skew over
-them and 269.8 to 308.7 ps of insertion delay at SS in the 1.125 GHz grade, and
-45.1 ps and 260.1 to 305.2 ps in the 1.25 GHz grade.
+RAMs. In release 1.4's clean builds (run record release-1.4), the clock
+check of ``make check-layout``, on the flow's extraction and with the
+spare flops counted, reads 38.9 ps of skew and 269.8 to 308.7 ps of
+insertion delay at SS in the 1.125 GHz grade, 45.1 ps and 260.1 to 305.2
+ps in the 1.25 GHz grade, and 37.6 ps and 284.2 to 321.8 ps in the
+derivative. A spare flop is the latest pin in all three.
 
 A spare is named ``spare_xCCyRR_KIND_N``, where ``CC`` counts tiles from the
 west and ``RR`` from the south, for example ``spare_x05y03_nand_0`` at
@@ -522,24 +565,30 @@ output word in its cycle.
 Not signed off or not checked
 -----------------------------
 
-The whole sign-off of each grade ended in SIGNOFF PASS, with nothing in the
-pending list.
+The whole sign-off of each of release 1.4's three builds ended in SIGNOFF
+PASS, with nothing in the pending list (run record release-1.4).
 These points are open or rest on estimates:
 
 * The RAMs have a typical Liberty view only. Their arcs take a 10% derate
   at SS and FF, so every path into or out of a RAM, the power and the IR
   drop are estimates.
-* The DRC deck ran on 113 of the 561 windows of the die, and 74,473
-  markers in 15 rules that stock blocks also break were not judged. ASAP7
-  has no LVS deck here, so the GDS's metal and vias were traced to the
-  cells' pins instead.
-* Equivalence of the final netlist with the RTL is a full proof except for
-  2,069 of 70,885 compare points in the aggregation products, which rest
-  on 20,000 random cycles.
+* The DRC deck ran on 113 of the 561 windows of the die in each grade and
+  on 79 of 392 in the derivative, and 78,228 (1.125 GHz), 77,618 (1.25
+  GHz) and 63,120 (compact) markers in the 15 rules (14 in the
+  derivative) that stock blocks also break were not judged. ASAP7 has no
+  LVS deck here, so the GDS's metal and vias were traced to the cells'
+  pins instead.
+* The final netlist of each build is proved equal to its synthesized
+  netlist at every compare point. Its equivalence with the RTL is a full
+  proof except for 2,056 (1.125 GHz), 1,746 (1.25 GHz) and 2,065
+  (compact) of 70,885 compare points, next states of the aggregation
+  products, which rest on 64 random runs of 20,000 cycles without a
+  difference (release 1.4's sign-off runs; run record release-1.4,
+  section Equivalence, DRC and extraction).
 * The clock tree's targets of 60 ps of skew and 400 ps of insertion are
   the specification's own. The requirements ask for a balanced tree only.
 * Timing at the top was not run. The block's hold slack at FF is +8.9 ps
-  at 1.125 GHz and 8.5 ps at 1.25 GHz, and
+  at 1.125 GHz, +8.5 ps at 1.25 GHz and +8.9 ps in the derivative, and
   flat timing at a top can read hold inside a block a few ps worse than the
   block alone, so the top should time the instances flat with the
   delivered netlist and parasitics.

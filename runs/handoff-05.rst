@@ -12,8 +12,14 @@ check-pins-bad`` on them. Every read-back passed in all three builds, and
 each failed on its bad input.
 The clean builds of release 1.4's commit ``8322c93``, whose final DEFs
 equal these byte for byte, wrote the views and ran the same read-backs
-and bad inputs again in ``make signoff``, and all passed; the tables
-below are from the ``d004dc7`` builds.
+and bad inputs again in ``make signoff``, and all passed. The tables
+below are from the ``d004dc7`` builds, and they are release 1.4's figures
+too: the timing read-back logs (flat and view, SS and FF) of the
+``8322c93`` builds equal those of the ``d004dc7`` builds byte for byte
+(``cmp``) for the 1.125 GHz grade and the derivative, and so do their
+timing views. The ``d004dc7`` build of the 1.25 GHz grade was no longer
+kept, so its port rows (west inputs and clock to output, SS and FF) were
+taken again from the ``8322c93`` logs, and they equal the table.
 
 =========================  ==============================  ==============================  ==============================
 Check                      1.125 GHz                       1.25 GHz                        compact

@@ -91,7 +91,9 @@ Release 1.3's column is copied from run record release-1.3. The others
 come from the sign-off runs above and, for the figures the sign-off does
 not give, from the same layouts (``make vt-by-unit``, ``clock-tree``,
 ``ir-hotspots``, ``check-floorplan``), which equal the clean builds'
-DEFs byte for byte.
+DEFs byte for byte. ``make vt-by-unit`` was run again on each clean
+``8322c93`` build and its sign-off power table, and gave the same SLVT
+shares and leakage (1,441, 4,638 and 1,568 SLVT cells).
 
 ==========================================  ============  ============  ============  ============
 Figure                                      1.3, 1.125    1.4, 1.125    1.4, 1.25     1.4, compact
@@ -104,34 +106,131 @@ hold slack, SS (ps)                         +26.1         +26.0         +23.8   
 hold slack, FF (ps)                         +8.9          +8.9          +8.5          +8.9
 placed cells                                117,616       117,616       118,391       119,091
 cell area (um2)                             17,208.6      17,208.6      17,271.0      17,259.3
-utilization of the core (final)             48.5%         48.5%         --            68.1%
+utilization of the core (final)             48.5%         48.5%         48.7%         68.1%
 SLVT share of cells                         10.3%         1.2%          3.9%          1.3%
 cell leakage at TT (uW)                     163.8         80.5          130.4         79.5
 power at the workload, TT (mW)              42.37         42.15         44.59         41.37
 clock power (mW)                            4.56          4.56          4.55          4.05
 clock skew, sign-off (ps)                   36.5          36.5          43.1          34.1
-skew over registers and RAMs, SS (ps)       38.9          39.7          45.1          37.6
-insertion at the registers, SS (ps)         273 to 312    273 to 312    261 to 307    284 to 322
+own clock check, skew (ps)                  38.9          38.9          45.1          37.6
+own clock check, insertion (ps)             up to 308.7   269.8-308.7   260.1-305.2   284.2-321.8
+path report, skew (ps)                      --            39.7          45.4          36.8
+path report, insertion at registers (ps)    273 to 312    272.7-311.8   261.2-306.6   285.7-322.4
 static IR drop                              0.39%         0.39%         0.40%         0.43%
 wire length (um)                            837,492       837,492       825,337       785,199
 congestion peak (global route)              --            119%          120%          123%
 ==========================================  ============  ============  ============  ============
 
-The derivative's utilization was 60.0% at the floorplan. Its congestion
+Utilization at the floorplan was 42.9% and 42.8% in the grades and 60.0%
+in the derivative (``check_floorplan.py`` in each clean build's ``make
+signoff``). The derivative's congestion
 peak lies at (181.3, 115.1) um, and 3.3% of the die is over 100%; the
 grades' peaks cover 0.4 to 0.5% of the die. The worst IR-drop nodes are on
 M1 under level-4 or leaf clock buffers: 1.125 GHz at (123.4, 125.0) um
 under ``clkbuf_4_3``; 1.25 GHz at (129.1, 37.0) um; compact at (112.6,
-106.7) um under ``clkbuf_leaf_34``. The 1.125 GHz grade's 39.7 ps over
-registers and RAMs is the project's clock check of this clean build (the
-working build of the same DEF read 38.9 in run record clock-01; the
-limit is 60).
+106.7) um under ``clkbuf_leaf_34``. The two clock rows of each kind are
+explained under Clock figures below: the own clock check (``make
+check-layout``) reads the flow's extraction, and the path report reads the
+sign-off's SS parasitics, both at SS and over the same pins.
 
 The Vt recovery took the default grade from 10.3% to 1.2% SLVT and its
 cell leakage from 163.8 to 80.5 uW, and its setup at SS from +22.0 to
 +11.6 ps, since the recovery spends slack above its 15 ps margin. The
 derivative keeps 116 spare groups with 1,392 spare cells and 232 tie cells,
 as release 1.1.
+
+Clock figures
+-------------
+
+The first version of this record gave 39.7 ps of skew for the 1.125 GHz
+grade and called it the own clock check of the clean build,
+while run record clock-01 gave 38.9 ps for the same tree; the rows of the
+other builds mixed the two sources too (45.1 and 37.6 ps from the own
+check, and the compact build's 284 to 322 ps of insertion from the own
+check beside the grades' from the path report). The cause is that two
+targets of ``make signoff`` measure the clock tree on two extractions of
+the same final layout:
+
+* The own clock check (``make check-layout``, ``scripts/check_clock.tcl``)
+  times every register and RAM clock pin at SS on the flow's own
+  extraction of the final layout (``build/final/dnr.spef``) and fails above
+  the specification's 60 ps of skew or 400 ps of insertion. Its log in the
+  clean ``8322c93`` build of the 1.125 GHz grade reads 269.8 to 308.7 ps,
+  skew 38.9 ps, the same as in the ``d004dc7`` build and in clock-01.
+* The path report (``make report-paths``) closes with a clock tree section
+  timed at SS on the sign-off's own parasitics (the delivered SPEF). In the
+  same build it reads the registers at 272.7 to 311.8 ps, the RAMs at 272.2
+  to 292.3 ps, and 39.7 ps of skew over both.
+
+The same check script, run by hand on the same database with the
+sign-off's SS parasitics in place of the flow's, read 272.2 to 311.8 ps
+and 39.7 ps, so the 0.8 ps come from the extraction alone: the flow's is
+fitted to the sign-off's layer by layer and is 0.7% heavier in total, but
+single nets differ by up to about 20% (5% to 95% of nets: 0.930 to 1.198;
+``make extraction-compare``).
+
+The figure that stands against the specification's target is the own
+check's, 38.9 ps (45.1 ps at 1.25 GHz, 37.6 ps in the derivative),
+because that check is what judges the target in ``make signoff`` and it is
+the figure of clock-01. The README's Targets table gives it. The path
+report's figures, 39.7, 45.4 and 36.8 ps, describe the tree on the
+parasitics that the top receives, so the integration notes give those.
+Both are below 60 ps in every build.
+
+The integration notes also give the insertion at FF. No target of the
+project measures it; it was read by hand on each clean ``8322c93`` build
+with the own check's script at the fast corner (the layout tool's session
+set ``timing_corners`` to ``fast`` before sourcing
+``scripts/check_clock.tcl``, with ``SPEF`` set to the sign-off run's
+``parasitics/FF.spef``). Over registers and RAMs, in ps:
+
+==============================  ================  ================  ================
+Sign-off's parasitics           1.125 GHz         1.25 GHz          compact
+==============================  ================  ================  ================
+SS, registers and RAMs          272.2 to 311.8    261.2 to 306.6    285.7 to 322.4
+SS, RAM clock pins              272.2 to 292.3    278.9 to 296.4    285.7 to 304.0
+SS, skew                        39.7              45.4              36.8
+FF, registers and RAMs          165.1 to 199.1    155.6 to 186.5    171.8 to 196.8
+FF, RAM clock pins              168.7 to 182.3    165.5 to 176.4    171.8 to 184.5
+FF, skew                        34.0              30.8              24.9
+==============================  ================  ================  ================
+
+The SS rows equal the path reports' clock sections. The FF rows of the two
+grades equal the figures that release 1.3's integration notes gave for
+its trees, which those notes did not trace to a run.
+
+Equivalence, DRC and extraction
+-------------------------------
+
+The sign-off's ``equiv`` step compares each build's final netlist with its
+synthesized netlist, and its ``rtl`` step compares it with the RTL, both
+with ``scan_en`` at 0 and without the 16 scan outputs. From each clean
+``8322c93`` sign-off's ``report.json``:
+
+Against synthesis, every compare point is proved in every build: 13 of
+13 outputs, 23,350 of 23,350 next states, 23,344 of 23,344 clocks and as
+many resets, and 834 of 834 RAM inputs. Against the RTL:
+
+==========================================  ================  ================  ================
+Figure                                      1.125 GHz         1.25 GHz          compact
+==========================================  ================  ================  ================
+against the RTL: compare points             70,885            70,885            70,885
+against the RTL: proved                     68,829            69,139            68,820
+against the RTL: left to random cycles      2,056             1,746             2,065
+random runs (20,000 cycles each), misses    64, 0             64, 0             64, 0
+DRC deck: windows run                       113 of 561        113 of 561        79 of 392
+DRC: markers not judged (stock rules)       78,228 (15)       77,618 (15)       63,120 (14)
+DRC violations, router violations           0, 0              0, 0              0, 0
+flow's extraction: total capacitance        +0.7%             +0.7%             +1.2%
+flow's extraction: net ratio, 5% to 95%     0.930 to 1.198    0.931 to 1.201    0.936 to 1.216
+==========================================  ================  ================  ================
+
+The points left to random cycles are next states of the aggregation units'
+products (``mac_product``). The README's and the integration notes'
+earlier figures, 2,069 of 70,885 points and 74,473 markers, were release
+1.2's, written with release 1.2 and not updated for releases 1.3 and 1.4. The extraction rows
+come from ``make extraction-compare``, which ``make signoff`` runs on each
+clean build (``build/check/extraction.txt``).
 
 Worst paths
 -----------
@@ -193,3 +292,6 @@ applied by the ``signoff run --release`` inside each ``make signoff``; no
 second, separate ``signoff run --release`` was made. The path reports and
 slack classes of earlier run records (release-1.3, speed-01), made before ``8322c93``,
 timed a gate's inputs as switching together and were not made again.
+The clock insertion at FF (section Clock figures) was read by hand with
+the own check's script; no target of the project gives it, and the same
+holds for the check script's reading of the sign-off's SS parasitics.
