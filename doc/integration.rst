@@ -283,7 +283,7 @@ pin capacitance and port figures from its views (run record handoff-05):
    * - clock insertion at the registers and RAMs, FF
      - 171.8 to 196.8 ps
    * - ``core_clk`` pin capacitance at SS, FF
-     - 3.33 fF, 3.78 fF
+     - 3.33 fF, 3.79 fF
    * - west inputs' setup and hold slack at SS (view)
      - +147.0 ps, +111.1 ps
    * - clock to output, max at SS, min at FF (slack, view)

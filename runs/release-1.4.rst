@@ -87,7 +87,9 @@ equals release 1.3's. Run record handoff-05 has the views read back; the
 Release 1.3 and the three builds
 --------------------------------
 
-Release 1.3's column is copied from run record release-1.3. The others
+Release 1.3's column is copied from run record release-1.3, except the own
+clock check's latest arrival, which is run record clock-01's, and the
+final utilization, which release 1.3's README gave from its sign-off. The others
 come from the sign-off runs above and, for the figures the sign-off does
 not give, from the same layouts (``make vt-by-unit``, ``clock-tree``,
 ``ir-hotspots``, ``check-floorplan``), which equal the clean builds'
@@ -110,7 +112,7 @@ utilization of the core (final)             48.5%         48.5%         48.7%   
 SLVT share of cells                         10.3%         1.2%          3.9%          1.3%
 cell leakage at TT (uW)                     163.8         80.5          130.4         79.5
 power at the workload, TT (mW)              42.37         42.15         44.59         41.37
-clock power (mW)                            4.56          4.56          4.55          4.05
+clock power (mW)                            4.56          4.56          4.55          4.04
 clock skew, sign-off (ps)                   36.5          36.5          43.1          34.1
 own clock check, skew (ps)                  38.9          38.9          45.1          37.6
 own clock check, insertion (ps)             up to 308.7   269.8-308.7   260.1-305.2   284.2-321.8
@@ -127,11 +129,15 @@ signoff``). The derivative's congestion
 peak lies at (181.3, 115.1) um, and 3.3% of the die is over 100%; the
 grades' peaks cover 0.4 to 0.5% of the die. The worst IR-drop nodes are on
 M1 under level-4 or leaf clock buffers: 1.125 GHz at (123.4, 125.0) um
-under ``clkbuf_4_3``; 1.25 GHz at (129.1, 37.0) um; compact at (112.6,
-106.7) um under ``clkbuf_leaf_34``. The two clock rows of each kind are
+under ``clkbuf_4_3``; 1.25 GHz at (129.1, 37.0) um, an inverter
+(``_169235_``) at the same voltage as the level-4 buffer ``clkbuf_4_6``; compact at (112.5, 106.7) um
+under ``clkbuf_leaf_34`` (the sign-off's IR step for all three). The two clock rows of each kind are
 explained under Clock figures below: the own clock check (``make
 check-layout``) reads the flow's extraction, and the path report reads the
-sign-off's SS parasitics, both at SS and over the same pins.
+sign-off's SS parasitics, both at SS. The own check's rows and the path
+report's skew cover registers and RAMs, and the path report's insertion
+row covers the registers alone (with the RAMs, 272.2 to 311.8 ps at 1.125
+GHz and the same figures in the other two builds).
 
 The Vt recovery took the default grade from 10.3% to 1.2% SLVT and its
 cell leakage from 163.8 to 80.5 uW, and its setup at SS from +22.0 to
