@@ -326,7 +326,8 @@ that connects the top's straps to the block's M8 and M9 pins, both serve.
      - 41.37 mW, 20.33 mW of it in the six RAMs
 
 The figures are the sign-off's, from each build's clean-checkout ``make
-signoff`` of release 1.4 (run record release-1.4), and all are estimates. The RAMs have a typical Liberty view only, and the drop takes
+signoff`` of release 1.4 (run record release-1.4), and all are estimates.
+The RAMs have a typical Liberty view only, and the drop takes
 each RAM as 3 mW spread over its footprint. Release 1.0 drew 70.5 mW at
 the same workload. Release 1.1 clocks each RAM through a gate that opens
 only in the cycles that access it, which took most of the difference from
@@ -575,9 +576,9 @@ These points are open or rest on estimates:
 * The DRC deck ran on 113 of the 561 windows of the die in each grade and
   on 79 of 392 in the derivative, and 78,228 (1.125 GHz), 77,618 (1.25
   GHz) and 63,120 (compact) markers in the 15 rules (14 in the
-  derivative) that stock blocks also break were not judged. ASAP7 has no
-  LVS deck here, so the GDS's metal and vias were traced to the cells'
-  pins instead.
+  derivative) that stock blocks also break were not judged (release 1.4's
+  sign-off runs). ASAP7 has no LVS deck here, so the GDS's metal and vias
+  were traced to the cells' pins instead.
 * The final netlist of each build is proved equal to its synthesized
   netlist at every compare point. Its equivalence with the RTL is a full
   proof except for 2,056 (1.125 GHz), 1,746 (1.25 GHz) and 2,065
