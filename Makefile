@@ -209,16 +209,27 @@ check-bad: $(CHECKED)/dnr.odb
 equiv: $(CHECKED)/dnr.odb $(EQUIV_FILES)
 	$(call equiv_run,$(CHECKED)/dnr.v,$(BUILD)/equiv,$(BUILD)/synth/stages)
 
+# The floorplan and scan targets, with the misses that the pending list gives
+# as open. The utilization check must fail without the list, and with a
+# plan that its row does not give; a row under which nothing fails must go.
 check-floorplan: $(CHECKED)/dnr.odb $(BUILD)/floorplan/dnr.odb
-	python3 scripts/check_floorplan.py $(BUILD)/floorplan/dnr.def $(CHECKED)/dnr.def
+	python3 scripts/check_floorplan.py $(BUILD)/floorplan/dnr.def $(CHECKED)/dnr.def --pending signoff/pending
 	@mkdir -p $(BUILD)/check
+	! python3 scripts/check_floorplan.py $(BUILD)/floorplan/dnr.def $(CHECKED)/dnr.def > $(BUILD)/check/floorplan_unlisted.log
+	grep -q "^FAIL utilization at the floorplan is [0-9.]*%, planned [0-9]*% within 2 points$$" $(BUILD)/check/floorplan_unlisted.log
 	! python3 scripts/check_floorplan.py tests/cases/floorplan_turned_ram.def tests/cases/floorplan_turned_ram.def > $(BUILD)/check/floorplan_bad.log
 	grep -q "u_agg1.u_ram1.u_macro is turned" $(BUILD)/check/floorplan_bad.log
 	! python3 scripts/check_floorplan.py tests/cases/floorplan_pairs_swapped.def tests/cases/floorplan_pairs_swapped.def > $(BUILD)/check/floorplan_order.log
 	grep -q "not in the order line buffer, pass 1, pass 2 from west to east" $(BUILD)/check/floorplan_order.log
 	sed 's/^\(\s*\)set utilization .*/\1set utilization 0.30/' flow/settings.tcl > $(BUILD)/check/settings_small_plan.tcl
-	! python3 scripts/check_floorplan.py $(BUILD)/floorplan/dnr.def $(CHECKED)/dnr.def $(BUILD)/check/settings_small_plan.tcl > $(BUILD)/check/floorplan_small_plan.log
-	grep -q "above the 30% that the frozen outline was sized for" $(BUILD)/check/floorplan_small_plan.log
+	! python3 scripts/check_floorplan.py $(BUILD)/floorplan/dnr.def $(CHECKED)/dnr.def $(BUILD)/check/settings_small_plan.tcl \
+		--pending signoff/pending > $(BUILD)/check/floorplan_small_plan.log
+	grep -q "^FAIL utilization at the floorplan is [0-9.]*%, planned 30% within 2 points$$" $(BUILD)/check/floorplan_small_plan.log
+	share=$$(sed -n 's/^utilization at the floorplan: \([0-9.]*\)%.*/\1/p' $(BUILD)/check/floorplan_unlisted.log); \
+		sed "s/^\(\s*\)set utilization .*/\1set utilization [expr {$$share \/ 100.0}]/" flow/settings.tcl > $(BUILD)/check/settings_met_plan.tcl
+	! python3 scripts/check_floorplan.py $(BUILD)/floorplan/dnr.def $(CHECKED)/dnr.def $(BUILD)/check/settings_met_plan.tcl \
+		--pending signoff/pending > $(BUILD)/check/floorplan_stale_row.log
+	grep -q "^FAIL the pending list has a row floorplan-utilization, under which nothing failed" $(BUILD)/check/floorplan_stale_row.log
 
 early: $(CHECKED)/dnr.odb
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(CHECKED)/dnr.def --out $(BUILD)/signoff/early
@@ -240,7 +251,7 @@ picture-final: $(FINAL)/dnr.gds
 # floorplan and scan targets again, and clock skew and insertion delay over
 # registers and RAMs together
 check-layout: $(FINAL)/dnr.gds spares
-	python3 scripts/check_floorplan.py $(BUILD)/floorplan/dnr.def $(FINAL)/dnr.def
+	python3 scripts/check_floorplan.py $(BUILD)/floorplan/dnr.def $(FINAL)/dnr.def --pending signoff/pending
 	@mkdir -p $(BUILD)/check/final
 	SPEF=$(FINAL)/dnr.spef $(call layout_run,$(FINAL)/dnr.odb,$(BUILD)/check/final,scripts/check_clock.tcl)
 	! $(call layout_try,$(FINAL)/dnr.odb,$(BAD)/clock_ram_on_root,scripts/check_clock.tcl,SPEF=$(FINAL)/dnr.spef CHECK_EDIT=tests/cases/clock_ram_on_root.tcl)
@@ -264,6 +275,14 @@ report-paths: $(FINAL)/dnr.gds
 	sed 's/"setup_slack_func_SS_ns": [-0-9.e]*/"setup_slack_func_SS_ns": 0.0406/' $(SIGNOFF_RUN)/report.json > $(BAD)/paths_signoff/report.json
 	! $(call layout_try,$(FINAL)/dnr.odb,$(BAD)/paths,scripts/report_paths.tcl,REPORT_CORNER=SS SIGNOFF_DIR=$(BAD)/paths_signoff)
 	grep -q "report differs from the sign-off" $(BAD)/paths/report_paths.log
+	for corner in SS FF; do \
+		REPORT_CORNER=$$corner SIGNOFF_DIR=$(SIGNOFF_RUN) STAGE_SDC=constraints/dnr_shift.sdc \
+			$(call layout_run,$(FINAL)/dnr.odb,$(BUILD)/paths/$$corner,scripts/report_scan_enable.tcl); \
+	done
+	{ cat constraints/dnr_shift.sdc; echo '# scan_en held high, as a bad input'; \
+		echo 'set_case_analysis 1 [get_ports scan_en]'; } > $(BAD)/shift_held.sdc
+	! $(call layout_try,$(FINAL)/dnr.odb,$(BAD)/scan_enable,scripts/report_scan_enable.tcl,REPORT_CORNER=FF SIGNOFF_DIR=$(SIGNOFF_RUN) STAGE_SDC=$(BAD)/shift_held.sdc)
+	grep -q "pin checks have no timed path from scan_en in mode shift" $(BAD)/scan_enable/report_scan_enable.log
 
 # Endpoint slack by unit and the worst setup paths by class at SS, on the
 # parasitics of a sign-off run (SIGNOFF_RUN), for a grade's limits
@@ -323,7 +342,7 @@ check-handoff-parasitics: handoff
 	python3 scripts/check_parasitics.py $(FINAL)/dnr.spef $(HANDOFF)/dnr.def $(SIGNOFF_RUN)/parasitics/SS.spef
 check-handoff-sdc-%: handoff
 	python3 scripts/check_handoff_sdc.py constraints/dnr_$*.sdc $(HANDOFF)/dnr_$*.sdc $(HANDOFF)/dnr.v \
-		$(HANDOFF)/dnr.spef $(HANDOFF_CHECK)/$*
+		$(HANDOFF)/dnr.spef $(HANDOFF_CHECK)/$* $(if $(filter shift,$*),--timed scan_en)
 check-handoff-view-%: handoff
 	python3 scripts/check_timing_view.py $(HANDOFF)/dnr_$*.lib $* $(SIGNOFF_RUN) $(HANDOFF_CHECK)/$* \
 		--netlist $(HANDOFF)/dnr.v --spef $(HANDOFF)/dnr.spef
@@ -366,6 +385,12 @@ check-handoff-bad: handoff
 	! python3 scripts/check_handoff_sdc.py constraints/dnr_func.sdc constraints/dnr_func.sdc $(HANDOFF)/dnr.v \
 		$(HANDOFF)/dnr.spef $(HANDOFF_BAD)/sdc > $(HANDOFF_BAD)/sdc.log
 	grep -q "runs source" $(HANDOFF_BAD)/sdc.log
+	{ cat constraints/dnr_shift.sdc; echo 'set_case_analysis 1 [get_ports scan_en]'; } > $(HANDOFF_BAD)/shift_held.sdc
+	{ echo '# Written from $(HANDOFF_BAD)/shift_held.sdc'; tail -n +2 $(HANDOFF)/dnr_shift.sdc; \
+		echo 'set_case_analysis 1 [get_ports {scan_en}]'; } > $(HANDOFF_BAD)/shift_held_delivered.sdc
+	! python3 scripts/check_handoff_sdc.py $(HANDOFF_BAD)/shift_held.sdc $(HANDOFF_BAD)/shift_held_delivered.sdc \
+		$(HANDOFF)/dnr.v $(HANDOFF)/dnr.spef $(HANDOFF_BAD)/sdc_held --timed scan_en > $(HANDOFF_BAD)/sdc_held.log
+	grep -q "^FAIL scan_en has no timed setup path in the delivered constraints" $(HANDOFF_BAD)/sdc_held.log
 	! python3 scripts/check_timing_view.py $(HANDOFF)/slow/model.lib slow $(SIGNOFF_RUN) $(HANDOFF_BAD)/slow \
 		--netlist $(HANDOFF)/dnr.v --spef $(HANDOFF)/dnr.spef > $(HANDOFF_BAD)/timing_view.log
 	grep -q "^FAIL setup slack at out_" $(HANDOFF_BAD)/timing_view.log

@@ -6,9 +6,10 @@ set_clock_uncertainty -setup 27 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
 # Mode
-# Scan enable is held high in shift mode: every scan flop takes SI, and the
-# clock gates pass the clock through their test enable.
-set_case_analysis 1 [get_ports scan_en]
+# Scan enable is not held in shift mode: its paths to the scan enables of
+# the scan flops and to the test enables of the clock gates are timed
+# against its budget below, for setup and hold, and the function paths time
+# at the shift period with it.
 
 # Derates
 set_timing_derate -early 0.95

@@ -8,14 +8,21 @@ set_propagated_clock [all_clocks]
 set reports $stage_output/reports
 file mkdir $reports
 
+# Reports in function mode hold scan_en low for the report alone. Repair
+# and Vt recovery run with scan_en free, as the layout times it (see
+# flow/load.tcl), so that its paths keep their timing.
+proc report_function_mode {title {sides {-min}}} {
+    set_case_analysis 0 [get_ports scan_en]
+    puts "$title, function mode:"
+    report_wns
+    report_tns
+    foreach side $sides { report_worst_slack $side }
+    unset_case_analysis [get_ports scan_en]
+}
+
 # Timing before
 extract_wires $stage_output/before.spef
-set_case_analysis 0 [get_ports scan_en]
-puts "before the ECO, function mode:"
-report_wns
-report_tns
-report_worst_slack -min
-unset_case_analysis [get_ports scan_en]
+report_function_mode "before the ECO"
 
 # Repair
 # Fillers leave no room for new buffers, so they come out for the ECO and
@@ -33,19 +40,11 @@ check_placement -verbose
 
 # Timing after
 extract_wires $stage_output/after.spef
-set_case_analysis 0 [get_ports scan_en]
-puts "after the ECO, function mode:"
-report_wns
-report_tns
-report_worst_slack -min
+report_function_mode "after the ECO"
 
 # Threshold voltage recovery on the routed wires, in every build
 source flow/vt_recovery.tcl
 recover_vt $vt_recovery_margin
-puts "after the Vt recovery, function mode:"
-report_wns
-report_tns
-report_worst_slack -max
-report_worst_slack -min
+report_function_mode "after the Vt recovery" {-max -min}
 
 source flow/save.tcl

@@ -3,7 +3,8 @@
 
 # Database and extracted wires come before the constraints, because the
 # budgets count from the clock at one register, chosen by its latency over
-# both corners. Scan enable keeps its case analysis here.
+# both corners. The written file holds scan_en as the source does: low by
+# case analysis in function mode, free and timed in shift mode.
 set ::clock_tree_built 1
 source flow/settings.tcl
 define_corners slow fast
@@ -14,20 +15,7 @@ read_db $::env(STAGE_INPUT)
 foreach corner {slow fast} { read_spef -corner $corner $::env(SPEF) }
 set source_sdc $::env(MODE_SDC)
 
-# Clock gates in shift mode
-# A plain OpenSTA timer passes no clock through a clock gate whose test
-# enable is held at 1, so in shift mode the registers behind the gates have
-# no clock there, while this tool clocks them. Their budgets would then count
-# from a register that the parent's timer cannot see. The gates' clock arcs
-# are disabled while the constraints are read, so the reference register is
-# one on an ungated branch, and enabled again before writing.
-set file [open $source_sdc]
-set gates_held [regexp -line {^\s*set_case_analysis\s+1\s+\[get_ports scan_en\]} [read $file]]
-close $file
-set gates [get_lib_cells -quiet */ICG*]
-if {$gates_held} { set_disable_timing -from CLK -to GCLK $gates }
 read_sdc $source_sdc
-if {$gates_held} { unset_disable_timing -from CLK -to GCLK $gates }
 
 # Written constraints
 # The driving cell is written with the slow corner's library name, which a

@@ -48,7 +48,9 @@ proc read_constraints {} {
     }
 
     # Scan enable is left free in layout, so that shift paths also get hold
-    # repair. Sign-off holds it by case analysis in each mode.
+    # repair, and its own paths are timed at the function period, which is
+    # tighter than their shift budget. Sign-off holds it low in mode func
+    # and times it in mode shift.
     unset_case_analysis [get_ports scan_en]
 }
 read_constraints

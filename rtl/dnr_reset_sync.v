@@ -1,9 +1,9 @@
 // Reset synchronizer
 //
 // rst_n enters on D with no asynchronous clear, so both assertion and
-// release reach the block as ordinary synchronous signals. The block is in
-// reset from the second rising edge that samples rst_n low until the
-// second rising edge that samples it high.
+// release reach the block as ordinary synchronous signals. The output rst
+// rises after the second rising edge that samples rst_n low and falls after
+// the second rising edge that samples it high.
 module dnr_reset_sync (
   input  wire clk,
   input  wire rst_n,

@@ -1,10 +1,17 @@
 #!/usr/bin/env python3
 """Holds a placed dnr to its floorplan and scan targets.
 
-Usage: check_floorplan.py FLOORPLAN_DEF PLACED_DEF [SETTINGS]
+Usage: check_floorplan.py FLOORPLAN_DEF PLACED_DEF [SETTINGS] [--pending FILE]
 
 SETTINGS (flow/settings.tcl) is evaluated for the outline in DNR_OUTLINE,
 standard when unset, as the layout flow evaluates it.
+
+--pending FILE (signoff/pending): a failure is a listed miss if FILE has a
+row under its key whose text gives the failure's figure, for utilization
+"42.9% against 50%". It is still printed, and the check then ends OPEN,
+with exit 0, if every failure is listed; a row under which nothing failed
+is a failure of its own, since the row must go. Without --pending every
+failure counts.
 """
 
 import glob
@@ -29,11 +36,29 @@ RAMS = {
 # (CKINVDCx20), so those count too.
 PASS_THROUGH = re.compile(r"^(BUF|INV|CKINV|HB)")
 failures = []
+# Keys of the failures that a row of the pending list may name
+UTILIZATION_KEY = "floorplan-utilization"
+LISTABLE = {UTILIZATION_KEY}
 
 
-def fail(text):
-    failures.append(text)
+def fail(text, key=None, figure=None):
+    failures.append((key, figure, text))
     print("FAIL " + text)
+
+
+def read_pending(path):
+    """Rows of the pending list by key: the first word of each line that is
+    neither blank nor a comment, and the rest of the line."""
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as problem:
+        sys.exit("FLOORPLAN FAIL: cannot read the pending list %s (%s)" % (path, problem))
+    rows = {}
+    for line in lines:
+        if line.strip() and not line.lstrip().startswith("#"):
+            key, _, text = line.strip().partition(" ")
+            rows[key] = text
+    return rows
 
 
 # Settings differ by outline inside if/else blocks, so the file is run in
@@ -168,13 +193,10 @@ def check_utilization(design, sizes, settings, core):
     target = 100.0 * settings["utilization"]
     print("utilization at the floorplan: %.1f%% (cells and macros %.0f um2 over the core's %.0f um2), sized for %.0f%%" % (
         share, used, core_area, target))
-    # A frozen outline was sized for the plan from release 1.0's netlist, and
-    # a smaller netlist may only fill less of it
-    frozen = len(str(settings.get("die_size", "")).split()) == 2
-    if frozen and share > target + 2.0:
-        fail("utilization at the floorplan is %.1f%%, above the %.0f%% that the frozen outline was sized for" % (share, target))
-    if not frozen and abs(share - target) > 2.0:
-        fail("utilization at the floorplan is %.1f%%, planned %.0f%%" % (share, target))
+    # Two points either way, with a frozen outline or without
+    if abs(share - target) > 2.0:
+        fail("utilization at the floorplan is %.1f%%, planned %.0f%% within 2 points" % (share, target),
+             UTILIZATION_KEY, "%.1f%% against %.0f%%" % (share, target))
 
 
 def report_placed_utilization(design, sizes, core):
@@ -374,6 +396,13 @@ def check_layers(design, settings):
 
 
 def main(arguments):
+    listed = None
+    if "--pending" in arguments:
+        at = arguments.index("--pending")
+        if at + 1 >= len(arguments):
+            sys.exit(__doc__)
+        listed = {key: text for key, text in read_pending(arguments[at + 1]).items() if key in LISTABLE}
+        arguments = arguments[:at] + arguments[at + 2:]
     if len(arguments) not in (2, 3):
         sys.exit(__doc__)
     platform = os.environ.get("PLATFORM_DIR", os.path.join(os.environ.get("FLOW_HOME", ""), "platforms/asap7"))
@@ -391,6 +420,18 @@ def main(arguments):
     check_chains(placed, settings)
     check_layers(placed, settings)
 
+    if listed is not None:
+        failed_keys = {key for key, _, _ in failures}
+        for key in sorted(set(listed) - failed_keys):
+            fail("the pending list has a row %s, under which nothing failed; the row must go" % key)
+        unlisted = [text for key, figure, text in failures if key not in listed or figure not in listed[key]]
+        for key, figure, text in failures:
+            if key in listed and figure not in listed[key]:
+                print("the pending list's row %s does not give %s" % (key, figure))
+        if failures and not unlisted:
+            print("FLOORPLAN OPEN: %d checks failed, each listed in the pending list (%s)" % (
+                len(failures), ", ".join(sorted(failed_keys))))
+            return 0
     print("%d checks failed" % len(failures) if failures else "floorplan and scan checks passed")
     return 1 if failures else 0
 

@@ -1,7 +1,10 @@
 #!/usr/bin/env python3
 """Reads a delivered SDC and its source in plain timer sessions and holds them to the same constraints.
 
-Usage: check_handoff_sdc.py SOURCE_SDC DELIVERED_SDC NETLIST SPEF WORK_FOLDER
+Usage: check_handoff_sdc.py SOURCE_SDC DELIVERED_SDC NETLIST SPEF WORK_FOLDER [--timed PORT ...]
+
+--timed PORT: the port must start or end a timed path for setup and for
+hold in both sessions, with a finite slack.
 """
 
 import argparse
@@ -21,9 +24,8 @@ QUERIES = {"get_ports", "get_pins", "get_clocks", "get_cells", "get_nets", "get_
            "all_inputs", "all_outputs", "all_clocks", "all_registers"}
 # The budgets count from the register nearest the mean clock latency, which
 # each timer picks for itself. The two timers' means differ a little, so
-# the pin may differ, and then its latency and the port slacks with it. In
-# shift mode, where only the registers outside the clock gates count, they
-# were 1.2 ps apart on release 1.2. The bound is the timing views' own, 2 ps.
+# the pin may differ, and then its latency and the port slacks with it. The
+# bound is the timing views' own, 2 ps.
 REFERENCE_TOLERANCE = 2.0
 SLACK_TOLERANCE = 0.01
 REFERENCE = re.compile(r"-reference_pin \[get_pins \{[^}]*\}\]")
@@ -92,6 +94,7 @@ def main():
     parser.add_argument("netlist")
     parser.add_argument("spef")
     parser.add_argument("work")
+    parser.add_argument("--timed", action="append", default=[], metavar="PORT")
     args = parser.parse_args()
     label = "SDC %s" % os.path.basename(args.delivered)
     for path in (args.source, args.delivered, args.netlist, args.spef):
@@ -151,6 +154,17 @@ def main():
                                       and abs(float(ours) - float(theirs)) <= shift + SLACK_TOLERANCE)
             if not same:
                 failures.append("%s slack at %s: %s, from the source %s" % (side, port, ours, theirs))
+    for port in args.timed:
+        for name, session in (("delivered", delivered), ("source", source)):
+            slacks = session["ports"].get(port, ["", ""])
+            for side, slack in zip(("setup", "hold"), slacks):
+                try:
+                    finite = abs(float(slack)) < 1e29
+                except ValueError:
+                    finite = False
+                if not finite:
+                    failures.append("%s has no timed %s path in the %s constraints (slack %s)" % (
+                        port, side, name, slack or "none"))
     extra = delivered["unconstrained"] - source["unconstrained"]
     if extra:
         failures.append("%d endpoints unconstrained only by the delivered file: %s" % (len(extra), sorted(extra)[:4]))

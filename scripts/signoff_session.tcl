@@ -21,6 +21,8 @@ if {$signoff_dir eq "placement"} {
     # The sign-off times the sequential cells from copies of its own, so each
     # stock file with a copy under the run's liberty folder is replaced by it.
     source flow/settings.tcl
+    # STAGE_SDC reads another mode's constraints in place of mode func's
+    if {[info exists ::env(STAGE_SDC)] && $::env(STAGE_SDC) ne ""} { set sdc $::env(STAGE_SDC) }
     foreach lib [set $role($report_corner)_libs] {
         set copy $signoff_dir/liberty[file rootname $lib]
         if {[file extension $lib] ne ".gz"} { set copy $signoff_dir/liberty$lib }
