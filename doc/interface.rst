@@ -165,8 +165,10 @@ in the cycle it arrives. Otherwise it waits in a one-word skid register, and
 the skid register releases it at the first cycle at or after the previous
 slot plus 16 in which no packet word arrives. A pixel that arrives less than
 16 cycles after the previous pixel's arrival is early and is reported on
-``out_err``. A pixel that arrives while the skid register is full is dropped
-and reported. The first pixel of a frame has no previous slot.
+``out_err``. The previous pixel is the last one that arrived since the frame
+opened, whether it was taken, waited or was dropped. A pixel that arrives
+while the skid register is full is dropped and reported. The first pixel of
+a frame has no previous slot.
 
 After the frame's last slot the block makes 15 W flush slots, one every 16
 cycles, without input. Slot k of the frame, counting flush slots, stands for
@@ -189,8 +191,8 @@ upstream stage must leave at least 15 W I + 1 cycles after a frame's last
 pixel before the next ``FRAME`` header, so that the flush ends first.
 
 Denoised values are defined in the specification, section Arithmetic. For
-columns 14 to W - 15 they equal the result of processing the whole image
-without stripes.
+columns 14 to W - 15 of a stripe that starts at an even column of the
+image, they equal the result of processing the whole image without stripes.
 
 Errors
 ~~~~~~
@@ -234,14 +236,17 @@ carry ``out_err`` in its own cycle.
      - yes
    * - any word but a ``FRAME`` header
      - the frame is flushing
-     - no (dropped)
+     - no (dropped); a dropped payload word does not count toward its
+       packet, and a dropped header ends the packet
      - yes
    * - pixel
      - no frame is open
      - no (dropped)
      - yes
    * - pixel
-     - early (less than 16 cycles after the previous pixel's arrival)
+     - early (less than 16 cycles after the previous pixel's arrival; the
+       previous pixel is the last one that arrived since the frame opened,
+       whether it was taken, waited or was dropped)
      - waits in the skid register
      - yes
    * - pixel
@@ -264,8 +269,12 @@ internal slots against arriving words. Each has a fixed outcome.
      - the packet word is forwarded, the skid register waits for the next
        cycle without a packet word
    * - the skid register is due in a cycle with an arriving pixel
-     - the skid register takes the slot and the arriving pixel is early: it
-       enters the skid register and is reported
+     - the skid register takes the slot, and the arriving pixel enters the
+       skid register; it is reported only if it is early
+   * - a pixel in the cycle in which the skid register releases the frame's
+       last pixel
+     - the frame is flushing from that slot: the pixel is dropped and
+       reported
    * - a flush slot in a cycle with an arriving ``FRAME`` header
      - the header ends the flush (reported as an abort) and the slot is not
        taken

@@ -26,9 +26,13 @@ Stripes and lines
 A frame is one stripe of W columns and H lines, W even from 32 to 256 and H
 from 16 to 4095. The upstream stage cuts the image into stripes that
 overlap by 14 pixels on each side. Every output pixel depends on the input
-pixels within 14 columns and 14 lines of it, so for columns 14 to W - 15
-the result equals whole-image processing, and the overlap is discarded
-downstream.
+pixels within 14 columns and 14 lines of it, and pass 1 places its patches
+on every second column counted from the stripe's own column 0. For columns
+14 to W - 15 of a stripe that starts at an even column of the image, the
+result therefore equals the result of processing the whole image without
+stripes, and the overlap is discarded downstream. Stripes of even width
+whose 14-pixel overlaps start from image column 0 all start at even
+columns; a stripe aligned to the image's right edge may not.
 
 Patch geometry
 ~~~~~~~~~~~~~~
@@ -343,9 +347,9 @@ Reset
 ``rst_n`` enters a two-flop synchronizer on its D input. The synchronizer
 has no asynchronous clear, so assertion and release both reach the block as
 a synchronous signal, timed like any other, and no register sees reset in
-one cycle while its neighbour does not. The block is in reset from the
-second edge that samples ``rst_n`` low until the second edge that samples
-it high, so the minimum pulse is two cycles of a running ``core_clk``. Every
+one cycle while its neighbour does not. The block is in reset from edge
+a + 2 through edge b + 1, as the interface's section Reset defines them, so
+the minimum pulse is two cycles of a running ``core_clk``. Every
 control register (valid bits, counters, state, RAM addresses and enables,
 frame registers and tables) resets synchronously through D. Data registers
 that valid bits guard carry no reset. The tables load from the input
