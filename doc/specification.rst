@@ -395,9 +395,15 @@ Physical plan
 Outline and floorplan
 ~~~~~~~~~~~~~~~~~~~~~
 
-The outline is a 2:1 rectangle, long axis west to east, sized for 50%
-utilization (standard cells and macros over the core) at the start. The
-data flow runs west to east. The two line-buffer RAMs stand at the west
+The outline is a 2:1 rectangle, long axis west to east. It was sized for
+50% utilization (standard cells and macros over the core) at the start,
+from release 1.0's netlist (section RTL freeze), and kept after release
+1.1's area recovery. The netlist fills 42.9% of the core at the floorplan
+in the 1.125 GHz grade and 42.8% in the 1.25 GHz grade, so the
+requirements' 50% at the start is missed. The locked limits fix the die
+area at 54,252 um2, so the outline stays: the floorplan check fails on
+the miss, and the sign-off's pending list gives it as open under
+floorplan-utilization. The data flow runs west to east. The two line-buffer RAMs stand at the west
 end, one against the north edge and one against the south edge, offset in
 x, with their pins facing east. Each pair of RAMs of sums faces its pins
 across a channel that holds its window, pass 1 toward the north-east and
@@ -429,7 +435,8 @@ The compact derivative (``make GRADE=compact``) is the same netlist at
 1.08 um inside it (276.48 x 137.16 um). The outline was sized for 70% of
 release 1.0's frozen netlist, its RAMs and tap room, the same sum that gave
 the standard outline at 50%. The frozen netlist of release 1.1 fills 60.0%
-of the core at the floorplan and 68% after routing. The pins keep their
+of the core at the floorplan, which misses the 70% by the same cause and
+is listed with the grades' miss, and 68% after routing. The pins keep their
 edges and release 1.3's order on each edge. The west pins sit below the
 north line-buffer RAM, the east pins above the south-east RAM at release
 1.3's height, and the north pins at release 1.3's share of the core's

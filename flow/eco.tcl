@@ -8,9 +8,8 @@ set_propagated_clock [all_clocks]
 set reports $stage_output/reports
 file mkdir $reports
 
-# Reports in function mode hold scan_en low for the report alone. Repair
-# and Vt recovery run with scan_en free, as the layout times it (see
-# flow/load.tcl), so that its paths keep their timing.
+# Reports in function mode hold scan_en low for the report alone; repair
+# runs with scan_en free, as the layout times it (see flow/load.tcl).
 proc report_function_mode {title {sides {-min}}} {
     set_case_analysis 0 [get_ports scan_en]
     puts "$title, function mode:"
@@ -42,9 +41,15 @@ check_placement -verbose
 extract_wires $stage_output/after.spef
 report_function_mode "after the ECO"
 
-# Threshold voltage recovery on the routed wires, in every build
+# Threshold voltage recovery on the routed wires, in every build, judged
+# in function mode. With scan_en free the timer reads some function paths
+# better than with it held low, as mode func is signed off, so the recovery
+# holds it low. The scan-enable tree is then on no timed path, and the
+# recovery leaves its cells alone.
+set_case_analysis 0 [get_ports scan_en]
 source flow/vt_recovery.tcl
 recover_vt $vt_recovery_margin
+unset_case_analysis [get_ports scan_en]
 report_function_mode "after the Vt recovery" {-max -min}
 
 source flow/save.tcl

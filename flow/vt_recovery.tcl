@@ -4,8 +4,9 @@
 # kept only if the worst setup path through the cell still meets the margin
 # at every corner. A path's last swapped cell was timed with the earlier
 # ones in place, so every path ends above the margin. Registers, clock tree
-# cells, spare cells and cells on no timed path keep their flavor. The
-# caller leaves scan_en free, so the scan-enable tree is timed here.
+# cells, spare cells and cells on no timed path keep their flavor; with
+# scan_en held low, as the caller holds it, the scan-enable tree is such a
+# path.
 proc recover_vt {margin} {
     set block [ord::get_db_block]
     set db [ord::get_db]
