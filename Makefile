@@ -390,7 +390,7 @@ check-handoff-bad: handoff
 		echo 'set_case_analysis 1 [get_ports {scan_en}]'; } > $(HANDOFF_BAD)/shift_held_delivered.sdc
 	! python3 scripts/check_handoff_sdc.py $(HANDOFF_BAD)/shift_held.sdc $(HANDOFF_BAD)/shift_held_delivered.sdc \
 		$(HANDOFF)/dnr.v $(HANDOFF)/dnr.spef $(HANDOFF_BAD)/sdc_held --timed scan_en > $(HANDOFF_BAD)/sdc_held.log
-	grep -q "^FAIL scan_en has no timed setup path in the delivered constraints" $(HANDOFF_BAD)/sdc_held.log
+	grep -q "^FAIL scan_en is held by case analysis in the delivered constraints" $(HANDOFF_BAD)/sdc_held.log
 	! python3 scripts/check_timing_view.py $(HANDOFF)/slow/model.lib slow $(SIGNOFF_RUN) $(HANDOFF_BAD)/slow \
 		--netlist $(HANDOFF)/dnr.v --spef $(HANDOFF)/dnr.spef > $(HANDOFF_BAD)/timing_view.log
 	grep -q "^FAIL setup slack at out_" $(HANDOFF_BAD)/timing_view.log

@@ -3,8 +3,9 @@
 
 Usage: check_handoff_sdc.py SOURCE_SDC DELIVERED_SDC NETLIST SPEF WORK_FOLDER [--timed PORT ...]
 
---timed PORT: the port must start or end a timed path for setup and for
-hold in both sessions, with a finite slack.
+--timed PORT: the port must be held by no case analysis, and must start
+or end a timed path for setup and for hold in both sessions, with a
+finite slack.
 """
 
 import argparse
@@ -144,10 +145,13 @@ def main():
     # the timer gives it a slack or none depending on the order of the
     # commands, so its slack is not compared
     held = set()
-    for line in delivered["constraints"]:
-        found = re.match(r"set_case_analysis \S+ \[get_ports \{?([^}\]]+)\}?\]", line)
-        if found:
-            held.add(found.group(1).strip())
+    held_by = {"delivered": set(), "source": set()}
+    for name, session in (("delivered", delivered), ("source", source)):
+        for line in session["constraints"]:
+            found = re.match(r"set_case_analysis \S+ \[get_ports \{?([^}\]]+)\}?\]", line)
+            if found:
+                held_by[name].add(found.group(1).strip())
+    held = held_by["delivered"]
     for port in sorted(set(source["ports"]) & set(delivered["ports"]) - held):
         for side, ours, theirs in zip(("setup", "hold"), delivered["ports"][port], source["ports"][port]):
             same = ours == theirs or (ours != "INF" and theirs != "INF"
@@ -156,6 +160,9 @@ def main():
                 failures.append("%s slack at %s: %s, from the source %s" % (side, port, ours, theirs))
     for port in args.timed:
         for name, session in (("delivered", delivered), ("source", source)):
+            if port in held_by[name]:
+                failures.append("%s is held by case analysis in the %s constraints" % (port, name))
+                continue
             slacks = session["ports"].get(port, ["", ""])
             for side, slack in zip(("setup", "hold"), slacks):
                 try:

@@ -10,7 +10,9 @@
 # is still counted.
 
 source scripts/signoff_session.tcl
-if {[file tail $sdc] ne "dnr_shift.sdc"} { error "the scan-enable report reads mode shift, not $sdc" }
+# Mode shift is the one with core_clk at 5 ns
+set period [get_property [get_clocks core_clk] period]
+if {abs($period - 5000.0) > 0.5} { error "the scan-enable report reads mode shift, not $sdc (core_clk at $period ps)" }
 
 set report [open $stage_output/scan_enable_$report_corner.txt w]
 proc say {line} { global report; puts $report $line; puts $line }
