@@ -5,13 +5,13 @@ dnr,cell_area_um2,17208.6
 dnr,core_area_um2,53189.6
 dnr,die_area_um2,54252.2
 dnr,excepted_endpoints,0
-dnr,exceptions,2
+dnr,exceptions,1
 dnr,hold_slack_ns,0.008907
 dnr,period_ns,0.889
-dnr,power_mw,42.1491
+dnr,power_mw,42.1876
 dnr,setup_slack_ns,0.011637
 dnr,synth_cells,104536
-dnr,timed_endpoints,95616
+dnr,timed_endpoints,119250
 dnr,wire_length_um,837492
 dnr-1250,bench_latency_lines,15
 dnr-1250,bench_pixel_interval_cycles,16
