@@ -33,11 +33,11 @@ dnr-compact,cell_area_um2,17259.3
 dnr-compact,core_area_um2,37922
 dnr-compact,die_area_um2,38820.1
 dnr-compact,excepted_endpoints,0
-dnr-compact,exceptions,2
+dnr-compact,exceptions,1
 dnr-compact,hold_slack_ns,0.008914
 dnr-compact,period_ns,0.889
-dnr-compact,power_mw,41.3697
+dnr-compact,power_mw,41.4141
 dnr-compact,setup_slack_ns,0.013903
 dnr-compact,synth_cells,104536
-dnr-compact,timed_endpoints,95616
+dnr-compact,timed_endpoints,119250
 dnr-compact,wire_length_um,785199
