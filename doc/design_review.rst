@@ -10,9 +10,10 @@ requirements, a third (H1 to H6) from reading release 1.1 and its
 hand-off views as a top-level integrator would, a fourth (G1 to G4 and
 T4) from reading release 1.2's figures, hand-off and path report ahead of
 a faster speed grade, and a fifth (J1 to J3) from reading release 1.3's
-records and figures ahead of the compact derivative, and a sixth (K1 to
+records and figures ahead of the compact derivative, a sixth (K1 to
 K4) from reading release 1.4's README, integration notes and run
-records. The column "Status" says what has run so far:
+records, and a seventh (L1 to L3) from reading release 1.4's constraints,
+layout scripts and floorplan check. The column "Status" says what has run so far:
 covered means that every test in the row has run and passed, in part that
 some of them have, and open that none has.
 
@@ -430,4 +431,46 @@ some of them have, and open that none has.
        channel at that RAM's pin face, or the spare groups there moved
        out of the peak.
      - nothing has run for it
+     - open
+   * - L1
+     - Mode ``func`` holds ``scan_en`` at 0 and mode ``shift`` held it at 1,
+       so no path from it was timed in any mode or in the hand-off
+       constraints, and the Vt recovery swapped the scan-enable tree's
+       SLVT cells to LVT unchecked. A slow or skewed scan-enable tree would
+       first show on the tester.
+     - major
+     - Mode ``shift`` no longer holds ``scan_en``, so its paths to all scan
+       enables and clock-gate test enables are timed against 2,000 ps,
+       setup and hold, at each corner, in the sign-off and the hand-off
+       constraints. The Vt recovery leaves alone every cell it cannot time.
+     - The scan-enable report in ``make report-paths``, which stops on the
+       shift constraints with ``scan_en`` held high, and ``make
+       check-handoff`` with ``--timed scan_en`` and its bad input; each
+       stopped on release 1.4's constraints or hand-off and passes on the
+       new layouts (run record scan-enable-01)
+     - covered
+   * - L2
+     - The floorplan check failed only above the plan once the die size was
+       set, so it passed 42.9% against the required 50% and could not fail
+       on any later shrink of the netlist.
+     - minor
+     - The window is two-sided again in every build. The miss is listed in
+       ``signoff/pending`` (``floorplan-utilization``) with each build's
+       figure and cause, since the locked limits fix the die areas.
+     - ``make check-floorplan``: open with the list, failing without it,
+       with a figure that the row does not give, and with a row that has
+       nothing under it (run record scan-enable-01)
+     - covered; the miss itself stays open
+   * - L3
+     - The layout stages time with ``scan_en`` free, and the layout tool's
+       timer then reads some function paths better than with ``scan_en``
+       held low (+29.4 against +15.8 ps on a gain-unit path of release
+       1.4's layout), so a repair can leave a function path short that
+       only the sign-off finds.
+     - minor
+     - The Vt recovery judges in mode ``func``. None yet for the repairs.
+       To be tried next: find which arcs the tool times differently with
+       ``scan_en`` free, and run each repair in mode ``func`` with the
+       scan-enable paths repaired in a pass of their own.
+     - nothing has run for the repairs
      - open

@@ -102,20 +102,22 @@ constraints. For the top they differ in the figures below.
      - 2.70 fF, 3.16 fF
      - 2.94 fF, 3.40 fF
    * - power at the workload, typical corner
-     - 42.1 mW
-     - 44.6 mW
+     - 42.2 mW
+     - 44.6 mW (release 1.4's layout)
    * - static IR drop inside the block
      - 0.39%
      - 0.40%
    * - SLVT cells
-     - 1.2%
-     - 3.9%
+     - 2.4%
+     - 5.9%
 
 The slack, power and IR drop are the sign-off's, the insertion delay is
 timed on the sign-off's parasitics (run record release-1.4, section Clock
 figures), the pin capacitance is the views' (run record handoff-05), and
-the SLVT share comes from ``make vt-by-unit`` on each build (run record
-release-1.4).
+the SLVT share comes from ``make vt-by-unit`` on each build's new layout
+(run record scan-enable-01), whose scan-enable tree keeps the SLVT cells
+that the repair gave it. The new layouts' function-mode slacks equal
+release 1.4's.
 
 The west input delay of 400 ps and the east output delay of 356 ps are the
 same in both grades, in picoseconds, so the block's own part of an input
@@ -321,12 +323,14 @@ that connects the top's straps to the block's M8 and M9 pins, both serve.
      - 1.60%
      - 1.57%
    * - power at the workload, typical corner
-     - 42.15 mW, 20.33 mW of it in the six RAMs
-     - 44.59 mW, 20.50 mW of it in the six RAMs
-     - 41.37 mW, 20.33 mW of it in the six RAMs
+     - 42.19 mW, 20.33 mW of it in the six RAMs
+     - 44.59 mW, 20.50 mW of it in the six RAMs (release 1.4's layout)
+     - 41.41 mW, 20.33 mW of it in the six RAMs
 
 The figures are the sign-off's, from each build's clean-checkout ``make
-signoff`` of release 1.4 (run record release-1.4), and all are estimates.
+signoff`` of release 1.4 (run record release-1.4), and the power of the
+1.125 GHz grade and the derivative from their new layouts (run record
+scan-enable-01); all are estimates.
 The RAMs have a typical Liberty view only, and the drop takes
 each RAM as 3 mW spread over its footprint. Release 1.0 drew 70.5 mW at
 the same workload. Release 1.1 clocks each RAM through a gate that opens
@@ -440,14 +444,29 @@ edge, so the block uses little of the cycle at its ports.
      - 227.1
      - 180.0
      - 262.9
-   * - ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
+   * - ``rst_n``, ``scan_in``, ``scan_out``
      - func
      - 40% of the period: 355.6 or 320.0
      - 0
      -
      -
      -
-   * - every port
+   * - ``scan_en``
+     - func
+     - not timed: held at 0 by case analysis
+     -
+     -
+     -
+     -
+   * - ``scan_en``, to every scan flop's scan enable and every clock gate's
+       test enable
+     - shift
+     - 2,000 (40% of 5 ns)
+     - 0
+     - 2,519.2 (hold at FF +26.1)
+     - 2,580.8 (hold at FF +30.7)
+     - 2,542.9 (hold at FF +36.6)
+   * - every other port
      - shift
      - 2,000 (40% of 5 ns)
      - 0
@@ -457,9 +476,14 @@ edge, so the block uses little of the cycle at its ports.
 
 Each input is driven by a ``BUFx4_ASAP7_75t_R`` and each output carries
 10 fF in the block's own timing. The slack column is the block's worst at
-that group, from the path reports of release 1.4's clean builds
-(``make report-paths`` in each build's ``make signoff``; run record
-release-1.4).
+that group, from the path reports of each build's layout in run record
+scan-enable-01 (``make report-paths``), which equal release 1.4's for the
+function-mode rows. In mode ``func`` the constraints hold ``scan_en`` at
+0, so nothing from it is timed there. In mode ``shift`` it is timed, for
+setup and hold at SS and FF, to the scan enables of all 23,342 scan flops
+and the test enables of the 292 clock gates that it reaches; the report
+gives the worst of each and the paths to the pins at the far end of its
+tree. The delivered constraints of both modes hold it the same way.
 
 Scan
 ----
@@ -469,9 +493,11 @@ Every flop but the reset synchronizer's two is a scan flop, stitched into
 scan flop has an inverted output only, so each chain inverts at every
 stage, and a pattern generator must be told so. ``scan_en`` must be held at
 0 in function. At 1 it selects the scan input of every flop and opens every
-clock gate but the six in front of the RAMs, which are on no chain. Shift runs at 200 MHz (mode ``shift``, 5 ns). Capture at speed
-was not timed as a mode of its own, because capture is mode ``func`` with
-``scan_en`` at 0.
+clock gate but the six in front of the RAMs, which are on no chain. Shift runs at 200 MHz (mode ``shift``, 5 ns), and in that mode
+``scan_en``'s own paths are timed against its 2,000 ps budget, so its
+change after a shift edge and before a capture edge is timed at the shift
+period. Capture at speed was not timed as a mode of its own, because
+capture is mode ``func`` with ``scan_en`` at 0.
 
 Spare cells
 -----------
@@ -567,8 +593,15 @@ Not signed off or not checked
 -----------------------------
 
 The whole sign-off of each of release 1.4's three builds ended in SIGNOFF
-PASS, with nothing in the pending list (run record release-1.4).
-These points are open or rest on estimates:
+PASS (run record release-1.4). Of the new layouts, which time
+``scan_en`` in mode ``shift``, the 1.125 GHz grade's and the derivative's
+passed a whole sign-off, and the 1.25 GHz grade's sign-off run was killed
+for lack of memory before its end and has not been run again (run record
+scan-enable-01). These points are open or rest on estimates:
+
+* The outlines miss their planned starting utilization (42.9% and 42.8%
+  against 50%, 60.0% against 70% in the derivative); the pending list
+  gives the miss, and the die areas are fixed.
 
 * The RAMs have a typical Liberty view only. Their arcs take a 10% derate
   at SS and FF, so every path into or out of a RAM, the power and the IR

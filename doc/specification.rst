@@ -539,7 +539,9 @@ The RTL of release 1.1 is frozen at commit ``84371f0``, before the layout's
 closure started. It takes area and power out of release 1.0's RTL, which
 was frozen at commit ``54bfcc3``, without changing what the block does at
 its ports (run record recovery-02). Later RTL changes need a reason from a
-report, a review or a failing test. The outline, the pins and the macro
+report, a review or a failing test. Commit ``f6b1ea0`` changed the reset
+synchronizer's header comment only, and the synthesized netlist stayed
+byte-equal (run record scan-enable-01). The outline, the pins and the macro
 places stay those of release 1.0. The outline was fixed from release 1.0's
 frozen netlist: 17,607 um2 of cells, 8,427 um2 of RAMs and room for a tap
 every 25 um of each row, at 50% utilization, give a core of 327.24 x

@@ -319,6 +319,38 @@ the stage that gives the figure.
      - --
      - 0
      - 17,259
+   * - scan-enable-01, 1.125 GHz
+     - ``84371f0``
+     - new layout with ``scan_en`` timed in mode ``shift``; clean
+       checkout of ``636802e``: ``make signoff`` with ``--release``
+     - 104,536
+     - +11.6
+     - 0
+     - +8.9
+     - --
+     - 0
+     - 17,209
+   * - scan-enable-01, 1.25 GHz
+     - ``84371f0``
+     - the same layout change; sign-off run killed for lack of memory
+       after 24 checks had passed
+     - 103,806
+     - +12.0
+     - 0
+     - +8.5
+     - --
+     - --
+     - --
+   * - scan-enable-01, compact
+     - ``84371f0``
+     - the same layout change; whole sign-off in its record run
+     - 104,536
+     - +13.9
+     - 0
+     - +8.9
+     - --
+     - 0
+     - 17,259
    * - handoff-05
      - ``84371f0``
      - hand-off views of the three builds of release 1.4 read back
