@@ -114,9 +114,11 @@ The 1.25 GHz grade's record run was killed for lack of memory after 3,425
 s, when three sign-off runs overlapped; by then 24 of its checks had
 passed, slack and sdc among them, and drc, mutants, gatesim, goals and the
 figures were not reached. Its figures below come from that run's timing
-reports and power table. Its rows were written by ``signoff run --only
-exceptions --record`` on the same layout, which renews the exception
-counts alone. No whole sign-off of the new 1.25 GHz layout has
+reports. Its rows were renewed by ``signoff run --only exceptions
+--record`` and ``--only constrained --record`` on the same layout, which
+write the exception counts (2 -> 1) and the timed endpoints (95,616 ->
+119,250); its other rows stay release 1.4's, and its power on the new
+layout was not read. No whole sign-off of the new 1.25 GHz layout has
 completed.
 
 Figures
@@ -180,7 +182,7 @@ Figures
 
 The 1.125 GHz grade's figures are its clean ``make signoff``'s; the
 derivative's come from its record run and the 1.25 GHz grade's from the
-run that was killed, each with the scan-enable report on that run's
+run that was killed (power not read), each with the scan-enable report on that run's
 parasitics (``make report-paths`` for the 1.125 GHz grade and the
 derivative; for the 1.25 GHz grade the same script, run by hand with the
 same settings). The function-mode figures equal

@@ -19,13 +19,13 @@ dnr-1250,cell_area_um2,17271
 dnr-1250,core_area_um2,53189.6
 dnr-1250,die_area_um2,54252.2
 dnr-1250,excepted_endpoints,0
-dnr-1250,exceptions,2
+dnr-1250,exceptions,1
 dnr-1250,hold_slack_ns,0.008522
 dnr-1250,period_ns,0.8
 dnr-1250,power_mw,44.5922
 dnr-1250,setup_slack_ns,0.012028
 dnr-1250,synth_cells,103806
-dnr-1250,timed_endpoints,95616
+dnr-1250,timed_endpoints,119250
 dnr-1250,wire_length_um,825337
 dnr-compact,bench_latency_lines,15
 dnr-compact,bench_pixel_interval_cycles,16
