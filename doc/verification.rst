@@ -433,7 +433,20 @@ Proofs
 
 ``scripts/prove.sh NAME`` runs one proof with SymbiYosys and ABC's PDR
 engine, and ends with ``PROOF NAME PASS`` or ``PROOF NAME FAIL``. A proof
-that runs out of its 30 minutes fails. A PDR run on the whole block with the
+that runs out of its 30 minutes fails. PDR does not take the same course
+from run to run on the same model, and its run time has a long tail: on
+one model of ``estimate_discard`` (the same AIGER file each time) single
+searches took 83 s, 92 s and about 6 min on this machine, and one search
+in CI ran out of the 30 minutes. So each proof runs three searches side by
+side, with different SAT seeds, and the first that decides ends the proof;
+the others are stopped. A proof therefore takes three processor cores.
+The run times in the table below are those of single searches. With three
+searches, one run of ``make check-proofs`` on this machine, next to two
+sign-off runs, took 89 s for ``job_decision``, 104 s for
+``estimate_discard``, 2 s for ``wiener_staging``, 22 s for ``pass2_jobs``,
+115 s for ``pass2_estimates``, 18 s for ``staging_reads``, 76 s for
+``step_hits``, 48 s for ``lane_range`` and 9.7 min for ``inverse_range``,
+and ``make check-proofs-bad`` then saw every bad input fail. A PDR run on the whole block with the
 fetch invariant as its property gave no answer in 45 minutes, so the fetch
 mutant's proof is split in three, each proving the rules that the next one
 takes for its inputs. The equivalence checker of the flow

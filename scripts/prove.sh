@@ -109,10 +109,14 @@ for file in "${harness[@]}"; do
     files+=("$(basename "$file")")
 done
 
-# Undefined constants are read as 0 in both copies. The solver has 30
-# minutes, and a proof that runs out of time fails.
+# Undefined constants are read as 0 in both copies. The property directed
+# reachability search does not take the same course from run to run on the
+# same model, and its run time has a long tail, so three searches with
+# different SAT seeds run side by side and the first to decide ends the
+# proof. The solver has 30 minutes, and a proof that runs out of time fails.
 {
-    printf '[options]\nmode prove\ntimeout 1800\n\n[engines]\nabc pdr\n\n[script]\n'
+    printf '[options]\nmode prove\ntimeout 1800\n\n[engines]\n'
+    printf 'abc pdr\nabc pdr -S 1\nabc pdr -S 2\n\n[script]\n'
     echo "read_verilog -formal formal_models.v"
     echo "read_slang --top $proof ${files[*]}"
     printf 'hierarchy -top %s\nmemory -nomap\nmemory_map\nsetundef -zero\n\n[files]\n' "$proof"
