@@ -324,12 +324,12 @@ that connects the top's straps to the block's M8 and M9 pins, both serve.
      - 1.57%
    * - power at the workload, typical corner
      - 42.19 mW, 20.33 mW of it in the six RAMs
-     - 44.59 mW, 20.50 mW of it in the six RAMs (release 1.4's layout)
+     - 44.65 mW, 20.50 mW of it in the six RAMs
      - 41.41 mW, 20.33 mW of it in the six RAMs
 
 The figures are the sign-off's, from each build's clean-checkout ``make
-signoff`` of release 1.4 (run record release-1.4), and the power of the
-1.125 GHz grade and the derivative from their new layouts (run record
+signoff`` of release 1.4 (run record release-1.4), and the power from
+each build's clean-checkout ``make signoff`` of its new layout (run record
 scan-enable-01); all are estimates.
 The RAMs have a typical Liberty view only, and the drop takes
 each RAM as 3 mW spread over its footprint. Release 1.0 drew 70.5 mW at
@@ -593,11 +593,9 @@ Not signed off or not checked
 -----------------------------
 
 The whole sign-off of each of release 1.4's three builds ended in SIGNOFF
-PASS (run record release-1.4). Of the new layouts, which time
-``scan_en`` in mode ``shift``, the 1.125 GHz grade's and the derivative's
-passed a whole sign-off, and the 1.25 GHz grade's sign-off run was killed
-for lack of memory before its end and has not been run again (run record
-scan-enable-01). These points are open or rest on estimates:
+PASS (run record release-1.4). So did the whole sign-off of each
+build's new layout, which times ``scan_en`` in mode ``shift``, from a
+clean checkout with the release bars (run record scan-enable-01). These points are open or rest on estimates:
 
 * The outlines miss their planned starting utilization (42.9% and 42.8%
   against 50%, 60.0% against 70% in the derivative); the pending list

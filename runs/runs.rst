@@ -332,18 +332,20 @@ the stage that gives the figure.
      - 17,209
    * - scan-enable-01, 1.25 GHz
      - ``84371f0``
-     - the same layout change; sign-off run killed for lack of memory
-       after 24 checks had passed
+     - the same layout change; clean checkout of ``57dba4b``: ``make
+       signoff GRADE=1250`` with ``--release``
      - 103,806
      - +12.0
      - 0
      - +8.5
      - --
-     - --
-     - --
+     - 0
+     - 17,271
    * - scan-enable-01, compact
      - ``84371f0``
-     - the same layout change; whole sign-off in its record run
+     - the same layout change; whole sign-off in its record run, then a
+       clean checkout of ``57dba4b``: ``make signoff GRADE=compact`` with
+       ``--release``
      - 104,536
      - +13.9
      - 0

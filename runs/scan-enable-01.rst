@@ -105,21 +105,25 @@ miss. Its final DEF equals the record build's byte for byte
 
 The derivative's record run passed every check (SIGNOFF PASS, 28 passed,
 record not applicable while recording); its rows were committed as
-``389bacd``. Its own checks of the floorplan, the path and scan-enable
-reports and the hand-off constraints' read-back with their bad inputs
-were run on that build at ``389bacd``. No separate ``--release`` run was
-made of it.
+``389bacd``. The 1.25 GHz grade's record run was killed for lack of memory
+after 3,425 s, when three sign-off runs overlapped, with 24 of its checks
+passed; its rows were then renewed by ``signoff run --only exceptions
+--record`` and ``--only constrained --record`` on the same layout (the
+exception counts 2 -> 1 and the timed endpoints 95,616 -> 119,250) and
+committed as ``57dba4b``.
 
-The 1.25 GHz grade's record run was killed for lack of memory after 3,425
-s, when three sign-off runs overlapped; by then 24 of its checks had
-passed, slack and sdc among them, and drc, mutants, gatesim, goals and the
-figures were not reached. Its figures below come from that run's timing
-reports. Its rows were renewed by ``signoff run --only exceptions
---record`` and ``--only constrained --record`` on the same layout, which
-write the exception counts (2 -> 1) and the timed endpoints (95,616 ->
-119,250); its other rows stay release 1.4's, and its power on the new
-layout was not read. No whole sign-off of the new 1.25 GHz layout has
-completed.
+Clean clones of ``57dba4b`` then ran ``make signoff GRADE=1250`` and
+``make signoff GRADE=compact``, each with ``THREADS=8 SIGNOFF_JOBS=4
+SIGNOFF_FLAGS=--release``, side by side. Both returned 0, in 3,558 s and
+3,195 s: SIGNOFF PASS with the release bars and the record (29 passed,
+the rest not applicable; goals and record 16 of 16 each), every own check,
+read-back and bad input, the path report's agreement with the sign-off,
+the scan-enable report at SS and FF, and the floorplan check OPEN on its
+listed miss. The seven mutants that survive the draw are release 1.4's
+seven in both runs. The final DEFs have sha256 ``69cc2071ad60...``
+(1.25 GHz) and ``ee27e9da9b22...`` (compact); the record builds were not
+kept, so they were not compared byte for byte with these, and the record
+check's 16 of 16 is what ties the recorded rows to these layouts.
 
 Figures
 -------
@@ -161,7 +165,7 @@ Figures
      - +128.3 / +76.2 ps
    * - buffers and inverters of the scan-enable tree
      - 1,397
-     - not counted
+     - 2,478
      - 1,526
    * - SLVT cells left alone by the Vt recovery
      - 1,332
@@ -173,19 +177,17 @@ Figures
      - 2.6%, 123.8 uW (was 1.3%, 79.5 uW)
    * - power at the workload (TT)
      - 42.19 mW (was 42.15)
-     - not read
+     - 44.65 mW (was 44.59)
      - 41.41 mW (was 41.37)
    * - utilization at the floorplan (planned)
      - 42.9% (50%)
      - 42.8% (50%)
      - 60.0% (70%)
 
-The 1.125 GHz grade's figures are its clean ``make signoff``'s; the
-derivative's come from its record run and the 1.25 GHz grade's from the
-run that was killed (power not read), each with the scan-enable report on that run's
-parasitics (``make report-paths`` for the 1.125 GHz grade and the
-derivative; for the 1.25 GHz grade the same script, run by hand with the
-same settings). The function-mode figures equal
+The 1.125 GHz grade's figures are its clean ``make signoff``'s at
+``636802e``, and the other two builds' their clean ``make signoff``'s at
+``57dba4b``, each with the scan-enable report on that run's parasitics
+(``make report-paths``). The function-mode figures equal
 release 1.4's, because the layout up to
 the Vt recovery is the same (the routed DEF of the 1.125 GHz grade is
 byte-equal to release 1.4's) and the recovery swaps the same function-mode
@@ -217,8 +219,3 @@ Listed
   not found.
 * The Vt recovery does not recover the scan-enable tree's SLVT cells,
   although its paths have over 2.4 ns of setup slack in mode ``shift``.
-* The 1.25 GHz grade's new layout has no whole sign-off: its run was
-  killed for lack of memory, and it was not run again within this work.
-  ``make signoff GRADE=1250`` has not been run on it.
-* The derivative's new layout passed its whole sign-off in the run that
-  recorded its figures; no run with the release bars was made of it.
