@@ -123,7 +123,11 @@ listed miss. The seven mutants that survive the draw are release 1.4's
 seven in both runs. The final DEFs have sha256 ``69cc2071ad60...``
 (1.25 GHz) and ``ee27e9da9b22...`` (compact); the record builds were not
 kept, so they were not compared byte for byte with these, and the record
-check's 16 of 16 is what ties the recorded rows to these layouts.
+check's 16 of 16 is what ties the recorded rows to these layouts. A
+``signoff run signoff/dnr-1250.toml --record`` on the 1.25 GHz clean
+clone's layout then passed every check (28 passed, record not applicable
+while recording) and wrote its rows again; only its power row changed,
+from release 1.4's 44.5922 to 44.6505 mW.
 
 Figures
 -------

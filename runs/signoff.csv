@@ -22,7 +22,7 @@ dnr-1250,excepted_endpoints,0
 dnr-1250,exceptions,1
 dnr-1250,hold_slack_ns,0.008522
 dnr-1250,period_ns,0.8
-dnr-1250,power_mw,44.5922
+dnr-1250,power_mw,44.6505
 dnr-1250,setup_slack_ns,0.012028
 dnr-1250,synth_cells,103806
 dnr-1250,timed_endpoints,119250
