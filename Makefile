@@ -64,7 +64,7 @@ $(BUILD)/$(1)/inputs.sha: $(2) FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-.PHONY: FORCE synth synth-units unit-breakdown power-breakdown clock-tree ir-hotspots vt-by-unit ram-use floorplan scan gplace stitch place cts route eco final handoff check-handoff check-handoff-bad signoff check check-bad check-layout equiv check-floorplan early picture picture-final report-paths slack-classes slack-classes-placed ci-flow ci clean-layout spares extraction-compare
+.PHONY: FORCE synth synth-units unit-breakdown power-breakdown clock-tree ir-hotspots vt-by-unit ram-use floorplan scan gplace stitch place cts route eco final handoff check-handoff check-handoff-bad signoff check check-bad check-layout equiv check-floorplan early picture picture-final report-paths slack-classes slack-classes-placed compare-scan-en ci-flow ci clean-layout spares extraction-compare
 
 # Synthesis
 synth: $(BUILD)/synth/dnr.v
@@ -295,6 +295,17 @@ slack-classes: $(FINAL)/dnr.gds
 slack-classes-placed: $(BUILD)/place/dnr.odb
 	@mkdir -p $(BUILD)/paths/placed
 	REPORT_CORNER=SS SIGNOFF_DIR=placement $(call layout_run,$(BUILD)/place/dnr.odb,$(BUILD)/paths/placed,scripts/slack_classes.tcl)
+
+# Arrivals with scan_en free and with it held low, timed as the layout stages
+# time and as the sign-off's timer does, on the flow's final extraction at
+# SS, for the run records (the design review, row L3); it checks nothing
+compare-scan-en: $(FINAL)/dnr.gds
+	for timing in layout signoff; do \
+		mkdir -p $(BUILD)/paths/scan_en_$$timing; \
+		COMPARE_TIMING=$$timing COMPARE_SPEF=$(FINAL)/dnr.spef \
+			$(call layout_run,$(FINAL)/dnr.odb,$(BUILD)/paths/scan_en_$$timing,scripts/compare_scan_en_timing.tcl); \
+		sed -n '/^scan_en timing compare/,$$p' $(BUILD)/paths/scan_en_$$timing/compare_scan_en_timing.log; \
+	done
 
 # Hand-off views: GDS, abstract LEF, a Liberty view for each corner, each
 # written in a session of its own, netlist, parasitics and the constraints
