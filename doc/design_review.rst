@@ -469,8 +469,13 @@ some of them have, and open that none has.
        only the sign-off finds.
      - minor
      - The Vt recovery judges in mode ``func``. None yet for the repairs.
-       To be tried next: find which arcs the tool times differently with
-       ``scan_en`` free, and run each repair in mode ``func`` with the
-       scan-enable paths repaired in a pass of their own.
-     - nothing has run for the repairs
+       The cause is the layout tool's default timing of a gate's inputs
+       that carry one signal as switching together: with it, freeing
+       ``scan_en`` changes arrivals at 5,759 pins outside the scan-enable
+       tree on release 1.4's layout, and timed one input at a time, as the
+       sign-off's timer does, at none. To be tried next: the layout
+       stages' repairs timed one input at a time, or each repair in mode
+       ``func`` with the scan-enable paths repaired in a pass of their own.
+     - ``make compare-scan-en`` on the final layouts (run record
+       scan-enable-01); nothing has run for the repairs
      - open

@@ -198,6 +198,47 @@ byte-equal to release 1.4's) and the recovery swaps the same function-mode
 cells. The SLVT cells that stay are the scan-enable tree's, which release
 1.4 swapped unchecked; they add the cell leakage given above.
 
+Timing with scan_en free
+------------------------
+
+``make compare-scan-en`` (``scripts/compare_scan_en_timing.tcl``) times
+a final layout at SS on the flow's own extraction twice, with ``scan_en``
+free and held low, and counts the pins whose arrival or slew differ by
+more than 0.05 ps. It does so once with the layout tool's default timing,
+which times a gate's inputs that carry one signal as switching together,
+and once one input at a time, as the sign-off's timer does (the path
+report's hook). It checks nothing. It ran on the 1.25 GHz grade's clean
+build of ``57dba4b``, and the same script with the same settings was run
+by hand on release 1.4's 1.125 GHz layout, rebuilt with ``make final``
+from a clean clone of ``119cdd5`` (final DEF equal to the recorded
+``60d52a03f022``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins that differ, ``scan_en`` free against held low
+     - release 1.4, 1.125 GHz
+     - new layout, 1.25 GHz
+   * - in the scan-enable tree and at the 23,634 enables it drives
+     - 26,428 (1,397 buffers and inverters)
+     - 28,590 (2,478 buffers and inverters)
+   * - elsewhere, the layout tool's default timing
+     - 5,759, at 367 register D pins
+     - 5,435, at 401 register D pins
+   * - largest change of a register's setup slack there
+     - ``u_core.u_gain.u_level.sigma[0]``: +15.6 ps held, +17.8 ps free
+     - 1.2 ps (+152.3 held, +153.5 free)
+   * - elsewhere, inputs timed one at a time
+     - 0
+     - 0
+
+So, timed as the sign-off times, holding ``scan_en`` low or freeing it
+changes nothing outside its own tree; the difference comes from the joint
+timing of inputs alone. On the final layouts it is small (2.2 ps at most
+on a setup slack). The trial's +29.4 ps with ``scan_en`` free was read in
+another session on another state of the layout and was not read again
+here.
+
 Pictures
 --------
 
@@ -219,7 +260,7 @@ Listed
   reads some function paths better than with it held low (+13.6 ps on
   the path above). Their repairs may so leave function paths that only
   the sign-off finds short; the sign-off times mode ``func`` with
-  ``scan_en`` held low and is the judge. The cause in the tool's timer was
-  not found.
+  ``scan_en`` held low and is the judge. The cause is the layout tool's
+  default timing of joint inputs (section Timing with scan_en free).
 * The Vt recovery does not recover the scan-enable tree's SLVT cells,
   although its paths have over 2.4 ns of setup slack in mode ``shift``.
